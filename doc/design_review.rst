@@ -1,0 +1,140 @@
+####################
+RedBox Design Review
+####################
+
+The design was reviewed by reading before its RTL was written. Each review worked concrete cases
+through the design step by step (areas and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards),
+recomputed its budgets and reported only faults that it could show with a failing case. The
+first review gave findings R1 to R12, which were adopted, and B2 and O lesser, which were not. A
+second review of the fixed design gave S1 to S5.
+
+==========
+1 Findings
+==========
+
+The findings are given in the following table. Sections named in it are those of the RedBox
+Specification. The last column names the bench run, script or sign-off report that covers the
+case. A case is closed only when that run passes, and the run records say which runs have been
+made.
+
+========  ====================================  ========  ====================================  ======================
+Case      Failing case                          Severity  Fix, or reason for none               Covered by
+========  ====================================  ========  ====================================  ======================
+R1        Twins reached A and B in the same     High      No comparison of parser keys.         twins (key offsets of
+          cycle. Each request was compared                Requests are ordered by grant only,   0 to 6 cycles, both
+          with the other parser's key, and                and the comparison window is the      modes) and
+          both copies were discarded. A first             in-flight set from grant to           cut_through_error
+          copy that failed its CRC also kept              write-back (6.4).                     (twin 20 us after a
+          its key in the window and killed its                                                  failed first copy)
+          good twin after the erase.
+R2        Keys K1 from A and K2 from B fell in  High      A granted operation holds its key,    bucket_collision (keys
+          one bucket with way 3 free. K2 read             bucket and way until its write        2 and 4 cycles apart,
+          the bucket before K1's write-back               lands, and neither the arbiter nor    then their twins) and
+          and overwrote K1 in way 3, so K1's              the scan touches a bucket in that     the Murphi pipeline
+          twin was delivered twice. The aging             set (6.4).                            model
+          scan could clear a fresh write-back
+          the same way.
+R3        A soft reset of C set by a            High      Soft-reset bits clear themselves,     resets (each soft
+          configuration frame killed the only             and C's acts after its reply has      reset alone at byte
+          port that could clear it and lost               been sent. A port reset rewinds or    100 and byte 1,100, a
+          the reply. A soft reset of A at byte            aborts its partial frame, completes   frame on every port in
+          1,100 left its partial frame and                its request and erases an accepted    the first cycle after
+          pending key behind, so buffers                  key, and releases its claims (9.2,    release, buffers back
+          leaked and the good twin on B was               9.3).                                 to empty)
+          discarded.
+R4        PRP twins of 1,518 bytes both waited  Medium    Frames stage in the ring buffers      prp_traffic
+          whole in link_out for their                     until the trailer and the CRC         (concurrent 1,518-byte
+          trailers, and one was dropped before            decide, and only the accepted copy    twins, a bit error on
+          its CRC was known.                              is copied to link_out. A copy with a  A and then on B, C
+                                                          bad CRC makes a PROBE (3.2).          busy)
+R5        With mii_a_tx_clk stopped in a local  Medium    A watchdog per port marks it down     clock_stop (each port
+          frame, link_in filled in 164 us and             after 160 cycles without progress,    clock stopped in
+          C's frames were dropped on B too. A             with the effect of its soft reset.    mid-frame, traffic on
+          stopped mii_a_rx_clk left B's egress            The cut-through frame is ended with   the other ports,
+          waiting for ever in a cut-through               a wrong FCS and tx_er (4.4).          recovery)
+          frame.
+R6        C's 64-byte frames grow to 70 bytes   High      Every keyed frame makes exactly one   workload (both modes,
+          on the ring, so an egress sends                 request at reception, whatever        every buffer in steady
+          138.9 per ms. link_in filled after              becomes of it. The figure is the      state)
+          about 3.2 ms, and inserts made at               decided frames over the time they
+          link_in entry held the total near               were offered, with a goal of 446.4
+          436.5 per ms.                                   (3.3, 11.5).
+R7        In PRP mode the trailer is found 8    Medium    The PRP limit counts from the         latency assertions of
+          bytes, about 77 cycles, after the               frame's last byte, because PRP        hsr_traffic and
+          sequence number, so the decision                forwards nothing and delivers         prp_traffic
+          cannot come 8 cycles after it.                  store-and-forward (3.4).
+R8        Enable flops on the trunk at 1.6 ns   High      Enables come from leaf logic with     clock skew script
+          against leaves at 2.5 to 3 ns gave              about 5.7 ns and meet the             after clock tree
+          0.9 to 1.5 ns of skew against the               clock-gating check without exception  synthesis and the
+          limit of 0.6 ns.                                (10.5, 11.2).                         gating checks at the
+                                                                                                slow corner
+R9        Upright SRAMs had their vertical      Medium    SRAMs keep N, FS, FN or S, and the    check_power_grid and
+          Metal4 supply pins parallel to the              engine became a north band of two     the floorplan check of
+          horizontal Metal5 stripes and would             rows (10.2).                          orientations
+          have been left unpowered.
+R10       With a very short REFCLK_C tree the   Medium    The REFCLK_C tree is kept between     RMII min-delay reports
+          RMII output path summed to about                1.0 and 1.8 ns at the slow corner,    at both corners
+          1.90 ns at the fast corner against              with about 0.3 ns of delay on the
+          2.05 ns. Input hold at the slow                 RMII outputs (11.3).
+          corner allows no more than about 2
+          ns of tree.
+R11       The 2P macro's clock-to-output with   Medium    Read data is registered at the pins,  SRAM setup reports
+          5% OCV leaves 0.78 ns, not 1.2, and             and the clock script makes every      after clock tree
+          a late SRAM clock within the skew               SRAM clock pin arrive no later than   synthesis
+          limit leaves 0.18 ns.                           its read-data flops (11.1).
+R12       Lesser points: mode and node address  Low       Mode and address are latched per      registers, resets, the
+          not latched per frame, valid bits               frame. The table is cleared before    four-state reset
+          unknown after reset, no start for               the first grant, with the ports in    simulation,
+          the latency count, tree figures at              reset. The count starts at the FIFO   hsr_traffic, the clock
+          one corner, the 10 pF load beyond               read, and the request opens the       skew script and the
+          the output pads' limit, unit                    engine gate. Trees are measured at    sign-off configuration
+          estimates not adding up.                        both corners, output pad pins are
+                                                          listed for 10 pF, and the estimates
+                                                          add to 31,000.
+B2        Lock the cell count at 31,000 and     Low       Not adopted. Synthesis settings       clock skew script,
+          add locked goals on latency, skew               alone move the count by half, so the  gate coverage script,
+          and utilization.                                limit is a ceiling at twice the       floorplan check
+                                                          estimate and the design is brought
+                                                          near 31,000 by STAT_COUNTERS. The
+                                                          sign-off command counts one level's
+                                                          registers and its bounding box, so
+                                                          the project's own scripts measure
+                                                          these targets.
+O lesser  link_in holds one frame of the        Low       Not adopted. The sizes of the nine    hsr_traffic (port C
+          largest size only.                              SRAMs are fixed. A second such frame  counter 4)
+                                                          from C sent back to back is dropped
+                                                          and counted when an egress stays
+                                                          busy (8).
+S1        The write, copy-read and release      High      The manager sits in the writing unit  resets, clock_stop and
+          logic of ring_a sat in port A's                 and is reset by rst_core_n only. A    review_cases
+          reset. A watchdog trip of A wiped               reset of the egress port releases
+          the descriptors of frames from B for            forward claims only, and frames for
+          C, and while A was down no frame                C are still stored, copied and
+          from B reached C.                               released (4.2).
+S2        A 1,518-byte frame for C found        Medium    The copy engine copies piecewise as   review_cases and
+          link_out holding the previous long              link_out drains. It drops a whole     prp_traffic (C busy)
+          frame. A copy that needed room for              frame only before its copy starts,
+          the whole frame dropped it at once,             and only when the ring writer needs
+          though the ring buffer could have               the space (4.2, 5.3).
+          held it, and a drop in mid-copy
+          would have cut a frame to C.
+S3        The aging scan read a bucket, a       High      The scan's read and write of a        aging (traffic into
+          LOOKUP on that bucket was granted               bucket are one in-flight operation.   the scanned buckets),
+          and inserted its key, and the scan              It starts on no bucket in the set     review_cases and the
+          then wrote back its stale word over             and holds its own until its write     Murphi pipeline model
+          the insert, so the twin was                     lands (6.5).
+          delivered too.
+S4        Port C's sequence counter restarted   High      The counter is outside C's soft and   resets (numbering
+          at 0 after its soft reset, its                  watchdog resets. After rst_n no       across a soft reset of
+          watchdog trip or rst_n. Ring nodes              frame from C is numbered or sent      C, no tagged frame
+          still held the old keys and                     until one forget time has passed      before the hold-off
+          discarded C's new frames as                     (5.2).                                ends) and review_cases
+          duplicates for up to a forget time.
+S5        A reset of port A rewound its         High      The writer's port reset rewinds a     resets (soft reset of
+          partial frame in ring_b after B had             partial frame only if the egress has  A at byte 100 and byte
+          started it cut-through. The write               not started reading it. Otherwise     1,100 in cut-through),
+          pointer moved back under the reader,            the frame is ended as aborted, with   cut_through_error and
+          and B sent stale words as the rest              a wrong FCS and tx_er (4.2).          review_cases
+          of the frame.
+========  ====================================  ========  ====================================  ======================

@@ -1,0 +1,932 @@
+####################
+RedBox Specification
+####################
+
+========
+1 Design
+========
+
+The RedBox attaches an Ethernet segment without redundancy to a redundant 100 Mb/s substation
+network. Ring ports A and B connect to MII PHYs and serve either as the two ports of an HSR ring
+or as the attachments to PRP LANs A and B. Interlink port C connects to an RMII PHY. Frames from
+C are tagged with an HSR tag or a PRP trailer and sent on both A and B. Frames from A or B are
+looked up in a duplicate table keyed by its source address and sequence number. The first copy
+is delivered to C without its tag and, in HSR mode, forwarded cut-through on the other ring
+port. Later copies, frames that come back to the port that first saw them and frames that the
+RedBox sent itself are discarded. In PRP mode A and B are separate LANs and nothing is forwarded
+between them. A configuration unit answers in-band configuration frames on C.
+
+The chip is one flat level, ``redbox``, that holds the pad ring and one instance ``u_core`` of
+``redbox_core``. It is built in IHP SG13G2 with a core clock of 120 MHz, nine SRAMs and an
+estimated 31,000 standard cells. The parameter ``STAT_COUNTERS`` of the configuration unit sets
+the number of 32-bit statistics counters per port (12, with 8 to 16 accepted) and moves the size
+most.
+
+The units are listed in the following table with their clock regions and first cell estimates.
+SRAMs, clock gates, clock muxes and synchronizers are used only through their wrappers. Measured
+counts replace the estimates at the first synthesis (section 12).
+
+========================  ============  ==============================  =============  ======
+Unit                      Instance      Module                          Region gate    Cells
+========================  ============  ==============================  =============  ======
+Ring port A               ``u_port_a``  ``ring_port``, ``PORT_B`` = 0   port A         5,600
+Ring port B               ``u_port_b``  ``ring_port``, ``PORT_B`` = 1   port B         5,600
+Interlink port C          ``u_port_c``  ``port_c``                      port C         5,800
+Duplicate-discard engine  ``u_engine``  ``engine``                      engine         5,000
+Configuration             ``u_config``  ``config_unit``                 configuration  8,600
+Clocks and resets         ``u_clocks``  ``redbox_clocks``               none           400
+Total                                                                                  31,000
+========================  ============  ==============================  =============  ======
+
+The duplicate table and its comparison window follow the reference design (HSR: Ethernet
+Redundancy Protocol for Critical Applications, sections IV-D and IV-E1). The table keeps four
+ways per bucket, as the reference keeps four bins, and the comparison window becomes the
+engine's in-flight set (section 6.4). The reference's error sequence and table of failing nodes
+(section IV-E2 of the same document) are not used. A forwarded frame that turns out bad is ended
+with a wrong FCS and ``tx_er`` instead.
+
+===============
+2 Frame formats
+===============
+
+2.1 Ethernet frames
+-------------------
+
+Bytes of a frame are numbered from 0, the first byte of DA, to the last byte of the FCS. Fields
+of more than one byte are sent most significant byte first. A frame is 64 to 1,518 bytes long
+without a tag and up to 1,524 bytes with an HSR tag or a PRP trailer. A ring port treats a frame
+outside 64 to 1,524 bytes, and port C a frame outside 64 to 1,518 bytes, as a frame with a CRC
+error. Frames are sent with a gap of 12 bytes.
+
+The MACs check the FCS over the whole frame, whose residue must be 0xC704DD7B. A frame built
+from ``link_in`` or ``link_out`` gets a new FCS from its transmit MAC. A frame forwarded from
+ring to ring keeps the FCS it was received with.
+
+2.2 HSR tag
+-----------
+
+The HSR tag is inserted after SA. Its fields are given in the following table.
+
+========  ==========================  ========================================
+Bytes     Field                       Value
+========  ==========================  ========================================
+12 to 13  HSR EtherType               0x892F
+14 to 15  path[3:0], lsdu_size[11:0]  path 0 on A, 1 on B
+16 to 17  sequence[15:0]              from the sequence counter of port C
+18 to 19  original EtherType          unchanged
+========  ==========================  ========================================
+
+``lsdu_size`` counts the bytes from byte 14 to the end of the payload. A frame of L bytes from
+C, counted without its FCS, therefore carries ``lsdu_size`` = L - 8 (52 for the shortest frame).
+The path field is not checked on receive. A frame received in HSR mode is tagged when bytes 12
+and 13 hold 0x892F, and its key is complete with byte 17.
+
+2.3 PRP trailer
+---------------
+
+The redundancy control trailer takes the last six bytes before the FCS. Its fields are given in
+the following table for a frame of N bytes including the FCS.
+
+===========  ==========================  ========================================
+Bytes        Field                       Value
+===========  ==========================  ========================================
+N-10 to N-9  sequence[15:0]              from the sequence counter of port C
+N-8 to N-7   lan[3:0], lsdu_size[11:0]   lan 0xA on A, 0xB on B
+N-6 to N-5   PRP suffix                  0x88FB
+N-4 to N-1   FCS                         over the whole frame
+===========  ==========================  ========================================
+
+``lsdu_size`` is the payload length plus 6, which is N - 18. A received frame is a PRP frame
+when its suffix is 0x88FB and its ``lsdu_size`` equals N - 18. The LAN field is not checked.
+Whether a frame carries a trailer is known only at its end.
+
+2.4 Key and bucket
+------------------
+
+The key of a frame is {SA, sequence}, 64 bits wide. SA byte 0, the first on the wire, is in bits
+63:56 and SA byte 5 in bits 23:16. The sequence number's high byte is in bits 15:8 and its low
+byte in bits 7:0. The 9-bit bucket of key k is the XOR of its 9-bit slices:
+
+  k[8:0] ^ k[17:9] ^ k[26:18] ^ k[35:27] ^ k[44:36] ^ k[53:45] ^ k[62:54] ^ {8'b0, k[63]}
+
+2.5 Configuration frames
+------------------------
+
+A frame from C whose DA is the node address and whose EtherType (bytes 12 and 13) is 0x88B5 is a
+configuration frame. It goes to the configuration unit and never to the ring. Its commands and
+the reply are specified in the RedBox Interface, section 3.
+
+================
+3 Frame handling
+================
+
+3.1 HSR mode
+------------
+
+A ring port latches the mode and the node address when the first byte of a frame is read from
+its receive FIFO, and handles the whole frame with them. The handling of a frame received on
+ring port P, with Q the other ring port, is given in the following table.
+
+======================  ==================  ============  ====================  ====================  ================
+Case                    Request             Class         Sent on Q             Delivered to C        Ring buffer of Q
+======================  ==================  ============  ====================  ====================  ================
+No HSR tag              none                none          no                    no                    rewound
+First copy              LOOKUP              first         cut-through, if Q is  after its CRC passes  kept until sent
+                                                          up                                          and copied
+Duplicate               LOOKUP              duplicate     no                    no                    rewound
+Circular                LOOKUP              circular      no                    no                    rewound
+Own, seen from C        LOOKUP              own           no                    no                    rewound
+SA is the node address  LOOKUP              taken as own  no                    no                    rewound
+First copy, CRC fails   LOOKUP, then ERASE  first         ended with a wrong    no                    released when
+                                                          FCS and tx_er                               sent
+Shorter than 18 bytes   none                none          no                    no                    rewound
+======================  ==================  ============  ====================  ====================  ================
+
+Every tagged frame makes exactly one LOOKUP, issued when its key is complete, whatever becomes
+of the frame afterwards. An ERASE, when needed, is a second request for the same key. A first
+copy is erased when its CRC fails, when it is dropped for lack of room in the ring buffer, or
+when its port is reset before its end, so that its twin can still be accepted. The twin is lost
+only if it was decided before the ERASE was granted, because it was then discarded as a
+duplicate. A first copy that fails its CRC therefore costs the frame when its twin arrived
+before the failure was known, and the testbench shows this case.
+
+The ring ports do not filter on DA. All first copies are delivered to C and, in HSR mode,
+forwarded, because the RedBox holds no table of the nodes behind C.
+
+3.2 PRP mode
+------------
+
+In PRP mode nothing is forwarded between A and B. Each ring port stages its frames in the ring
+buffer that it writes until the trailer and the CRC decide. The handling of a frame received on
+LAN P is given in the following table. Requests are made at the frame's end.
+
+==========================================  =======  ===============  ==============================
+Case                                        Request  Class            Delivered to C
+==========================================  =======  ===============  ==============================
+PRP frame, CRC good, not seen before        LOOKUP   first            yes
+PRP frame, CRC good, seen on the other LAN  LOOKUP   duplicate        no
+PRP frame, CRC good, seen on P or from C    LOOKUP   circular or own  no
+PRP frame, CRC bad                          PROBE    from the lookup  no
+No valid trailer, CRC good                  none     none             yes, without duplicate check
+No valid trailer, CRC bad                   none     none             no
+==========================================  =======  ===============  ==============================
+
+A PROBE writes nothing, so the good twin of a corrupted copy is accepted and no ERASE is needed
+in PRP mode. A PRP frame that could not be stored whole for lack of room is treated like one
+with a bad CRC.
+
+3.3 Frames from C
+-----------------
+
+The handling of a frame received on C is given in the following table.
+
+==============================  ============================================================================
+Case                            Action
+==============================  ============================================================================
+Configuration frame             Passed to the configuration unit and not stored in link_in.
+CRC good, before hold-off ends  Dropped without number or request.
+CRC good, after hold-off        Numbered and inserted with INSERT_C. Queued for A and B if the whole frame
+                                fit in link_in, otherwise rewound after its request.
+CRC bad                         Rewound, no request.
+==============================  ============================================================================
+
+A frame from C that is dropped for lack of room still makes its INSERT_C, so that every keyed
+frame on every port makes exactly one request and the count of decided frames equals the count
+offered (section 11.5). The entry of a frame that was never sent is harmless, because its
+sequence number is not used again within the table's span.
+
+Both copies of a frame from C carry the same sequence number. In HSR mode each ring egress
+inserts the tag after SA with its own path value, and in PRP mode it appends the trailer with
+its own LAN value. The transmit MAC appends a new FCS.
+
+3.4 Decision latency
+--------------------
+
+In HSR mode cycle 0 is the core cycle in which byte 17, the last byte of the sequence number, is
+read from the receive FIFO. The decision reaches the port in cycle 6, or in cycle 7 when the
+request meets an odd slot (section 6.3), against the limit of 8 cycles without contention.
+
+In PRP mode cycle 0 is the core cycle in which the frame's last byte is read from the receive
+FIFO, and the decision again comes in cycle 6 or 7. The count starts there because PRP forwards
+nothing and delivers to C only after the whole frame and its CRC are known, and because the
+trailer, which tells whether the frame has a sequence number at all, is known only at the
+frame's end. That is 8 bytes, about 77 core cycles, after the sequence number.
+
+Under contention a request waits two cycles for every operation granted ahead of it, and until
+the write of an earlier operation on the same bucket has landed. Twins that reach the engine in
+the same cycle are decided in cycles 6 and 10.
+
+============
+4 Ring ports
+============
+
+The ring ports are two instances of ``ring_port``, ``u_port_a`` with ``PORT_B`` = 0 and
+``u_port_b`` with ``PORT_B`` = 1. Each runs on its regional clock ``clk_port_a`` or
+``clk_port_b``, on its receive and transmit clocks, and on ``clk_free`` for its wake-up
+synchronizers. Port A writes ``ring_b`` and reads ``ring_a``, and port B the reverse.
+
+4.1 Receive path
+----------------
+
+The MII receive MAC assembles bytes from nibbles, checks the CRC and writes each byte with its
+end and error flags into the receive FIFO (``async_fifo``, 8 words). The core side reads at most
+one word per cycle, and a byte arrives every 9.6 core cycles. The parser latches the mode and
+node address with the frame's first byte. In HSR mode it checks the tag, forms the key with byte
+17 and requests a LOOKUP. In PRP mode it keeps the last ten bytes, finds the trailer when the
+frame ends and requests a LOOKUP or a PROBE. Each byte is also passed to the writer of the other
+ring port's buffer.
+
+A request is held on ``req_valid_P`` until ``req_grant_P``, and its response arrives as a pulse
+on ``rsp_valid_P``. A port has at most one keyed frame and one ERASE outstanding.
+
+4.2 Ring buffer writer and manager
+----------------------------------
+
+A ring buffer holds the frames of one ring port on their way to the other one and to C. Its
+writer and its manager, which keeps the write pointer, the frame descriptors and the release
+pointer, sit in the writing unit. The manager of ``ring_a`` is in ``u_port_b`` and that of
+``ring_b`` in ``u_port_a``. Frames are stored whole, DA to FCS, four bytes to a 32-bit word with
+byte 0 in bits 7:0, and each frame starts on a word boundary.
+
+A frame may hold two claims, one to be forwarded (a first copy in HSR mode with the egress port
+up) and one to be delivered (a frame decided for C whose CRC passed). Frames are released in the
+order written, each once both of its claims are released. The copy engine releases the words of
+the head frame piecewise as it copies them, once that frame has no forward claim. A discarded
+frame is rewound by moving the write pointer back to its start. The egress starts a frame only
+after its forward decision, so a discarded frame has never been read.
+
+The manager is reset by ``rst_core_n`` only, and never by the port reset of either port. A port
+reset of the egress port, the buffer's owner, releases the forward claim of every queued and new
+frame, while frames for C are still written, copied to C and released. The traffic from the
+healthy ring port to C therefore survives a stopped clock or a soft reset on the other ring
+port.
+
+A port reset of the writer ends its partial frame. If the egress has not started reading it (no
+``ringq_start_read`` yet), the frame is rewound. Otherwise it is marked as ending, aborted, at
+the current write pointer, and the egress ends it with a wrong FCS and ``tx_er``. A rewind under
+a running egress would move the write pointer behind the reader and send stale words as the rest
+of the frame.
+
+When the writer needs a word and the buffer is full, the manager raises ``copyq_drop_request``
+if the copy of the head frame to C has not started. The copy engine then drops that copy and
+answers with ``copyq_done``. If no word is free when the next word must be stored, the incoming
+frame is dropped. It is rewound if its egress has not started it and is otherwise ended as
+aborted. A forward claim is never given up for room, and a copy that has started is never
+dropped.
+
+4.3 Egress
+----------
+
+The egress of port X sends the frames in ``ring_X`` and the frames from C in ``link_in``. A ring
+frame goes first and is sent cut-through as soon as its forward decision is known. A frame from
+``link_in`` starts only while ``ring_X`` holds no frame to forward, and a frame already started
+is never preempted. The egress reads ``ring_X`` through its read port, which it shares with the
+copy engine, and ``link_in`` through the word reads that port C serves.
+
+A cut-through frame is read behind ``ringq_write_pointer`` and never at or past it. The forward
+decision comes with 18 bytes stored and the preamble still to be sent, so the reader starts at
+least about 20 bytes behind the writer. A clock difference of 200 ppm moves it by 0.3 bytes over
+the longest frame.
+
+When a ring frame turns out bad or aborted, the egress replaces its FCS by the complement of the
+correct FCS over the bytes sent and asserts ``tx_er`` during those four bytes. A frame from
+``link_in`` gets its tag or trailer inserted on the fly, with the sequence number from
+``linkq_sequence_X``, and a new FCS.
+
+4.4 Watchdog
+------------
+
+Each ring port has a watchdog on CORE_CLK that is reset by ``rst_core_n`` only. It counts the
+cycles in which the port has work that its port clocks must move (a receive frame open with no
+new byte, or transmit data waiting with no byte taken) and no progress is made. After 160 core
+cycles, about 16 byte times, it asserts ``port_down``, which resets the port like its soft
+reset. ``port_down`` falls when each port clock has been seen running again, by a toggle flop in
+that clock's domain whose synchronized copy on ``clk_free`` has changed at least four times.
+
+A stopped receive clock under a cut-through frame thus ends that frame on the other ring port
+with a wrong FCS and ``tx_er`` (section 4.2), and a stopped transmit clock releases the port's
+claims on ``link_in``, so port C's traffic continues on the healthy ring port.
+
+==================
+5 Interlink port C
+==================
+
+Port C, ``u_port_c`` (``port_c``), runs on ``clk_port_c``, on ``clk_ref_c`` for its MACs and on
+``clk_free`` for its wake-up synchronizers. It contains the RMII MACs, two asynchronous FIFOs,
+the parser, the ``link_in`` writer and manager, the sequence counter, the copy engine and the
+``link_out`` reader.
+
+5.1 Receive path
+----------------
+
+The RMII receive MAC takes dibits on REFCLK_C at 100 Mb/s only, using ``crs_dv`` and ``rx_er``,
+and writes bytes with end and error flags into the receive FIFO. The parser passes a
+configuration frame to the configuration unit byte by byte (``cfg_rx_*``) with a pulse for each
+SA byte, and writes all other frames into ``link_in``.
+
+5.2 link_in and numbering
+-------------------------
+
+A frame from C is written into ``link_in`` without its FCS. At its end, with a good CRC and
+after the hold-off, it is numbered by the 16-bit sequence counter and inserted with INSERT_C,
+key {SA, sequence}. It is queued for A and B if it fit, and rewound otherwise. A frame is
+released when both ring ports have sent it or skipped it, and a ring port in reset counts as
+done for every frame. The ``link_in`` manager and its read service are reset by ``rst_core_n``
+only, so a frame that a ring port has started is always finished and a reset of C rewinds only
+C's partial frame.
+
+The sequence counter is reset by ``rst_core_n`` only, and neither by ``port_reset_c`` nor by the
+watchdog. A soft reset or a watchdog trip of C continues the numbering, so no ring node sees a
+key again. After ``rst_n`` the counter starts again at 0, and other nodes may still hold the
+keys used before. Port C therefore numbers and sends no frame until ``hold_off_done``, one
+forget time after reset (section 6.5), and drops and counts the frames offered until then.
+Configuration frames are served during the hold-off.
+
+5.3 Copy engine
+---------------
+
+The copy engine takes the head frames offered on ``copyq`` by the managers of ``ring_a`` and
+``ring_b``, alternating when both offer one, and copies each into ``link_out``. It strips bytes
+12 to 17 of an HSR frame or the trailer of a PRP frame, and the FCS. A copy starts when
+``link_out`` has a free descriptor and a free word, and proceeds piecewise as ``link_out``
+drains. The ring words behind it are released as it goes.
+
+A frame is dropped from the copy only on ``copyq_drop_request`` and only before its copy starts,
+so the interlink never holds up the ring and a frame for C is never cut. A copy waits for
+``link_out`` to drain rather than give up, because a waiting copy costs the ring nothing until
+the ring writer needs the room. While C is in reset the copy engine answers every head frame
+with ``copyq_done`` without copying it, and a copy in progress is abandoned together with its
+partial frame in ``link_out``.
+
+5.4 link_out and transmit
+-------------------------
+
+``link_out`` holds the frames for C in the same word format, with their lengths in a descriptor
+FIFO in flops. The reader starts a frame only when its copy is complete, and sends ``link_out``
+frames and configuration replies whole, never interleaved, each in the order it became ready.
+The RMII transmit MAC pads a frame to 60 bytes and appends the FCS. ``cfg_tx_sent`` pulses when
+the last byte of a reply has left the MAC.
+
+==========================
+6 Duplicate-discard engine
+==========================
+
+The engine, ``u_engine`` (``engine``), runs on ``clk_engine``. It hashes the key of each
+request, reads the bucket from five SRAMs, compares four ways at once and writes back the
+result. It also runs the aging scan and clears the table after reset.
+
+6.1 Table
+---------
+
+The table has 512 buckets of four ways. Way SRAM w (``way0`` to ``way3``, 512 x 64) holds the
+key of way w, and the ``state`` SRAM (512 x 32) holds eight bits for each way, as given in the
+following table.
+
+================  ====================
+State bits        Field
+================  ====================
+8w + 0            valid
+8w + 1            seen from A
+8w + 2            seen from B
+8w + 3            seen from C
+8w + 7 to 8w + 4  epoch at insert
+================  ====================
+
+The age of an entry is the epoch counter minus its epoch, modulo 16. An entry is live when it is
+valid and its age is below ``AGE_LIMIT``. Only live entries match.
+
+6.2 Operations
+--------------
+
+The four request operations are given in the following table, for a request from port P.
+
+=========  ======================================  ==============================  ==========================
+Operation  On a hit                                On a miss                       Response
+=========  ======================================  ==============================  ==========================
+LOOKUP     Class own if seen from C, else          Inserts the key, seen from P    forward = first and HSR
+           circular if seen from P, else           only. Class first.              mode, deliver = first
+           duplicate. Sets seen from P.
+INSERT_C   Sets seen from C.                       Inserts the key, seen from C    forward = deliver = 0
+                                                   only.
+ERASE      Clears the valid bit of the way.        No write.                       forward = deliver = 0
+PROBE      No write. Class as for LOOKUP.          No write. Class first.          forward = deliver = 0
+=========  ======================================  ==============================  ==========================
+
+A ring port forwards a first copy only when it latched HSR mode for that frame and
+``rsp_forward`` is set. An insert writes the key into the victim way's SRAM only and sets the
+entry's epoch to the epoch counter of the compare cycle. A hit keeps the epoch. The victim is
+the first way in order 0 to 3 that is not live. If all four are live, it is the oldest, and ties
+go to the first way at or after a 2-bit pointer that advances with every insert. Without the
+pointer, ties within one epoch would always evict way 0 and leave the bucket one way deep.
+
+6.3 Pipeline
+------------
+
+The pipeline is given in the following table, counting cycle 0 as defined in section 3.4. The
+request raises the engine's clock enable directly, so a closed gate costs no cycle.
+
+=====  ========================================  ==============================================================
+Cycle  Port                                      Engine
+=====  ========================================  ==============================================================
+0      Reads the last key byte from the receive
+       FIFO, key complete at the edge ending
+       the cycle.
+1      req_valid, req_op and req_key from        Registers the key and its 9-bit bucket.
+       flops.
+2      Sees req_grant.                           Grants one request whose bucket is not in the in-flight set.
+                                                 Registers the SRAM address and read enables.
+3                                                The five SRAMs read the bucket.
+4                                                Read data registered in flops at the SRAM pins.
+5                                                Four-way 64-bit compare with age check, class and victim.
+                                                 Response and write-back words registered.
+6      rsp_valid with forward, deliver and       The SRAMs write the bucket at the end of the cycle, and the
+       class.                                    bucket leaves the in-flight set.
+=====  ========================================  ==============================================================
+
+Grants are made only in even cycles, so SRAM reads land on odd edges and write-backs on even
+edges, and one operation can start every two cycles. A request whose cycle 2 is odd is granted
+in cycle 3 and answered in cycle 7. The order among requests raised in the same cycle is free
+(fixed priority or round robin), because requests are ordered only by their grant. The aging
+scan takes the slots that no request takes.
+
+6.4 In-flight set
+-----------------
+
+Each granted operation, request or scan step, holds its bucket, key and chosen way in flops from
+its grant until its write has landed. No operation is granted on a bucket in this set. A bucket
+stops blocking in the cycle in which its write lands, because the next read samples one edge
+later. Since each operation takes one grant slot and lasts five cycles, at most three are in
+flight.
+
+A copy racing in on the other ring port therefore reads its bucket after its twin's write-back
+and is found as a duplicate, and two keys in one bucket never choose the same victim. Of two
+copies that arrive together exactly one is accepted. The ports compare no keys among themselves,
+because such a comparison discarded both twins when they arrived together and let a failed first
+copy kill its good twin.
+
+6.5 Aging
+---------
+
+A 4-bit epoch counter advances on each ``age_tick``, which the configuration unit sends every
+``AGE_PERIOD`` core cycles (no ticks when it is 0). An entry stops matching at age ``AGE_LIMIT``
+(1 to 14). The forget time is ``AGE_PERIOD`` x ``AGE_LIMIT`` cycles, 400 ms with the reset
+values. Because ticks are not aligned to inserts, an entry lives between ``AGE_LIMIT`` - 1 and
+``AGE_LIMIT`` periods.
+
+At each tick the aging scan starts a pass over buckets 0 to 511. For each bucket it reads the
+state word in a free slot, clears the valid bit of every way whose age has reached ``AGE_LIMIT``
+and writes the word back. The read and the write of one bucket are one in-flight operation. The
+scan does not start on a bucket in the set and holds its bucket until its write lands. If a
+request could be granted between the two, its insert would be overwritten by the scan's stale
+word and the twin of that frame would be delivered too.
+
+A pass takes 1,024 cycles without traffic and about 1,032 at full line rate. Each entry is
+visited once per tick, so a stale entry is cleared at age ``AGE_LIMIT``, or 15 at most if one
+pass is overrun, before its age wraps to 0. A nonzero ``AGE_PERIOD`` must therefore be at least
+2,048 cycles. A tick that arrives during a pass starts the next pass when the current one ends.
+
+6.6 Table clear
+---------------
+
+After ``rst_core_n`` the engine writes zero into all 512 state words, one per cycle, before it
+grants any request. ``table_clear_done`` rises after 512 cycles (4.3 us), and the ports stay in
+reset until then. The way SRAMs are not cleared, because validity lives in the state word alone.
+
+6.7 Model
+---------
+
+The request handling and the pipeline are model-checked in Murphi (``make model``) at one bucket
+and two keys, with all the tables of this section and only the stalls stated here: even grant
+slots and the in-flight set, with no bypass. Each counterexample becomes a test. The model's
+figures stand in section 12.
+
+====================
+7 Configuration unit
+====================
+
+The configuration unit, ``u_config`` (``config_unit``), runs on ``clk_config``. It parses
+configuration frames from port C, executes their commands in order once the frame's CRC has
+passed, builds the reply and holds the registers and ``3 x STAT_COUNTERS`` statistics counters.
+Registers, counter events and frame formats are specified in the RedBox Interface, sections 2
+and 3.
+
+``port_reset_X`` is high from ``rst_core_n`` on while the table clear is not done, for 16 cycles
+after a soft-reset write for port X, and while ``port_down`` of X is high. A soft reset of C set
+by a configuration frame takes effect after ``cfg_tx_sent`` of its reply, so the reply is never
+lost. ``hold_off_done`` rises at the ``AGE_LIMIT``-th age tick after ``rst_core_n``, or at once
+while ``AGE_PERIOD`` is 0. ``AGE_PERIOD`` is not 0 after reset, so only a write of 0 during the
+hold-off cuts it short.
+
+=========
+8 Buffers
+=========
+
+The buffers and their drop policies are given in the following table. The four frame buffers are
+2P 512 x 32 SRAMs of 2,048 bytes. Words are written and read on CORE_CLK.
+
+========  ===========  ==================  ==================================  ======================================
+Buffer    Writer       Readers             Holds                               When it has no room
+========  ===========  ==================  ==================================  ======================================
+ring_a    u_port_b     u_port_a egress,    Frames from B, DA to FCS, until     Copy of the head frame dropped if not
+                       copy engine         forwarded on A and copied to C.     started, else the incoming frame
+                                                                               dropped (section 4.2).
+ring_b    u_port_a     u_port_b egress,    Frames from A, as ring_a.           As ring_a.
+                       copy engine
+link_in   u_port_c     egresses of A and   Frames from C without FCS until     Incoming frame rewound after its
+                       B                   both ring ports have sent or        request and counted.
+                                           skipped them.
+link_out  copy engine  u_port_c reader     Frames for C without tag and FCS,   The copy waits. A copy not yet started
+                                           and their descriptors.              is dropped only on the ring writer's
+                                                                               request.
+RX FIFOs  receive MAC  core side of the    8 words of a byte and its flags.    Cannot fill while the core side runs.
+                       port                                                    A frame that meets a full FIFO ends as
+                                                                               bad.
+TX FIFOs  core side    transmit MAC        8 words of a byte and its flags.    The core side waits. A FIFO that runs
+          of the port                                                          empty within a frame ends it with
+                                                                               tx_er.
+========  ===========  ==================  ==================================  ======================================
+
+A ring buffer holds one longest frame (1,524 bytes, 381 words) with 131 words to spare.
+``link_in`` holds one longest frame from C (1,514 bytes, 379 words), so a second such frame sent
+back to back is dropped and counted when an egress stays busy. The sizes of the nine SRAMs are
+fixed. With both egresses stopped, ``link_in`` fills from C in 164 us.
+
+==========================
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The clocks are given in the following table. They are mutually asynchronous in functional mode.
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
+
+========  ==============  ========  =================  ========================
+Clock     Source pin      Period    Setup uncertainty  Domain
+========  ==============  ========  =================  ========================
+CORE_CLK  core_clk        8.333 ns  0.25 ns            core logic, all SRAMs
+RXCLK_A   mii_a_rx_clk    40 ns     1.2 ns             MII receive MAC of A
+TXCLK_A   mii_a_tx_clk    40 ns     1.2 ns             MII transmit MAC of A
+RXCLK_B   mii_b_rx_clk    40 ns     1.2 ns             MII receive MAC of B
+TXCLK_B   mii_b_tx_clk    40 ns     1.2 ns             MII transmit MAC of B
+REFCLK_C  rmii_c_ref_clk  20 ns     0.6 ns             RMII MACs of C
+========  ==============  ========  =================  ========================
+
+``u_clocks`` makes the core's clocks, given in the following table. No clock is divided or
+derived, and the MACs keep byte timing with enables.
+
+=================================================  ============================================================
+Signal                                             Made from
+=================================================  ============================================================
+clk_free                                           CORE_CLK after the trunk, ungated. Wake-up and reset
+                                                   synchronizers only.
+clk_port_a                                         CORE_CLK behind the port A gate.
+clk_port_b                                         CORE_CLK behind the port B gate.
+clk_port_c                                         CORE_CLK behind the port C gate.
+clk_engine                                         CORE_CLK behind the engine gate.
+clk_config                                         CORE_CLK behind the configuration gate.
+clk_rx_a, clk_tx_a, clk_rx_b, clk_tx_b, clk_ref_c  Port clock after its test mux, CORE_CLK in test mode.
+=================================================  ============================================================
+
+Clock domains are crossed only by Gray-pointer asynchronous FIFOs and two-flop synchronizers
+behind their wrappers. Each crossing and the ``rst_n`` input carry a maximum delay of one
+CORE_CLK period (8.333 ns) without clock latency and no hold check. No clock group or blanket
+false path is used.
+
+9.2 Resets
+----------
+
+All resets are active low, asserted asynchronously and released on their own clock through a
+two-flop synchronizer. They are given in the following table.
+
+======================  =================  ======================
+Reset                   Clock              Asserted by
+======================  =================  ======================
+rst_core_n              CORE_CLK           rst_n
+rst_rx_a_n, rst_tx_a_n  RXCLK_A, TXCLK_A   rst_n or port_reset_a
+rst_rx_b_n, rst_tx_b_n  RXCLK_B, TXCLK_B   rst_n or port_reset_b
+rst_ref_c_n             REFCLK_C           rst_n or port_reset_c
+======================  =================  ======================
+
+Inside the core a port unit sees ``port_reset`` as a synchronous level. While it is high, the
+port's MACs, FIFOs and core-side frame logic are held idle, accept nothing, and nothing is
+queued toward the port. A request already raised is held until granted, its response is ignored,
+and an ERASE follows if its frame had been accepted. In test mode ``rst_n`` drives all resets
+directly.
+
+Each domain leaves reset on its own clock, so a domain whose clock is stopped stays in reset
+alone. What such a domain does, and what the rest of the chip sees, is given in the following
+table.
+
+=======================  ====================================================================================
+Domain in reset alone    Behaviour
+=======================  ====================================================================================
+Core (CORE_CLK stopped)  The port resets stay high with the core, so all port domains stay in reset too.
+                         Outputs stay low and inputs are ignored.
+Receive of A or B        The MAC writes nothing and the core side sees an empty FIFO. No frame is open, so
+                         the watchdog does not trip.
+Transmit of A or B       tx_en and tx_er stay low. A frame queued to the port fills the transmit FIFO, the
+                         watchdog trips after 160 cycles and the port goes down until the clock runs.
+REFCLK_C                 As the receive and transmit cases together, for port C.
+=======================  ====================================================================================
+
+9.3 Soft resets and the watchdog
+--------------------------------
+
+A soft reset of one port, or its watchdog trip, acts on the rest of the chip as given in the
+following table. The engine and the configuration unit are never reset by it, and statistics
+counters keep their values.
+
+=============  ==============================================================================================
+Port reset     Effect
+=============  ==============================================================================================
+A              A's partial frame in ring_b is rewound, or ended as aborted if B has started it. Complete
+               frames in ring_b are still forwarded by B and copied to C. Every frame in ring_a loses its
+               forward claim, and frames from B for C are still stored and copied. A counts as done for every
+               link_in frame, so C's frames go out on B alone.
+B              As A, with A and B exchanged.
+C              C's partial frame in link_in is rewound. Numbered frames in link_in are still sent on A and B.
+               The copy engine releases every frame offered to it uncopied and abandons a copy in progress. A
+               frame being sent on C is cut. The sequence counter keeps its value.
+Watchdog of X  As the soft reset of X, held until each port clock of X is seen running.
+=============  ==============================================================================================
+
+9.4 First cycle after a reset
+-----------------------------
+
+When ``port_reset_X`` falls, the core side of X takes a word from its receive FIFO in the first
+cycle, and its egress may start a frame from its ring buffer or from ``link_in`` in the first
+cycle. Frames queued in ``link_in`` while X was in reset have been skipped by X. The receive MAC
+leaves reset two edges of its own clock later and takes the next frame whose start it sees after
+``rx_dv`` (``crs_dv`` on C) has been low, so a frame in progress at the release is ignored. A
+request raised in the first cycle after ``table_clear_done`` rises is granted as usual.
+
+9.5 Modes
+---------
+
+The modes are ``func`` and ``shift``, with one constraint file each. In ``shift``, ``test_mode``
+and ``scan_en`` are 1, a clock mux in front of each port clock tree selects ``core_clk``, all
+domains run at 25 MHz from that pad, and all clock gates are open through their test enables.
+Capture cycles are not a separately constrained mode.
+
+9.6 Scan
+--------
+
+The flops are stitched into four chains of balanced length, from ``scan_in[3:0]`` to
+``scan_out[3:0]``. A chain that passes from one clock tree to another gets a lockup latch. No
+chain ends on the first stage of a synchronizer, to keep the long wire and the pad off a node
+that can go metastable in function. ``scan_out`` is tied low in the RTL and driven by the
+stitching in layout.
+
+=========================
+10 Floorplan and clocking
+=========================
+
+10.1 Area and outline
+---------------------
+
+The core is sized from the macro and cell areas at a starting utilization of 54%, as derived in
+the following table. Macro sizes are from the PDK's LEF views.
+
+=================================  ==========================================  ==========
+Item                               Derivation                                  Area
+=================================  ==========================================  ==========
+way0 to way3                       4 x 784.48 x 191.34 um                      0.600 mm2
+state                              416.64 x 191.34 um                          0.080 mm2
+ring_a, ring_b, link_in, link_out  4 x 685.49 x 219.77 um                      0.603 mm2
+SRAMs                              sum                                         1.283 mm2
+Standard cells with scan flops     estimate for 31,000 cells                   0.69 mm2
+Placeable core                     (1.283 + 0.69) / 0.54                       3.65 mm2
+Keep-out                           300 x 300 um                                0.09 mm2
+Core                               2,340 x 1,600 um                            3.74 mm2
+Die                                core plus 360 um a side, 3,060 x 2,320 um   7.10 mm2
+=================================  ==========================================  ==========
+
+The core outline is fixed at RTL freeze from the measured synthesis area (section 12).
+
+10.2 Macro placement
+--------------------
+
+The engine is a band along the north of the core. ``way0`` and ``way1`` form the upper row with
+pins facing down, and ``way2``, ``way3`` and ``state`` the lower row, mirrored with pins facing
+up, around a horizontal channel of about 200 um that holds the read-data flops and the compare.
+A slot of about 60 um between ``way0`` and ``way1`` lets the clock trunk in from the north pads.
+The upper row is 1,629 um wide and ends well west of the keep-out. The lower row, 1,986 um of
+macros, reaches under the keep-out, whose lower edge is 1,300 um from the south against the
+row's top at about 1,170 um.
+
+The south edge carries ``ring_a`` in the west, ``link_in`` in the middle and ``ring_b`` in the
+east, pins facing up. Their 2,056 um leave gaps of about 100 um, which hold the RMII pads'
+flops. ``link_out`` sits above ``link_in`` with pins facing down, and the channel between them
+holds port C's logic. Port A's logic fills the west between ``ring_a`` and the engine, port B's
+the east, and the configuration unit the middle between ``link_out`` and the engine.
+
+SRAMs keep orientations N, FS, FN or S only, because their supply pins are vertical Metal4
+strips that the horizontal Metal5 stripes must cross. Macros keep a halo of at least 40 um, and
+the mouths of channels between SRAMs carry soft placement blockages. The 300 um keep-out at the
+core's north-east corner holds no cells, macros, signal wires or supply wires below TopMetal1.
+
+10.3 Pads
+---------
+
+The pads per side are given in the following table. Each side carries two VDD, two VSS, one
+IOVDD and one IOVSS pad. Pad cells are 80 um wide and the corner cells 180 um. Taking about 140
+um outside the pad cells for the bond pads and the seal ring, an estimate until the ring is
+placed, a west or east row has 1,680 um, or 21 slots, and a north or south row 2,420 um, or 30
+slots.
+
+=====  ========================  ===========  ====  =====
+Side   Signals                   Signal pads  Pads  Slots
+=====  ========================  ===========  ====  =====
+West   port A (MII)              14           20    21
+East   port B (MII)              14           20    21
+South  port C (RMII)             8            14    30
+North  clock, reset, test, scan  12           18    30
+Total                            48           72    102
+=====  ========================  ===========  ====  =====
+
+10.4 Power grid
+---------------
+
+The grid uses Metal1 rails, Metal5 stripes over each SRAM to cross its Metal4 supply pins, and
+TopMetal1 and TopMetal2 straps fed from the core supply pads through a core ring. Signals route
+on Metal1 to Metal5. Static IR drop must stay within 3% per rail at the workload's power, and
+the DC current density in each strap and via within the technology LEF's limits. As the chip is
+one level, the whole 3% belongs to it.
+
+10.5 Clock trunk and gates
+--------------------------
+
+CORE_CLK runs from the ``core_clk`` pad on a trunk of placed buffers, routed on Metal4 and
+Metal5 with double width and spacing, to five regional gates (``clock_gate``, an
+``sg13g2_slgcp_1``) for ports A, B and C, the engine and the configuration unit. The trunk is
+balanced so that the five gate clock pins are reached within 0.15 ns of each other and no later
+than 1.6 ns after the pad. The branch to port B's gate runs south of the keep-out and is padded
+to match the others. A leaf tree is built under each gate and a small ungated tree for
+``clk_free``. At least 85% of CORE_CLK flops must be behind a regional gate.
+
+A unit's ``clk_en`` is its registered busy flop, ORed with every request, valid or pulse that
+enters it from another unit and with its wake-up synchronizers. It must be high in every cycle
+at whose end a flop of the unit, or an SRAM port it drives, changes or captures. The gate
+latches the enable while CORE_CLK is low, so an enable high during a cycle lets the edge that
+ends it through. A unit behaves the same with its gate closed by ``clk_en`` or free running, and
+its unit test runs both ways. All enables meet the clock-gating check without exception.
+
+The clock targets are given in the following table. The project's clock skew script measures
+them from the clock pads at both corners.
+
+=======================================  ================================  ===============
+Clock                                    Insertion delay                   Skew
+=======================================  ================================  ===============
+CORE_CLK, all flops and SRAM clock pins  3.5 ns or less                    0.6 ns or less
+CORE_CLK trunk at the five gates         1.6 ns or less                    0.15 ns or less
+Each port clock                          3.5 ns or less                    0.5 ns or less
+REFCLK_C                                 1.0 to 1.8 ns at the slow corner  0.5 ns or less
+=======================================  ================================  ===============
+
+Hold buffers must stay below 8% of the cell area.
+
+======================
+11 Budgets and margins
+======================
+
+11.1 SRAM read
+--------------
+
+The read path from an SRAM to its read-data flop is the binding path class. Its budget at the
+slow corner is given in the following table. The clock-to-output is from the macros' Liberty at
+1.08 V and 125 C for a flop beside the pins, and the other terms are estimates until the setup
+reports after clock tree synthesis.
+
+===========================================================  ======
+Term                                                         ns
+===========================================================  ======
+Period                                                       8.333
+Setup uncertainty                                            -0.25
+Clock-to-output, 6.60 ns with 5% OCV                         -6.93
+OCV on the unshared clock path, about 1.5 ns at 5% each way  -0.15
+Wire and setup of the read-data flop                         -0.22
+Left                                                         0.78
+===========================================================  ======
+
+A late SRAM clock within the skew limit of 0.6 ns would leave 0.18 ns, so the clock script makes
+each SRAM clock pin arrive no later than its read-data flops. The four-way compare then starts
+from registered data and fits in one cycle if the key is broadcast from registers along the
+engine channel.
+
+11.2 Gate enables
+-----------------
+
+Enables launch from leaf flops about 3.0 ns after the pad into gates clocked near 1.5 ns. Their
+budget is given in the following table as an estimate until the gating checks.
+
+=====================================  ======
+Term                                   ns
+=====================================  ======
+Period                                 8.333
+Leaf clock later than gate clock       -1.5
+Setup uncertainty                      -0.25
+Clock-to-output of the launching flop  -0.35
+Setup of the gate latch                -0.3
+OCV                                    -0.2
+Left for enable logic and wire         5.7
+=====================================  ======
+
+11.3 REFCLK_C tree
+------------------
+
+RMII inputs change 2 ns after REF_CLK. Since the clock and the data enter through the same input
+pad cell, input hold at the slow corner allows a tree of about 1.9 ns with OCV and the flop's
+hold time. RMII outputs may change no earlier than 2 ns after REF_CLK, which is checked at the
+fast corner as given in the following table, for a tree of 1.0 ns at the slow corner.
+
+=======================================================  =====
+Term at the fast corner                                  ns
+=======================================================  =====
+Clock input pad                                          0.05
+Tree, about 0.55 of its slow-corner delay                0.55
+Clock-to-output of the flop                              0.1
+Delay budgeted on the output, 0.3 ns at the slow corner  0.17
+Output pad falling into 10 pF, from the pad Liberty      1.49
+Sum, with 5% early derate                                2.24
+Needed, 2 ns plus hold uncertainty                       2.05
+=======================================================  =====
+
+The tree is therefore kept between 1.0 and 1.8 ns at the slow corner. The min-delay reports on
+``rmii_c_*`` at both corners decide.
+
+11.4 Port budgets
+-----------------
+
+The port budgets are given in the RedBox Interface, section 1.1. Their estimated margins at the
+slow corner, with the pad delays from the pad Liberty, are given in the following table.
+
+============  ========================================  ==============================
+Interface     Check                                     Estimated margin
+============  ========================================  ==============================
+MII inputs    setup, data at 30 ns of 40                about 8 ns plus the tree
+MII inputs    hold, data held 10 ns                     about 6 ns with a 3.5 ns tree
+MII outputs   arrival by 25 ns, 4.6 ns pad into 10 pF   about 15 ns
+RMII inputs   setup, data at 14 ns of 20                about 5 ns
+RMII outputs  arrival by 12 ns                          about 4 ns
+============  ========================================  ==============================
+
+Output pads drive the 10 pF board load beyond their Liberty capacitance limit (2.1 pF) but
+inside their delay tables. The sign-off configuration lists each output pad pin for this load.
+
+11.5 Throughput
+---------------
+
+The engine's capacity against the load of three ports at line rate is derived in the following
+table.
+
+=================================================  ===================================
+Item                                               Value
+=================================================  ===================================
+Shortest frame on the wire, with preamble and gap  84 bytes, 6.72 us
+Frames per port                                    148.81 per ms
+Three ports                                        446.43 per ms
+Core cycles per request at three ports             268.8
+Engine capacity, one operation every two cycles    60,000 per ms, 134 times the load
+Workload goal, decided frames per ms               446.4
+=================================================  ===================================
+
+The workload sends minimum-size frames at line rate on all three ports until all buffers have
+reached steady state and reports ``FIGURE decisions_per_ms``, the decided frames divided by the
+time over which they were offered, from the ports and the statistics counters. A frame from C
+grows from 64 to 70 bytes on the ring, so an egress sends at most 138.9 of them per ms. The goal
+holds only because every keyed frame makes its request at reception, including the frames from C
+that ``link_in`` has no room for.
+
+At 446.4 inserts per ms the table's 2,048 entries span about 4.6 ms, far more than the time
+between two copies of a frame.
+
+=========================
+12 Figures to be measured
+=========================
+
+The figures that come from runs not yet made are listed in the following table. Each replaces
+its estimate above when its run has been recorded.
+
+=======================================  ==================  ==========================================
+Figure                                   Estimate or target  Measured
+=======================================  ==================  ==========================================
+Cells, ring port A                       5,600               to be measured at first synthesis
+Cells, ring port B                       5,600               to be measured at first synthesis
+Cells, port C                            5,800               to be measured at first synthesis
+Cells, engine                            5,000               to be measured at first synthesis
+Cells, configuration, 12 counters        8,600               to be measured at first synthesis
+Cells, clocks and resets                 400                 to be measured at first synthesis
+Cell area with scan flops                0.69 mm2            to be measured at first synthesis
+Flops and scan chain length              none                to be measured at first synthesis
+Core and die outline                     2,340 x 1,600 um    to be measured at first synthesis
+Utilization                              54%                 to be measured at first placement
+CORE_CLK flops behind a gate             85% or more         to be measured after clock tree synthesis
+Insertion delays, skews, trunk arrivals  section 10.5        to be measured after clock tree synthesis
+REFCLK_C tree at both corners            1.0 to 1.8 ns       to be measured after clock tree synthesis
+SRAM read slack                          0.78 ns             to be measured after clock tree synthesis
+Hold buffer area                         below 8%            to be measured after routing
+Static IR drop per rail                  3% or less          to be measured after routing
+Decided frames per ms, workload          446.4 or more       to be measured by the workload run
+Murphi models, states and run time       under 5 minutes     to be measured at the first model run
+=======================================  ==================  ==========================================
