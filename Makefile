@@ -11,7 +11,7 @@ CONFIG        := signoff/redbox.toml
 THREADS       ?= 4
 RTL           := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all ci bench mutants coverage function unit model synth floorplan place \
+.PHONY: all ci bench mutants coverage function unit model synth floorplan place groute eqcheck-place \
         check-floorplan check-floorplan-fault eqcheck early picture route signoff views clean
 
 all: synth place
@@ -67,3 +67,56 @@ $(BUILD)/synth/redbox.v: $(BUILD)/stamps/synth
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+LAYOUT_WORK := $(BUILD)/layout
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/redbox/base
+PLACED_DEF  := $(LAYOUT_RESULTS)/3_5_place_dp.def
+
+# The flow's own make runs one stage at a time; it fails on its SDC copies
+# when run in parallel.
+LAYOUT_FLOW  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/redbox.v \
+               NUM_CORES=$(THREADS)
+
+$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(wildcard flow/*.tcl) flow/config.mk constraints/func.sdc FORCE
+	$(call stamp)
+
+floorplan: $(BUILD)/synth/redbox.v
+	$(LAYOUT_FLOW) floorplan
+
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(BUILD)/stamps/place
+	rm -rf $(LAYOUT_WORK)
+	$(LAYOUT_FLOW) place
+
+groute: $(PLACED_DEF)
+	$(LAYOUT_FLOW) global_route
+
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-fault: $(PLACED_DEF)
+	tclsh tests/floorplan_bad_input.tcl $(PLACED_DEF) $(LAYOUT_WORK)/bad_floorplan.def
+	DEF=$(LAYOUT_WORK)/bad_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_WORK)/bad_floorplan.log 2>&1; test $$? -eq 1
+	grep '^FAIL  macros ' $(LAYOUT_WORK)/bad_floorplan.log
+	grep '^FAIL  keepout_signals ' $(LAYOUT_WORK)/bad_floorplan.log
+	DEF=$(PLACED_DEF) CONFIG=tests/cases/floorplan_top_layer.mk openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_WORK)/bad_config.log 2>&1; test $$? -eq 1
+	grep '^FAIL  routing_layers ' $(LAYOUT_WORK)/bad_config.log
+
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$(LAYOUT_WORK)/layout.png openroad -no_init -exit scripts/layout_picture.tcl
+	cp $(LAYOUT_WORK)/layout.png doc/layout.png
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+eqcheck: $(BUILD)/synth/redbox.v
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) $(TCLSH) $(EQCHECK_SCRIPT) $(BUILD)/synth/redbox.v $(BUILD)/eqcheck/synth $(BUILD)/synth/stages
+
+eqcheck-place: $(PLACED_DEF)
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) $(TCLSH) $(EQCHECK_SCRIPT) $(LAYOUT_RESULTS)/3_5_place_dp.v $(BUILD)/eqcheck/place $(BUILD)/synth/stages

@@ -135,6 +135,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $reset_synchronizers
 # upset them. The release has no hold relation to the PHY clocks.
 set_false_path -hold -to $reset_synchronizers
 
+# Assertion also passes through the synchronizers' clear-to-output arcs to
+# every flop of the domain. It is asynchronous by design, and the release
+# leaves from the second stage on the domain's own clock.
+set_max_delay $crossing_bound -ignore_clock_latency -through $reset_synchronizers
+
+# The same assertion path has no hold relation to the PHY clocks.
+set_false_path -hold -through $reset_synchronizers
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------------------
+# config.mk  Flow settings of the redbox chip
+# ------------------------------------------------------------------------------
+
+LAYOUT_DIR  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
+PDK_ROOT    ?= /opt/pdk
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+export DESIGN_NAME     = redbox
+export DESIGN_NICKNAME = redbox
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES      ?= 4
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# The layout starts from the synthesized netlist, never from the flow's own
+# synthesis.
+ifeq ($(strip $(SYNTH_NETLIST_FILES)),)
+  $(error SYNTH_NETLIST_FILES must name the synthesized netlist)
+endif
+export SYNTH_NETLIST_FILES
+
+# ==============================================================================
+# Libraries
+# ==============================================================================
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist \
+           RM_IHPSG13_1P_512x32_c2_bm_bist \
+           RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS              = slow fast
+
+# DEF beside every stage database
+export PLATFORM_TCL = $(LAYOUT_DIR)/stage.tcl
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Core 2300 by 1600 um on whole sites and rows, die 360 um larger a side for
+# the pad ring, bond pads and seal ring.
+export DIE_AREA  = 0 0 3020.16 2320.92
+export CORE_AREA = 360.00 359.10 2660.16 1961.82
+
+export FOOTPRINT_TCL      = $(LAYOUT_DIR)/pad.tcl
+export MAKE_TRACKS        = $(LAYOUT_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(LAYOUT_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
+
+# Pads drive the ports, so the flow adds no port buffers.
+export DONT_BUFFER_PORTS = 1
+
+# ==============================================================================
+# Macros, scan and grid
+# ==============================================================================
+
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 40 40
+
+export PRE_PDN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export PDN_TCL     = $(LAYOUT_DIR)/pdn.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,450 @@
+# ------------------------------------------------------------------------------
+# post_cts.tcl  SRAM clock pins, tree balance and timing repair
+# ------------------------------------------------------------------------------
+
+# The flow sources this file inside a procedure.
+global block dbu tree_cells roots root tests mux tree_window trim_masters pad_master
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==============================================================================
+# Sizes and margins
+# ==============================================================================
+
+set max_fanout    8
+set tree_window   0.05                     ;# ns, spread of tree means here
+set pad_master    sg13g2_buf_8
+set trim_masters  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ==============================================================================
+# Tree helpers
+# ==============================================================================
+
+set tree_cells {}
+
+proc um { value } {
+  global dbu
+  return [expr { double($value) / $dbu }]
+}
+
+# The tree builder uses inverters as well as buffers.
+proc is_buffer { inst } {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc output_net { inst } {
+  return [[$inst getFirstOutput] getNet]
+}
+
+proc loads { net } {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# Clock pins of registers and SRAMs below a net, through the tree's buffers.
+proc tree_sinks { net } {
+  set sinks {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    foreach iterm [loads $current] {
+      set inst [$iterm getInst]
+      if { [is_buffer $inst] } {
+        lappend nets [output_net $inst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Buffers of the tree below a net that drive register clock pins.
+proc leaf_buffers { net } {
+  set leaves {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    foreach iterm [loads $current] {
+      set inst [$iterm getInst]
+      if { ![is_buffer $inst] } {
+        continue
+      }
+      set out_net [output_net $inst]
+      lappend nets $out_net
+      foreach load [loads $out_net] {
+        if { ![is_buffer [$load getInst]] } {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc spread { iterms } {
+  set low  1e9
+  set high 0.0
+  set sum  0.0
+  foreach iterm $iterms {
+    set value [arrival $iterm]
+    set low  [expr { min($low, $value) }]
+    set high [expr { max($high, $value) }]
+    set sum  [expr { $sum + $value }]
+  }
+  return [list $low $high [expr { $sum / max(1, [llength $iterms]) }]]
+}
+
+# A buffer that takes over every load of a net, placed beside its driver.
+proc buffer_after { net name master } {
+  global block dbu tree_cells roots root tests mux tree_window trim_masters pad_master
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $name]
+  $out_net setSigType CLOCK
+  foreach iterm [loads $net] {
+    $iterm connect $out_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out_net
+  lappend tree_cells $inst
+  return $inst
+}
+
+# ==============================================================================
+# Tree roots
+# ==============================================================================
+
+set regions {}
+foreach inst [$block getInsts] {
+  if { [regexp {u_clocks\.u_gate_([a-z_]+)\.} [$inst getName] -> region] } {
+    lappend regions $region
+    set root($region) [[$inst findITerm GCLK] getNet]
+  }
+}
+set root(free) [$block findNet clock_free_tap]
+set roots [concat $regions free]
+
+# ==============================================================================
+# SRAM clock pins
+# ==============================================================================
+
+# Each SRAM clock pin is hung in the tree beside the registers nearest to it.
+# The cells from the lowest net above them that has a free load down to their
+# leaf are copied in order, which keeps the polarity of the inverters, less
+# the last buffer or pair of inverters. The SRAM is so clocked one or two
+# stages ahead of those registers.
+proc cells_above { leaf root_net } {
+  set cells [list $leaf]
+  while { [[$leaf findITerm A] getNet] != $root_net } {
+    set leaf [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    set cells [linsert $cells 0 $leaf]
+  }
+  return $cells
+}
+
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name gate_name
+  set iterm    [[$block findInst $inst_name] findITerm $pin_name]
+  set root_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+
+  set best {}
+  set best_cost 1e18
+  foreach leaf [leaf_buffers $root_net] {
+    set cells [cells_above $leaf $root_net]
+    set copies {}
+    for { set level [expr { [llength $cells] - 1 }] } { $level >= 0 } { incr level -1 } {
+      set net [[[lindex $cells $level] findITerm A] getNet]
+      if { [llength [loads $net]] >= $max_fanout } {
+        continue
+      }
+      set copies  [lrange $cells $level end]
+      set masters [lmap cell $copies { [$cell getMaster] getName }]
+      set buffers [lsearch -all -regexp $masters {_buf_}]
+      if { [llength $buffers] } {
+        set copies [lreplace $copies [lindex $buffers end] [lindex $buffers end]]
+        break
+      } elseif { [llength $copies] >= 2 } {
+        set copies [lrange $copies 0 end-2]
+        break
+      }
+      set copies {}
+    }
+    if { $level < 0 } {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set cost [expr { [llength $copies] * 1e12 + abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $cost < $best_cost } {
+      set best [list $net $copies]
+      set best_cost $cost
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 861 "No tree net with a free load for $inst_name/$pin_name."
+  }
+
+  lassign $best net copies
+  lassign [[[$net getFirstOutput] getInst] getLocation] from_x from_y
+  set count [llength $copies]
+  set level 0
+  foreach cell $copies {
+    incr level
+    set x [expr { round($from_x + ($pin_x - $from_x) * $level / double($count)) }]
+    set y [expr { round($from_y + ($pin_y - $from_y) * $level / double($count)) }]
+    set name clock_sram_${index}_$level
+    set inst [odb::dbInst_create $block [$cell getMaster] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block $name]
+    $out_net setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst getFirstOutput] connect $out_net
+    lappend tree_cells $inst
+    set net $out_net
+  }
+  $iterm connect $net
+  incr index
+}
+detailed_placement
+
+# ==============================================================================
+# Balance helpers
+# ==============================================================================
+
+# A buffer that takes over one load pin, placed beside that pin's cell.
+proc buffer_before { iterm name master } {
+  global block tree_cells
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $name]
+  $out_net setSigType CLOCK
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out_net
+  $iterm connect $out_net
+  $net setDoNotTouch $held
+  lappend tree_cells $inst
+  return $inst
+}
+
+# Pads each named branch with buffers, one a round, while it is more than the
+# window short of the target, and then sizes each of them in turn to come
+# nearest. The measure returns name and value pairs, and the pad command adds
+# one buffer to a branch.
+proc balance { names target measure pad } {
+  global tree_window trim_masters
+  array set value [$measure]
+  for { set round 0 } { $round < 40 } { incr round } {
+    set padded 0
+    foreach name $names {
+      if { $target - $value($name) > $tree_window } {
+        lappend padding($name) [$pad $name $round]
+        incr padded
+      }
+    }
+    if { $padded == 0 } {
+      break
+    }
+    detailed_placement
+    array set value [$measure]
+  }
+
+  foreach name [array names padding] {
+    foreach inst $padding($name) {
+      set best_master [[$inst getMaster] getName]
+      set best_error  [expr { abs($target - $value($name)) }]
+      foreach master $trim_masters {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        array set value [$measure]
+        set error [expr { abs($target - $value($name)) }]
+        if { $error < $best_error } {
+          set best_master $master
+          set best_error  $error
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      array set value [$measure]
+    }
+  }
+  detailed_placement
+}
+
+# ==============================================================================
+# Tree balance
+# ==============================================================================
+
+# The gated trees and the free tree differ in size and so in depth. Buffers
+# behind the earlier roots bring their means to the latest.
+proc tree_means { } {
+  global roots root
+  estimate_parasitics -placement
+  set result {}
+  foreach name $roots {
+    lappend result $name [lindex [spread [tree_sinks $root($name)]] 2]
+  }
+  return $result
+}
+
+proc pad_tree { name round } {
+  global root pad_master
+  return [buffer_after $root($name) clock_tree_${name}_$round $pad_master]
+}
+
+set latest 0.0
+foreach { name value } [tree_means] {
+  set latest [expr { max($latest, $value) }]
+}
+balance $roots $latest tree_means pad_tree
+
+# ==============================================================================
+# Test clock balance
+# ==============================================================================
+
+# In scan shift every port tree hangs from core_clk behind its test mux. The
+# functional mode times the mux from its PHY clock input only, so the shift
+# arrival is taken as the arrival at the test input plus the port tree's delay
+# behind the PHY input. Buffers before each test input bring it to the mean
+# of the CORE_CLK registers.
+foreach inst [$block getInsts] {
+  if { [regexp {u_clocks\.u_mux_([a-z_]+)\.} [$inst getName] -> port] } {
+    lappend tests $port
+    set mux($port) $inst
+  }
+}
+
+proc shift_means { } {
+  global tests mux
+  estimate_parasitics -placement
+  set result {}
+  foreach port $tests {
+    set sinks [tree_sinks [output_net $mux($port)]]
+    set tree_delay [expr { [lindex [spread $sinks] 2] - [arrival [$mux($port) findITerm A0]] }]
+    lappend result $port [expr { [arrival [$mux($port) findITerm A1]] + $tree_delay }]
+  }
+  return $result
+}
+
+proc pad_test { port round } {
+  global mux pad_master
+  return [buffer_before [$mux($port) findITerm A1] clock_test_${port}_$round $pad_master]
+}
+
+estimate_parasitics -placement
+set all_sinks {}
+foreach name $roots {
+  set all_sinks [concat $all_sinks [tree_sinks $root($name)]]
+}
+balance $tests [lindex [spread $all_sinks] 2] shift_means pad_test
+
+# The whole tree is held from here on, so that timing repair does not undo
+# the balance.
+set_dont_touch [get_cells [lmap inst $tree_cells { $inst getName }]]
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
+estimate_parasitics -placement
+set all_sinks {}
+foreach name $roots {
+  set sinks [tree_sinks $root($name)]
+  lassign [spread $sinks] low high average
+  utl::info FLW 862 [format "Tree %-7s %5d sinks, arrival %.3f to %.3f ns, mean %.3f ns" \
+    $name [llength $sinks] $low $high $average]
+  set all_sinks [concat $all_sinks $sinks]
+}
+lassign [spread $all_sinks] low high
+utl::info FLW 863 [format "CORE_CLK sinks %.3f to %.3f ns, skew %.3f ns" $low $high [expr { $high - $low }]]
+foreach { port value } [shift_means] {
+  utl::info FLW 866 [format "Port tree %-6s in scan shift, mean %.3f ns" $port $value]
+}
+
+# Read-data registers are the first registers that an SRAM output reaches,
+# through the wrapper's hold multiplexer. Their clock must come no earlier than
+# the SRAM's.
+proc read_registers { inst port } {
+  set registers {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [string match ${port}_DOUT* [[$iterm getMTerm] getName]]
+         && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for { set level 0 } { $level < 4 && [llength $nets] } { incr level } {
+    set next {}
+    foreach net $nets {
+      foreach load [loads $net] {
+        set load_inst [$load getInst]
+        if { [$load_inst isBlock] } {
+          continue
+        }
+        if { [[$load_inst getMaster] isSequential] } {
+          lappend registers [$load_inst findITerm CLK]
+        } elseif { ![info exists seen($load_inst)] } {
+          set seen($load_inst) 1
+          lappend next [output_net $load_inst]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $registers]
+}
+
+set late_srams 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set registers [read_registers $inst [string index $pin_name 0]]
+  if { ![llength $registers] } {
+    continue
+  }
+  set sram_arrival [arrival $iterm]
+  set earliest [lindex [spread $registers] 0]
+  utl::info FLW 864 [format "SRAM %s/%s at %.3f ns, its %d read registers from %.3f ns" \
+    $inst_name $pin_name $sram_arrival [llength $registers] $earliest]
+  if { $sram_arrival > $earliest } {
+    incr late_srams
+  }
+}
+if { $late_srams } {
+  utl::warn FLW 865 "$late_srams SRAM clock pins arrive after a read register."
+}
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# Port budgets follow the tree, so the constraints are read again now that it
+# stands, in both modes.
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# route_global.tcl  Modes and SRAM antenna diodes before global routing
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+
+set block [ord::get_db_block]
+
+# ==============================================================================
+# SRAM antenna diodes
+# ==============================================================================
+
+# The SRAM abstracts carry no antenna values, so the router sees neither the
+# gate area behind their inputs nor the metal that their outputs add to a net.
+# A diode goes beside every SRAM input and beside every gate that an SRAM
+# output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+set targets {}
+foreach inst [$block getInsts] {
+  if { ![$inst isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lappend targets $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && ![[$load getInst] isBlock] } {
+          lappend targets $load
+        }
+      }
+    }
+  }
+}
+
+set index 0
+foreach iterm $targets {
+  lassign [$iterm getAvgXY] - x y
+  set diode [odb::dbInst_create $block $diode_master sram_antenna_$index]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  incr index
+}
+utl::info FLW 871 "Placed $index antenna diodes at SRAM pins."
+
+global_connect
+detailed_placement

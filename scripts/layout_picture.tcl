@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# layout_picture.tcl  Small picture of the placed or routed layout
+# ------------------------------------------------------------------------------
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set config_file [expr { [info exists ::env(CONFIG)] ? $::env(CONFIG) : "$project_dir/flow/config.mk" }]
+set flow_home   [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
+set width       [expr { [info exists ::env(WIDTH)] ? $::env(WIDTH) : 720 }]
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+set output [exec make -s -f $flow_home/Makefile DESIGN_CONFIG=[file normalize $config_file] \
+  SYNTH_NETLIST_FILES=none print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>@1]
+set lefs {}
+foreach line [split $output "\n"] {
+  if { [regexp {^(TECH_LEF|SC_LEF|ADDITIONAL_LEFS): (.*)$} $line -> name value] } {
+    lappend lefs {*}$value
+  }
+}
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+# Instance names and signal wires are left out, since they blur at this size.
+save_image -width $width \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {Nets/Signal false} \
+  $::env(PICTURE)
