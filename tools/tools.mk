@@ -16,3 +16,7 @@ SIMULATOR        ?= poppy
 
 # Layout flow, which takes OpenROAD's commands and variables
 export OPENROAD_EXE ?= $(shell command -v laypnr)
+
+# Commands the root Makefile runs
+RUN_SYNTHESIS   = $(SYNTH) $(SYNTH_SCRIPT)
+RUN_EQUIVALENCE = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) $(TCLSH) $(EQCHECK_SCRIPT)
