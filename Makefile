@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/reset_xcheck.mk
+include scripts/checks.mk
 
 SHELL         := /bin/bash
 BUILD         := build
@@ -11,8 +13,8 @@ CONFIG        := signoff/redbox.toml
 THREADS       ?= 4
 RTL           := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all ci bench mutants coverage function unit model synth floorplan place groute eqcheck-place \
-        check-floorplan check-floorplan-fault eqcheck early picture route signoff views clean
+.PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
+        check-floorplan check-floorplan-fault equivalence early picture route signoff views clean
 
 all: synth place
 
@@ -28,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth: $(RTL) constraints/func.sdc constraints/shift.sdc $(SYNTH_SCRIPT) FORCE
+$(BUILD)/stamps/synth: $(RTL) constraints/func.sdc constraints/shift.sdc tools/synth.tcl FORCE
 	$(call stamp)
 
 FORCE:
@@ -62,7 +64,7 @@ model:
 synth: $(BUILD)/synth/redbox.v
 
 $(BUILD)/synth/redbox.v: $(BUILD)/stamps/synth
-	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth > $(BUILD)/synth.log 2>&1 || (tail -30 $(BUILD)/synth.log; exit 1)
+	$(RUN_SYNTHESIS) $(BUILD)/synth > $(BUILD)/synth.log 2>&1 || (tail -30 $(BUILD)/synth.log; exit 1)
 	@cat $(BUILD)/synth/cells.txt
 
 clean:
@@ -115,8 +117,8 @@ picture: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-eqcheck: $(BUILD)/synth/redbox.v
-	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) $(TCLSH) $(EQCHECK_SCRIPT) $(BUILD)/synth/redbox.v $(BUILD)/eqcheck/synth $(BUILD)/synth/stages
+equivalence: $(BUILD)/synth/redbox.v
+	$(RUN_EQUIVALENCE) $(BUILD)/synth/redbox.v $(BUILD)/equivalence/synth $(BUILD)/synth/stages
 
-eqcheck-place: $(PLACED_DEF)
-	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) $(TCLSH) $(EQCHECK_SCRIPT) $(LAYOUT_RESULTS)/3_5_place_dp.v $(BUILD)/eqcheck/place $(BUILD)/synth/stages
+equivalence-place: $(PLACED_DEF)
+	$(RUN_EQUIVALENCE) $(LAYOUT_RESULTS)/3_5_place_dp.v $(BUILD)/equivalence/place $(BUILD)/synth/stages

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/redbox.v"
-def   = "build/flow/results/ihp-sg13g2/redbox/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/redbox/base/6_final.gds"
+def   = "build/layout/results/ihp-sg13g2/redbox/base/6_final.def"
+gds   = "build/layout/results/ihp-sg13g2/redbox/base/6_final.gds"
 
 # The kit's cell views with the pad ring's added
 [platform]

@@ -27,22 +27,26 @@ module redbox (core_clk, mii_a_rx_clk, mii_a_tx_clk, mii_b_rx_clk, mii_b_tx_clk,
     wire clk_free;
     wire clk_config_in;
     wire clk_sram;
+    wire clk_read_0;
     wire clk_read;
     wire clk_ref_delayed;
     wire clk_free_leaf;
     wire en_port_a;
     wire en_port_a_n;
     wire gclk_port_a;
+    wire clk_port_a_branch;
     wire clk_port_a;
     wire data_port_a;
     wire en_port_b;
     wire en_port_b_n;
     wire gclk_port_b;
+    wire clk_port_b_branch;
     wire clk_port_b;
     wire data_port_b;
     wire en_port_c;
     wire en_port_c_n;
     wire gclk_port_c;
+    wire clk_port_c_branch;
     wire clk_port_c;
     wire data_port_c;
     wire en_engine;
@@ -53,6 +57,7 @@ module redbox (core_clk, mii_a_rx_clk, mii_a_tx_clk, mii_b_rx_clk, mii_b_tx_clk,
     wire en_config;
     wire en_config_n;
     wire gclk_config;
+    wire clk_config_branch;
     wire clk_config;
     wire data_config;
     wire clk_rx_a_mux;
@@ -104,17 +109,20 @@ module redbox (core_clk, mii_a_rx_clk, mii_a_tx_clk, mii_b_rx_clk, mii_b_tx_clk,
 
     // Regional gates and leaves
     sg13g2_slgcp_1 \u_core.u_clocks.u_gate_port_a.u_cell  (.CLK(clk_free), .GATE(en_port_a), .SCE(tie_low), .GCLK(gclk_port_a));
-    sg13g2_buf_4 \u_core.u_clocks.leaf_port_a  (.A(gclk_port_a), .X(clk_port_a));
+    sg13g2_buf_4 \u_core.u_clocks.leaf_port_a  (.A(gclk_port_a), .X(clk_port_a_branch));
+    sg13g2_buf_2 \u_core.u_clocks.branch_port_a  (.A(clk_port_a_branch), .X(clk_port_a));
     sg13g2_dfrbpq_1 \u_core.u_port_a.busy_reg  (.CLK(clk_port_a), .D(en_port_a_n), .RESET_B(reset_n), .Q(en_port_a));
     sg13g2_inv_1 \u_core.u_port_a.busy_inv  (.A(en_port_a), .Y(en_port_a_n));
     sg13g2_dfrbpq_1 \u_core.u_port_a.data_reg  (.CLK(clk_port_a), .D(en_port_a), .RESET_B(reset_n), .Q(data_port_a));
     sg13g2_slgcp_1 \u_core.u_clocks.u_gate_port_b.u_cell  (.CLK(clk_free), .GATE(en_port_b), .SCE(tie_low), .GCLK(gclk_port_b));
-    sg13g2_buf_4 \u_core.u_clocks.leaf_port_b  (.A(gclk_port_b), .X(clk_port_b));
+    sg13g2_buf_4 \u_core.u_clocks.leaf_port_b  (.A(gclk_port_b), .X(clk_port_b_branch));
+    sg13g2_buf_2 \u_core.u_clocks.branch_port_b  (.A(clk_port_b_branch), .X(clk_port_b));
     sg13g2_dfrbpq_1 \u_core.u_port_b.busy_reg  (.CLK(clk_port_b), .D(en_port_b_n), .RESET_B(reset_n), .Q(en_port_b));
     sg13g2_inv_1 \u_core.u_port_b.busy_inv  (.A(en_port_b), .Y(en_port_b_n));
     sg13g2_dfrbpq_1 \u_core.u_port_b.data_reg  (.CLK(clk_port_b), .D(en_port_b), .RESET_B(reset_n), .Q(data_port_b));
     sg13g2_slgcp_1 \u_core.u_clocks.u_gate_port_c.u_cell  (.CLK(clk_free), .GATE(en_port_c), .SCE(tie_low), .GCLK(gclk_port_c));
-    sg13g2_buf_4 \u_core.u_clocks.leaf_port_c  (.A(gclk_port_c), .X(clk_port_c));
+    sg13g2_buf_4 \u_core.u_clocks.leaf_port_c  (.A(gclk_port_c), .X(clk_port_c_branch));
+    sg13g2_buf_2 \u_core.u_clocks.branch_port_c  (.A(clk_port_c_branch), .X(clk_port_c));
     sg13g2_dfrbpq_1 \u_core.u_port_c.busy_reg  (.CLK(clk_port_c), .D(en_port_c_n), .RESET_B(reset_n), .Q(en_port_c));
     sg13g2_inv_1 \u_core.u_port_c.busy_inv  (.A(en_port_c), .Y(en_port_c_n));
     sg13g2_dfrbpq_1 \u_core.u_port_c.data_reg  (.CLK(clk_port_c), .D(en_port_c), .RESET_B(reset_n), .Q(data_port_c));
@@ -124,7 +132,8 @@ module redbox (core_clk, mii_a_rx_clk, mii_a_tx_clk, mii_b_rx_clk, mii_b_tx_clk,
     sg13g2_inv_1 \u_core.u_engine.busy_inv  (.A(en_engine), .Y(en_engine_n));
     sg13g2_dfrbpq_1 \u_core.u_engine.data_reg  (.CLK(clk_engine), .D(en_engine), .RESET_B(reset_n), .Q(data_engine));
     sg13g2_slgcp_1 \u_core.u_clocks.u_gate_config.u_cell  (.CLK(clk_free), .GATE(en_config), .SCE(tie_low), .GCLK(gclk_config));
-    sg13g2_buf_4 \u_core.u_clocks.leaf_config  (.A(gclk_config), .X(clk_config));
+    sg13g2_buf_4 \u_core.u_clocks.leaf_config  (.A(gclk_config), .X(clk_config_branch));
+    sg13g2_buf_2 \u_core.u_clocks.branch_config  (.A(clk_config_branch), .X(clk_config));
     sg13g2_dfrbpq_1 \u_core.u_config.busy_reg  (.CLK(clk_config), .D(en_config_n), .RESET_B(reset_n), .Q(en_config));
     sg13g2_inv_1 \u_core.u_config.busy_inv  (.A(en_config), .Y(en_config_n));
     sg13g2_dfrbpq_1 \u_core.u_config.data_reg  (.CLK(clk_config), .D(en_config), .RESET_B(reset_n), .Q(data_config));
@@ -138,7 +147,8 @@ module redbox (core_clk, mii_a_rx_clk, mii_a_tx_clk, mii_b_rx_clk, mii_b_tx_clk,
     sg13g2_buf_16 \u_core.state.clock_buffer  (.A(gclk_engine), .X(clk_sram));
     RM_IHPSG13_1P_512x32_c2_bm_bist \u_core.state.u_macro  (.A_CLK(clk_sram), .A_MEN(en_engine), .A_WEN(tie_low), .A_REN(en_engine),
         .A_DLY(tie_high), .A_DOUT(sram_data));
-    sg13g2_buf_1 \u_core.state.read_clock  (.A(clk_engine), .X(clk_read));
+    sg13g2_buf_1 \u_core.state.read_clock_0  (.A(clk_engine), .X(clk_read_0));
+    sg13g2_buf_1 \u_core.state.read_clock_1  (.A(clk_read_0), .X(clk_read));
     sg13g2_dfrbpq_1 \u_core.state.read_data[0]$_DFFE_PN0P_  (.CLK(clk_read), .D(sram_data[0]), .RESET_B(reset_n), .Q(read_0));
     sg13g2_dfrbpq_1 \u_core.state.read_data[1]$_DFFE_PN0P_  (.CLK(clk_read), .D(sram_data[1]), .RESET_B(reset_n), .Q(read_1));
 

@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------------------
+# checks.mk  Project checks beside sign-off, and their fault cases
+# ------------------------------------------------------------------------------
+
+BUILD          ?= build
+THREADS        ?= 4
+CHECK_OPENROAD ?= openroad
+CHECK_PYTHON   ?= python3
+CHECK_BUILD    := $(BUILD)/checks
+CASES          := $(CHECK_BUILD)/cases
+
+LAYOUT_RESULTS ?= $(BUILD)/layout/results/ihp-sg13g2/redbox/base
+CLOCK_DEF      ?= $(LAYOUT_RESULTS)/6_final.def
+ROUTED_DEF     ?= $(LAYOUT_RESULTS)/6_final.def
+FLOORPLAN_DEF  ?= $(LAYOUT_RESULTS)/2_1_floorplan.def
+SCAN_NETLIST   ?= $(LAYOUT_RESULTS)/6_final.v
+SCAN_REPORT    ?= $(LAYOUT_RESULTS)/scan_chains.txt
+IR_DIR         ?= $(BUILD)/signoff/redbox/ir
+SPEF_slow      ?=
+SPEF_fast      ?=
+UTILIZATION    ?= 54
+TOLERANCE      ?= 2
+
+.PHONY: checks clock-check gate-check hold-check utilization-check current-check scan-check \
+        check-cases check-faults
+
+# A check passes when its script exits cleanly. The tool's own banner and
+# info lines stay in the log.
+define run_check
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; \
+	  grep -v -e '^\[' -e '^OpenROAD ' -e '^Features included' -e '^This program' -e '^Components of' $(2); \
+	  exit $$status
+endef
+
+# A fault case passes when its check fails with its own FAIL line.
+define expect_fail
+	@mkdir -p $(dir $(3))
+	@$(1) > $(3) 2>&1; status=$$?; \
+	  grep -v -e '^\[' -e '^OpenROAD ' -e '^Features included' -e '^This program' -e '^Components of' $(3); \
+	  test $$status -ne 0 && grep -q '^FAIL $(2): ' $(3) \
+	  || { echo "fault case of $(2) was not caught"; exit 1; }
+endef
+
+checks: clock-check gate-check hold-check utilization-check current-check scan-check
+
+# ------------------------------------------------------------------------------
+# Checks on the layout
+# ------------------------------------------------------------------------------
+
+clock-check:
+	$(call run_check,DEF=$(CLOCK_DEF) SPEF=$(SPEF_slow) CORNER=slow $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl,$(CHECK_BUILD)/clock_tree_slow.log)
+	$(call run_check,DEF=$(CLOCK_DEF) SPEF=$(SPEF_fast) CORNER=fast $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl,$(CHECK_BUILD)/clock_tree_fast.log)
+
+gate-check:
+	$(call run_check,DEF=$(CLOCK_DEF) SPEF=$(SPEF_slow) CORNER=slow $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/gate_coverage.tcl,$(CHECK_BUILD)/gate_coverage_slow.log)
+	$(call run_check,DEF=$(CLOCK_DEF) SPEF=$(SPEF_fast) CORNER=fast $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/gate_coverage.tcl,$(CHECK_BUILD)/gate_coverage_fast.log)
+
+hold-check:
+	$(call run_check,DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,$(CHECK_BUILD)/hold_buffers.log)
+
+utilization-check:
+	$(call run_check,DEF=$(FLOORPLAN_DEF) UTILIZATION=$(UTILIZATION) TOLERANCE=$(TOLERANCE) $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CHECK_BUILD)/utilization.log)
+
+current-check:
+	$(call run_check,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(ROUTED_DEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv,$(CHECK_BUILD)/current_density.log)
+
+scan-check:
+	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_REPORT) --work $(CHECK_BUILD)/scan_shift,$(CHECK_BUILD)/scan_shift.log)
+
+# ------------------------------------------------------------------------------
+# Own cases
+# ------------------------------------------------------------------------------
+
+PLACE_CASE := $(CHECK_OPENROAD) -exit -no_init tests/cases/place_case.tcl
+
+$(CASES)/clock_good.def: tests/cases/clock_case_good.v tests/cases/place_case.tcl
+	@mkdir -p $(CASES)
+	CASE=$< OUT=$@ $(PLACE_CASE) > $(CASES)/clock_good.log 2>&1
+
+$(CASES)/clock_bad.def: tests/cases/clock_case_bad.v tests/cases/place_case.tcl
+	@mkdir -p $(CASES)
+	CASE=$< OUT=$@ $(PLACE_CASE) > $(CASES)/clock_bad.log 2>&1
+
+# A large hold margin makes the resizer add far too many hold cells.
+$(CASES)/hold_bad.def: tests/cases/clock_case_good.v tests/cases/place_case.tcl tests/cases/clock_case.sdc
+	@mkdir -p $(CASES)
+	CASE=$< OUT=$@ HOLD_MARGIN=1.5 $(PLACE_CASE) > $(CASES)/hold_bad.log 2>&1
+
+# The same cells in a core sized for the target utilization
+$(CASES)/utilization_good.def: tests/cases/clock_case_good.v tests/cases/place_case.tcl
+	@mkdir -p $(CASES)
+	CASE=$< OUT=$@ CORE_AREA="300 300 900 701.4" $(PLACE_CASE) > $(CASES)/utilization_good.log 2>&1
+
+# A power grid and the solver's segment currents, and the same currents scaled
+# a hundredfold
+$(CASES)/power.def $(CASES)/ir/VDD.current.csv: tests/cases/clock_case_good.v tests/cases/place_case.tcl
+	@mkdir -p $(CASES)/ir
+	CASE=$< OUT=$(CASES)/power.def CURRENT_CSV=$(CASES)/ir/VDD.current.csv $(PLACE_CASE) > $(CASES)/power.log 2>&1
+
+$(CASES)/ir_bad/VDD.current.csv: $(CASES)/ir/VDD.current.csv tests/cases/scale_currents.py
+	@mkdir -p $(dir $@)
+	$(CHECK_PYTHON) tests/cases/scale_currents.py $< $@ 100
+
+CASE_INPUTS := $(CASES)/clock_good.def $(CASES)/clock_bad.def $(CASES)/hold_bad.def $(CASES)/utilization_good.def \
+               $(CASES)/power.def $(CASES)/ir/VDD.current.csv $(CASES)/ir_bad/VDD.current.csv
+
+check-cases: $(CASE_INPUTS)
+	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_slow.log)
+	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=fast $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_fast.log)
+	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,$(CASES)/gate_coverage.log)
+	$(call run_check,DEF=$(CASES)/clock_good.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,$(CASES)/hold_buffers.log)
+	$(call run_check,DEF=$(CASES)/utilization_good.def $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CASES)/utilization.log)
+	$(call run_check,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(CASES)/power.def $(CASES)/ir/VDD.current.csv,$(CASES)/current_density.log)
+	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_good.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_good,$(CASES)/scan_shift.log)
+
+check-faults: $(CASE_INPUTS)
+	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_tree_fault.log)
+	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case_bad.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,gate_coverage,$(CASES)/gate_coverage_fault.log)
+	$(call expect_fail,DEF=$(CASES)/hold_bad.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/hold_buffers_fault.log)
+	$(call expect_fail,DEF=$(CASES)/clock_good.def $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,utilization,$(CASES)/utilization_fault.log)
+	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(CASES)/power.def $(CASES)/ir_bad/VDD.current.csv,current_density,$(CASES)/current_density_fault.log)
+	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_bad.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_bad,scan_shift,$(CASES)/scan_shift_fault.log)
+	$(call expect_fail,DEF=$(CASES)/missing.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/missing_input_fault.log)
