@@ -14,6 +14,12 @@
     "rtl/crc32_dibit.v",
     "rtl/crc32_nibble.v",
     "rtl/egress_scheduler.v",
+    "rtl/engine.v",
+    "rtl/engine_aging.v",
+    "rtl/engine_arbiter.v",
+    "rtl/engine_compare.v",
+    "rtl/engine_hash.v",
+    "rtl/engine_request.v",
     "rtl/link_in_manager.v",
     "rtl/link_out_reader.v",
     "rtl/mii_rx.v",
