@@ -230,3 +230,8 @@ close $report
 set first_stages [llength [lsearch -all [array get first_stage] 1]]
 utl::info FLW 833 "Stitched $total scan flops into $chain_count chains with $lockups lockup latches;\
   $first_stages synchroniser first stages kept off the chain ends."
+
+# Constraints again
+# The scan data pins did not exist when the constraints were first read, so
+# their crossing bounds are applied only now.
+read_sdc $::env(SDC_FILE)

@@ -109,7 +109,7 @@ reason = "asynchronous board reset, released through a reset synchronizer in eac
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core.u_config.u_registers.port_reset_*", "u_core.u_clocks.u_rst_core.stage2"]
+from   = ["u_core.u_config.u_registers.port_reset_*", "u_core.u_clocks.u_rst_core_*.stage2"]
 modes  = ["func"]
 reason = "port resets and the core reset, released into the PHY clock domains through their reset synchronizers"
 
