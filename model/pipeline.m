@@ -21,8 +21,8 @@
 -- pass), PROBE and copies of C's frame returning on
 -- the ring (both are in protocol.m), the tie pointer of the victim choice (two
 -- keys never fill a bucket), the forward and deliver flags, and clock gating.
--- With a 2-bit epoch, or with a returning copy of key 3 on A, the run passed
--- five minutes.
+-- A 2-bit epoch with the age limit at 2 and four ticks also passes, in 7.1
+-- million states and 214 s on four threads, too near five minutes to keep.
 
 const
   BUCKETS        : 2;
