@@ -17,6 +17,9 @@ export NUM_CORES      ?= 4
 
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 
+# The flow drops SDC_FILE in later stages, so hooks read this name instead.
+export FUNCTIONAL_SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
 # The layout starts from the synthesized netlist, never from the flow's own
 # synthesis.
 ifeq ($(strip $(SYNTH_NETLIST_FILES)),)

@@ -234,4 +234,4 @@ utl::info FLW 833 "Stitched $total scan flops into $chain_count chains with $loc
 # Constraints again
 # The scan data pins did not exist when the constraints were first read, so
 # their crossing bounds are applied only now.
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FUNCTIONAL_SDC_FILE)

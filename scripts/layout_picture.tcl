@@ -28,8 +28,13 @@ read_def $::env(DEF)
 # Picture
 # ==============================================================================
 
-# Instance names and signal wires are left out, since they blur at this size.
+# Instance names, signal wires and the grid are left out, since they blur at
+# this size and hide the placed cells. The placement density map shows where
+# the cells are, since single cells are smaller than a pixel.
 save_image -width $width \
   -display_option {Misc/Instances/Names false} \
   -display_option {Nets/Signal false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE)
