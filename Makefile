@@ -107,6 +107,7 @@ check-floorplan-fault: $(PLACED_DEF)
 	DEF=$(LAYOUT_WORK)/bad_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_WORK)/bad_floorplan.log 2>&1; test $$? -eq 1
 	grep '^FAIL  macros ' $(LAYOUT_WORK)/bad_floorplan.log
 	grep '^FAIL  keepout_signals ' $(LAYOUT_WORK)/bad_floorplan.log
+	grep '^FAIL  supply_VDD ' $(LAYOUT_WORK)/bad_floorplan.log
 	DEF=$(PLACED_DEF) CONFIG=tests/cases/floorplan_top_layer.mk openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_WORK)/bad_config.log 2>&1; test $$? -eq 1
 	grep '^FAIL  routing_layers ' $(LAYOUT_WORK)/bad_config.log
 

@@ -600,6 +600,16 @@ result [expr { $enable_pins == $scan_flops && $tree_buffers > 0 }] scan_enable \
   "$enable_pins of $scan_flops scan enables, $tree_buffers buffers, largest fanout $widest"
 
 # ==============================================================================
+# Supplies
+# ==============================================================================
+
+# Every supply pin of every cell, pad and SRAM must reach the grid.
+foreach supply { VDD VSS } {
+  set connected [expr { ![catch { check_power_grid -net $supply } message] }]
+  result $connected supply_$supply [expr { $connected ? "connected" : "unconnected: $message" }]
+}
+
+# ==============================================================================
 # Verdict
 # ==============================================================================
 

@@ -34,6 +34,16 @@ if { [regsub $pattern $text "\\1$route\\2" text] != 1 } {
   error "the net of pad_scan_in0 not found in $good_file"
 }
 
+# ==============================================================================
+# A piece of the VDD grid that joins nothing
+# ==============================================================================
+
+set stripe "+ ROUTED TopMetal2 2000 + SHAPE STRIPE ( 1000000 1000000 ) ( 1005000 1000000 )\n      NEW"
+set pattern {(\n    - VDD \([^;]*?)\+ ROUTED}
+if { [regsub $pattern $text "\\1$stripe" text] != 1 } {
+  error "the VDD grid not found in $good_file"
+}
+
 set output [open $bad_file w]
 puts -nonewline $output $text
 close $output
