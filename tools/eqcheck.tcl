@@ -55,6 +55,32 @@ foreach file [lsort [glob rtl/*.v]] {
 lappend command {*}$own_files
 exec {*}$command 2>@ stderr
 
+# The scan output pads go too: the RTL ties them low, the layout drives them
+# from the chain ends.
+proc drop_scan_out_pads { file } {
+    set input [open $file r]
+    set text  [read $input]
+    close $input
+    if {[regsub -all {\n\s*sg13g2_IOPadOut16mA\s+pad_scan_out\d\s*\([^;]*\);} $text "" text] != 4} {
+        puts stderr "eqcheck.tcl: four scan output pads not found in $file"
+        exit 4
+    }
+
+    # The scan enable pad becomes a plain wire, so that the held scan_en
+    # reaches the scan flops and clock gates through it; as a box it would
+    # leave them free.
+    if {![regexp {\n\s*sg13g2_IOPadIn\s+pad_scan_en\s*\(([^;]*)\);} $text pad pins]
+        || ![regexp {\.p2c\(\s*([^\s)]+)\s*\)} $pins -> core_net]} {
+        puts stderr "eqcheck.tcl: scan enable pad not found in $file"
+        exit 4
+    }
+    set text [string map [list $pad "\n  assign $core_net = scan_en;"] $text]
+    set output [open $file w]
+    puts -nonewline $output $text
+    close $output
+}
+drop_scan_out_pads $work/in/ref.v
+
 # ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
@@ -73,9 +99,13 @@ if {![regsub {output\s+(\[3:0\]\s+)scan_out\s*;} $body {wire \1scan_out;} body]}
     puts stderr "eqcheck.tcl: no scan_out output in $netlist"
     exit 4
 }
+# Bond pads are drawn shapes with no function and no Liberty cell.
+regsub -all {\n\s*bondpad_70x70\s+\S+\s*\([^;]*\);} $body "" body
+
 set output [open $work/in/net.v w]
 puts -nonewline $output $header$body
 close $output
+drop_scan_out_pads $work/in/net.v
 
 if {$stages ne ""} {
     file copy $stages $work/in/stages
