@@ -2,10 +2,6 @@
 # Makefile  Build, test and sign-off targets of the redbox chip
 # ------------------------------------------------------------------------------
 
-include tools/tools.mk
-include tools/reset_xcheck.mk
-include scripts/checks.mk
-
 SHELL         := /bin/bash
 BUILD         := build
 SIGNOFF       ?= signoff
@@ -13,8 +9,14 @@ CONFIG        := signoff/redbox.toml
 THREADS       ?= 4
 RTL           := $(sort $(wildcard rtl/*.v))
 
+include tools/tools.mk
+include tools/reset_xcheck.mk
+include scripts/checks.mk
+
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
         check-floorplan check-floorplan-fault equivalence early picture route signoff views clean
+
+.DEFAULT_GOAL := all
 
 all: synth place
 
@@ -123,3 +125,19 @@ equivalence: $(BUILD)/synth/redbox.v
 
 equivalence-place: $(PLACED_DEF)
 	$(RUN_EQUIVALENCE) $(LAYOUT_RESULTS)/3_5_place_dp.v $(BUILD)/equivalence/place $(BUILD)/synth/stages
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The bench with its mutants, the flow through global placement with the
+# floorplan check, the equivalence proof of the placed netlist, the early
+# sign-off of its constraints, and the project's checks on their bad cases.
+ci:
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
+	$(MAKE) equivalence-place
+	$(MAKE) early
+	$(MAKE) check-faults
