@@ -19,8 +19,10 @@ between them. A configuration unit answers in-band configuration frames on C.
 The chip is one flat level, ``redbox``, that holds the pad ring and one instance ``u_core`` of
 ``redbox_core``. It is built in IHP SG13G2 with a core clock of 120 MHz, nine SRAMs and an
 estimated 31,000 standard cells. The parameter ``STAT_COUNTERS`` of the configuration unit sets
-the number of 32-bit statistics counters per port (12, with 8 to 16 accepted) and moves the size
-most.
+the number of 32-bit statistics counters per port (8 to 16 accepted) and moves the size most.
+It is set to 9, the value that brings the first synthesis nearest 31,000 cells: 29,962 cells at
+9 counters before the bench's fixes, and 30,748 at 9 against 31,473 at 10 after them (section 12).
+Counters 9 to 15 of the counter table are then not built, and their addresses read 0.
 
 The units are listed in the following table with their clock regions and first cell estimates.
 SRAMs, clock gates, clock muxes and synchronizers are used only through their wrappers. Measured
@@ -385,11 +387,11 @@ following table.
 ================  ====================
 State bits        Field
 ================  ====================
-8w + 0            valid
-8w + 1            seen from A
-8w + 2            seen from B
-8w + 3            seen from C
-8w + 7 to 8w + 4  epoch at insert
+8w + 7            valid
+8w + 6            seen from A
+8w + 5            seen from B
+8w + 4            seen from C
+8w + 3 to 8w + 0  epoch at insert
 ================  ====================
 
 The age of an entry is the epoch counter minus its epoch, modulo 16. An entry is live when it is
@@ -911,22 +913,22 @@ its estimate above when its run has been recorded.
 =======================================  ==================  ==========================================
 Figure                                   Estimate or target  Measured
 =======================================  ==================  ==========================================
-Cells, ring port A                       5,600               to be measured at first synthesis
-Cells, ring port B                       5,600               to be measured at first synthesis
-Cells, port C                            5,800               to be measured at first synthesis
-Cells, engine                            5,000               to be measured at first synthesis
-Cells, configuration, 12 counters        8,600               to be measured at first synthesis
-Cells, clocks and resets                 400                 to be measured at first synthesis
-Cell area with scan flops                0.69 mm2            to be measured at first synthesis
-Flops and scan chain length              none                to be measured at first synthesis
+Cells, ring port A                       5,600               5,742 (first placement run)
+Cells, ring port B                       5,600               5,689 (first placement run)
+Cells, port C                            5,800               6,868 (first placement run)
+Cells, engine                            5,000               2,488 (first placement run)
+Cells, configuration                     8,600 at 12         8,194 at 9 (first placement run)
+Cells, clocks and resets                 400                 69, and 1,698 at the SRAM pins
+Cell area with scan flops                0.69 mm2            0.650 mm2 placed (first placement run)
+Flops and scan chain length              none                6,071 flops, chains of 1,517 to 1,518
 Core and die outline                     2,340 x 1,600 um    to be measured at first synthesis
-Utilization                              54%                 to be measured at first placement
+Utilization                              54%                 53.7% (first placement run)
 CORE_CLK flops behind a gate             85% or more         to be measured after clock tree synthesis
 Insertion delays, skews, trunk arrivals  section 10.5        to be measured after clock tree synthesis
 REFCLK_C tree at both corners            1.0 to 1.8 ns       to be measured after clock tree synthesis
 SRAM read slack                          0.78 ns             to be measured after clock tree synthesis
 Hold buffer area                         below 8%            to be measured after routing
 Static IR drop per rail                  3% or less          to be measured after routing
-Decided frames per ms, workload          446.4 or more       to be measured by the workload run
-Murphi models, states and run time       under 5 minutes     to be measured at the first model run
+Decided frames per ms, workload          446.4 or more       446.4, HSR and PRP (bench at ec663ba)
+Murphi models, states and run time       under 5 minutes     1.0 and 3.0 million states, 6 and 85 s
 =======================================  ==================  ==========================================
