@@ -38,11 +38,15 @@ if { [regsub $pattern $text "\\1$route\\2" text] != 1 } {
 # A piece of the VDD grid that joins nothing
 # ==============================================================================
 
+# Found by plain string search: the grid's connection list is far too long for
+# a regular expression.
 set stripe "+ ROUTED TopMetal2 2000 + SHAPE STRIPE ( 1000000 1000000 ) ( 1005000 1000000 )\n      NEW"
-set pattern {(\n    - VDD \([^;]*?)\+ ROUTED}
-if { [regsub $pattern $text "\\1$stripe" text] != 1 } {
+set net_start [string first "\n    - VDD (" $text]
+set routed [expr { $net_start < 0 ? -1 : [string first "+ ROUTED" $text $net_start] }]
+if { $routed < 0 } {
   error "the VDD grid not found in $good_file"
 }
+set text [string replace $text $routed [expr { $routed + 7 }] $stripe]
 
 set output [open $bad_file w]
 puts -nonewline $output $text
