@@ -44,3 +44,10 @@ export SETUP_SLACK_MARGIN = 0.0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export PRE_GLOBAL_ROUTE_TCL = $(BACK_END_DIR)/route_global.tcl
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+# The fill of the GDS reads the keep-out from here.
+export PRE_FINAL_REPORT_TCL = $(BACK_END_DIR)/finish_report.tcl

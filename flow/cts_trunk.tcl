@@ -19,7 +19,7 @@ set trunk_step     700.0                  ;# um, longest wire between buffers
 set search_step     10.0                  ;# um, grid of the route search
 set turn_cost      100.0                  ;# um of wire that a bend is worth
 set balance_window   0.05                 ;# ns, spread of gate arrivals here
-set arrival_limit    1.45                 ;# ns, latest gate arrival here
+set arrival_limit    1.40                 ;# ns after the pad pin, here
 set trunk_master     sg13g2_buf_8
 set trim_masters     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gate_master      sg13g2_slgcp_1
@@ -125,11 +125,12 @@ proc nearest_placeable { x y step } {
   utl::error FLW 851 "No placeable point near $x $y."
 }
 
+# Nets take a suffix, since a netlist may not give a net and a cell one name.
 proc new_net { name } {
   global block trunk_nets
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_trunk -net ${name}_net
   lappend trunk_nets $net
   return $net
 }
@@ -433,7 +434,7 @@ foreach region $regions {
   [$gate($region) findITerm CLK] connect $branch_net($region)
 }
 
-set free_net [odb::dbNet_create $block clock_free_tap]
+set free_net [odb::dbNet_create $block clock_free_tap_net]
 $free_net setSigType CLOCK
 new_buffer clock_free_tap {*}$end(free) $branch_net(free) $free_net
 foreach iterm $free_loads {
@@ -540,27 +541,32 @@ foreach region $regions {
   $gate($region) setPlacementStatus FIRM
 }
 set_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
-set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
+set_dont_touch [get_nets [lmap net [concat $root_net $trunk_nets] { $net getName }]]
+assign_ndr -ndr clock_trunk -net [$root_net getName]
 
 # ==============================================================================
 # Report
 # ==============================================================================
 
+# Arrivals count from the clock pad's outside pin. The estimates leave some
+# room below the limit of 1.6 ns for the routed wires.
 estimate_parasitics -placement
+set pad_arrival [pin_arrival [$pad findITerm pad]]
 set earliest 1e9
 set latest   0.0
 foreach branch [concat $branches $tests] {
-  set arrival($branch) [pin_arrival [branch_end $branch]]
+  set arrival($branch) [expr { [pin_arrival [branch_end $branch]] - $pad_arrival }]
   if { $branch ni $tests } {
     set earliest [expr { min($earliest, $arrival($branch)) }]
     set latest   [expr { max($latest, $arrival($branch)) }]
   }
-  utl::info FLW 855 [format "Trunk branch %-10s %2d buffers, %6.0f um, arrival %.3f ns" \
+  utl::info FLW 855 [format "Trunk branch %-10s %2d buffers, %6.0f um, %.3f ns after the pad" \
     $branch $stages($branch) [route_length $route($branch)] $arrival($branch)]
 }
-utl::info FLW 856 [format "Gate and tap arrivals %.3f to %.3f ns, spread %.3f ns" $earliest $latest [expr { $latest - $earliest }]]
+utl::info FLW 856 [format "Gate and tap arrivals %.3f to %.3f ns after the pad, spread %.3f ns" \
+  $earliest $latest [expr { $latest - $earliest }]]
 if { $latest > $arrival_limit } {
-  utl::warn FLW 857 [format "Latest trunk arrival %.3f ns is over %.2f ns." $latest $arrival_limit]
+  utl::warn FLW 857 [format "Latest gate arrival %.3f ns after the pad is over %.2f ns." $latest $arrival_limit]
 }
 
 # ==============================================================================

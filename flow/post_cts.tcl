@@ -116,7 +116,7 @@ proc buffer_after { net name master } {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set out_net [odb::dbNet_create $block $name]
+  set out_net [odb::dbNet_create $block ${name}_net]
   $out_net setSigType CLOCK
   foreach iterm [loads $net] {
     $iterm connect $out_net
@@ -138,7 +138,7 @@ foreach inst [$block getInsts] {
     set root($region) [[$inst findITerm GCLK] getNet]
   }
 }
-set root(free) [$block findNet clock_free_tap]
+set root(free) [$block findNet clock_free_tap_net]
 set roots [concat $regions free]
 
 # ==============================================================================
@@ -214,7 +214,7 @@ foreach entry $::sram_clock_pins {
     set inst [odb::dbInst_create $block [$cell getMaster] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set out_net [odb::dbNet_create $block $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
     $out_net setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst getFirstOutput] connect $out_net
@@ -238,7 +238,7 @@ proc buffer_before { iterm name master } {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set out_net [odb::dbNet_create $block $name]
+  set out_net [odb::dbNet_create $block ${name}_net]
   $out_net setSigType CLOCK
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -367,19 +367,24 @@ set_dont_touch [get_cells [lmap inst $tree_cells { $inst getName }]]
 # Report
 # ==============================================================================
 
+# Insertion delays count from the clock pad's outside pin.
 estimate_parasitics -placement
+set pad_arrival [arrival [[$block findInst pad_core_clk] findITerm pad]]
 set all_sinks {}
 foreach name $roots {
   set sinks [tree_sinks $root($name)]
   lassign [spread $sinks] low high average
-  utl::info FLW 862 [format "Tree %-7s %5d sinks, arrival %.3f to %.3f ns, mean %.3f ns" \
-    $name [llength $sinks] $low $high $average]
+  utl::info FLW 862 [format "Tree %-7s %5d sinks, %.3f to %.3f ns after the pad, mean %.3f ns" \
+    $name [llength $sinks] [expr { $low - $pad_arrival }] [expr { $high - $pad_arrival }] \
+    [expr { $average - $pad_arrival }]]
   set all_sinks [concat $all_sinks $sinks]
 }
 lassign [spread $all_sinks] low high
-utl::info FLW 863 [format "CORE_CLK sinks %.3f to %.3f ns, skew %.3f ns" $low $high [expr { $high - $low }]]
+utl::info FLW 863 [format "CORE_CLK sinks %.3f to %.3f ns after the pad, skew %.3f ns" \
+  [expr { $low - $pad_arrival }] [expr { $high - $pad_arrival }] [expr { $high - $low }]]
 foreach { port value } [shift_means] {
-  utl::info FLW 866 [format "Port tree %-6s in scan shift, mean %.3f ns" $port $value]
+  utl::info FLW 866 [format "Port tree %-6s in scan shift, mean %.3f ns after the pad" \
+    $port [expr { $value - $pad_arrival }]]
 }
 
 # Read-data registers are the first registers that an SRAM output reaches,
@@ -426,8 +431,9 @@ foreach entry $::sram_clock_pins {
   }
   set sram_arrival [arrival $iterm]
   set earliest [lindex [spread $registers] 0]
-  utl::info FLW 864 [format "SRAM %s/%s at %.3f ns, its %d read registers from %.3f ns" \
-    $inst_name $pin_name $sram_arrival [llength $registers] $earliest]
+  utl::info FLW 864 [format "SRAM %s/%s %.3f ns after the pad, its %d read registers from %.3f ns" \
+    $inst_name $pin_name [expr { $sram_arrival - $pad_arrival }] [llength $registers] \
+    [expr { $earliest - $pad_arrival }]]
   if { $sram_arrival > $earliest } {
     incr late_srams
   }

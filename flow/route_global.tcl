@@ -1,11 +1,45 @@
 # ------------------------------------------------------------------------------
-# route_global.tcl  Modes and SRAM antenna diodes before global routing
+# route_global.tcl  Modes, port terminals and SRAM diodes before routing
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] modes.tcl]
 load_modes
 
 set block [ord::get_db_block]
+
+# ==============================================================================
+# Port terminals
+# ==============================================================================
+
+# Each port has a terminal on its bond pad and another on the thin pin strip
+# of its pad cell, which meets the bond pad only along an edge. Extraction
+# takes that strip for an open net, so only the bond pad's terminal is kept.
+set dropped 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if { [llength $pins] < 2 } {
+    continue
+  }
+  set largest {}
+  set largest_area -1
+  foreach pin $pins {
+    set area 0
+    foreach box [$pin getBoxes] {
+      set area [expr { $area + double([$box getDX]) * [$box getDY] }]
+    }
+    if { $area > $largest_area } {
+      set largest $pin
+      set largest_area $area
+    }
+  }
+  foreach pin $pins {
+    if { $pin != $largest } {
+      odb::dbBPin_destroy $pin
+      incr dropped
+    }
+  }
+}
+utl::info FLW 872 "Dropped $dropped port terminals that lie on pad cell pins."
 
 # ==============================================================================
 # SRAM antenna diodes
