@@ -50,10 +50,13 @@ export PLATFORM_TCL = $(LAYOUT_DIR)/stage.tcl
 # Floorplan
 # ==============================================================================
 
-# Core 2300 by 1600 um on whole sites and rows, die 360 um larger a side for
-# the pad ring, bond pads and seal ring.
-export DIE_AREA  = 0 0 3020.16 2320.92
-export CORE_AREA = 360.00 359.10 2660.16 1961.82
+# Outline frozen with the RTL. The floorplan holds 1,895,264 um2 of cells
+# (scan flops in) and SRAMs; 54% of the core less the 300 um keep-out asks
+# for 3,599,748 um2 of core. The height stays at 424 rows (1,602.72 um), so
+# the core is 4,679 sites (2,245.92 um) wide and starts at 54.00%. The die is
+# 360 um larger a side for the pad ring, bond pads and seal ring.
+export DIE_AREA  = 0 0 2965.92 2320.92
+export CORE_AREA = 360.00 359.10 2605.92 1961.82
 
 export FOOTPRINT_TCL      = $(LAYOUT_DIR)/pad.tcl
 export MAKE_TRACKS        = $(LAYOUT_DIR)/tracks.tcl
@@ -89,3 +92,9 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ==============================================================================
+# Clock tree, routing and finishing
+# ==============================================================================
+
+include $(LAYOUT_DIR)/back_end.mk
