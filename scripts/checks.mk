@@ -12,7 +12,8 @@ CASES          := $(CHECK_BUILD)/cases
 LAYOUT_RESULTS ?= $(BUILD)/layout/results/ihp-sg13g2/redbox/base
 CLOCK_DEF      ?= $(LAYOUT_RESULTS)/6_final.def
 ROUTED_DEF     ?= $(LAYOUT_RESULTS)/6_final.def
-FLOORPLAN_DEF  ?= $(LAYOUT_RESULTS)/2_1_floorplan.def
+FLOORPLAN_DEF  ?= $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def
+FLOW_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 SCAN_NETLIST   ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_REPORT    ?= $(LAYOUT_RESULTS)/scan_chains.txt
 IR_DIR         ?= $(BUILD)/signoff/redbox/ir
@@ -60,7 +61,7 @@ hold-check:
 	$(call run_check,DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,$(CHECK_BUILD)/hold_buffers.log)
 
 utilization-check:
-	$(call run_check,DEF=$(FLOORPLAN_DEF) UTILIZATION=$(UTILIZATION) TOLERANCE=$(TOLERANCE) $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CHECK_BUILD)/utilization.log)
+	$(call run_check,DEF=$(FLOORPLAN_DEF) CORE_AREA="$(FLOW_CORE_AREA)" UTILIZATION=$(UTILIZATION) TOLERANCE=$(TOLERANCE) $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CHECK_BUILD)/utilization.log)
 
 current-check:
 	$(call run_check,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(ROUTED_DEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv,$(CHECK_BUILD)/current_density.log)
@@ -110,7 +111,7 @@ check-cases: $(CASE_INPUTS)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=fast $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_fast.log)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,$(CASES)/gate_coverage.log)
 	$(call run_check,DEF=$(CASES)/clock_good.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,$(CASES)/hold_buffers.log)
-	$(call run_check,DEF=$(CASES)/utilization_good.def $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CASES)/utilization.log)
+	$(call run_check,DEF=$(CASES)/utilization_good.def CORE_AREA="300 300 900 701.4" $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CASES)/utilization.log)
 	$(call run_check,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(CASES)/power.def $(CASES)/ir/VDD.current.csv,$(CASES)/current_density.log)
 	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_good.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_good,$(CASES)/scan_shift.log)
 
@@ -118,7 +119,7 @@ check-faults: $(CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_tree_fault.log)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case_bad.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,gate_coverage,$(CASES)/gate_coverage_fault.log)
 	$(call expect_fail,DEF=$(CASES)/hold_bad.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/hold_buffers_fault.log)
-	$(call expect_fail,DEF=$(CASES)/clock_good.def $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,utilization,$(CASES)/utilization_fault.log)
+	$(call expect_fail,DEF=$(CASES)/clock_good.def CORE_AREA="300 300 1300 900" $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,utilization,$(CASES)/utilization_fault.log)
 	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(CASES)/power.def $(CASES)/ir_bad/VDD.current.csv,current_density,$(CASES)/current_density_fault.log)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_bad.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_bad,scan_shift,$(CASES)/scan_shift_fault.log)
 	$(call expect_fail,DEF=$(CASES)/missing.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/missing_input_fault.log)

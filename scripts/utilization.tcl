@@ -13,9 +13,14 @@ try {
   # Areas
   # ============================================================================
 
-  set core [$block getCoreArea]
-  set core_width  [expr { [$core dx] / 1000.0 }]
-  set core_height [expr { [$core dy] / 1000.0 }]
+  # The rows are cut at the keep-out and under the SRAMs, so their box can be
+  # smaller than the core: the flow's core outline is given instead.
+  if { ![info exists ::env(CORE_AREA)] || [llength $::env(CORE_AREA)] != 4 } {
+    error "CORE_AREA must give the core outline as x1 y1 x2 y2 in um"
+  }
+  lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+  set core_width  [expr { $core_x2 - $core_x1 }]
+  set core_height [expr { $core_y2 - $core_y1 }]
   if { $core_width < $keepout_size || $core_height < $keepout_size } {
     error "core $core_width x $core_height um is smaller than the keep-out"
   }
