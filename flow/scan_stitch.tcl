@@ -112,17 +112,44 @@ foreach name [array names members] {
   lappend groups [list $name [expr { $sum / [llength $members($name)] }]]
 }
 
-set order {}
+# A synchroniser's first stage is stitched right ahead of the flop it feeds,
+# so that its output still reaches that flop alone; the two travel as one unit.
+foreach inst $flops {
+  if { $first_stage($inst) } {
+    foreach iterm [[pin_net $inst Q] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set ::follower($inst) [$iterm getInst]
+      }
+    }
+    set followed($::follower($inst)) 1
+  }
+}
+
+# The hook runs inside a procedure of the flow, so the table is global.
+proc unit_of { head } {
+  set unit [list $head]
+  set inst $head
+  while { [info exists ::follower($inst)] && [lsearch -exact $unit $::follower($inst)] < 0 } {
+    set inst $::follower($inst)
+    lappend unit $inst
+  }
+  return $unit
+}
+
+set units {}
 foreach group [lsort -integer -index 1 $groups] {
   set keyed {}
   foreach inst $members([lindex $group 0]) {
+    if { [info exists followed($inst)] } {
+      continue
+    }
     lassign [$inst getLocation] x y
     set band [expr { $y / $band_height }]
     set along [expr { $band % 2 ? -$x : $x }]
     lappend keyed [list $inst $band $along]
   }
   foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend order [lindex $item 0]
+    lappend units [unit_of [lindex $item 0]]
   }
 }
 
@@ -130,22 +157,31 @@ foreach group [lsort -integer -index 1 $groups] {
 # Chains
 # ==============================================================================
 
-set total [llength $order]
-set start 0
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set length [expr { $total / $chain_count + ($chain < $total % $chain_count ? 1 : 0) }]
-  set members_of($chain) [lrange $order $start [expr { $start + $length - 1 }]]
-  incr start $length
+set total 0
+foreach unit $units {
+  incr total [llength $unit]
+}
 
-  set last [expr { $length - 1 }]
-  while { $last >= 0 && $first_stage([lindex $members_of($chain) $last]) } {
-    incr last -1
+# Chains are cut between units, as near an even share of the flops as they fall.
+set chain 0
+set members_of(0) {}
+set placed 0
+foreach unit $units {
+  set share [expr { ($chain + 1) * $total / double($chain_count) }]
+  if { $chain < $chain_count - 1 && $placed + [llength $unit] / 2.0 > $share } {
+    incr chain
+    set members_of($chain) {}
   }
-  if { $last < 0 } {
-    utl::error FLW 832 "Chain $chain holds only synchroniser first stages."
+  lappend members_of($chain) {*}$unit
+  incr placed [llength $unit]
+}
+if { $chain != $chain_count - 1 } {
+  utl::error FLW 832 "Only [expr { $chain + 1 }] chains could be filled."
+}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  if { $first_stage([lindex $members_of($chain) end]) } {
+    utl::error FLW 834 "Chain $chain ends on a synchroniser's first stage."
   }
-  set tail [lindex $members_of($chain) $last]
-  set members_of($chain) [concat [lreplace $members_of($chain) $last $last] [list $tail]]
 }
 
 # ==============================================================================

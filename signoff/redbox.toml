@@ -125,6 +125,12 @@ reason = "reset synchronizers are bypassed by rst_n in test mode"
 # Scan
 # ------------------------------------------------------------------------------
 
+# Scan chains cross between clock trees through lockup latches.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, added with the chains in layout"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
