@@ -14,7 +14,7 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture route signoff views clean
+        check-floorplan check-floorplan-fault equivalence early picture finish signoff clean
 
 .DEFAULT_GOAL := all
 
@@ -116,6 +116,28 @@ check-floorplan-fault: $(PLACED_DEF)
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$(LAYOUT_WORK)/layout.png openroad -no_init -exit scripts/layout_picture.tcl
 	cp $(LAYOUT_WORK)/layout.png doc/layout.png
+
+# Clock trees, repair, routing, GDS, seal ring and density fill
+FINAL_GDS   := $(LAYOUT_RESULTS)/6_final.gds
+FILLED      := $(LAYOUT_RESULTS)/6_final.filled
+KLAYOUT_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout
+
+$(BUILD)/stamps/finish: $(PLACED_DEF) $(wildcard flow/*.tcl) $(wildcard flow/*.mk) flow/finish_fill.py FORCE
+	$(call stamp)
+
+finish: $(FILLED)
+
+$(FILLED): $(BUILD)/stamps/finish
+	$(LAYOUT_FLOW) finish
+	cp $(FINAL_GDS) $(LAYOUT_RESULTS)/6_final_nofill.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish_fill.py \
+	    -rd gds=$(CURDIR)/$(FINAL_GDS) -rd keepout=$(CURDIR)/$(LAYOUT_RESULTS)/6_final_keepout.txt
+	touch $@
+
+# The whole sign-off run, then the project's own checks on the same layout
+signoff: $(FILLED)
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/redbox -j $(THREADS)
+	$(MAKE) checks reset-xcheck
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -687,24 +687,34 @@ stitching in layout.
 10.1 Area and outline
 ---------------------
 
-The core is sized from the macro and cell areas at a starting utilization of 54%, as derived in
-the following table. Macro sizes are from the PDK's LEF views.
+The core is sized from the macro and cell areas at a starting utilization of 54%, with the
+keep-out excluded. The RTL was frozen at the commit that fixed the outline, and the cell area is
+the one measured at the floorplan of that RTL, after the scan swap (first placement run, the
+floorplan stage's design area of 1,895,264 um2). The derivation is given in the following table.
+Macro sizes are from the PDK's LEF views.
 
-=================================  ==========================================  ==========
+=================================  ==========================================  =============
 Item                               Derivation                                  Area
-=================================  ==========================================  ==========
+=================================  ==========================================  =============
 way0 to way3                       4 x 784.48 x 191.34 um                      0.600 mm2
 state                              416.64 x 191.34 um                          0.080 mm2
 ring_a, ring_b, link_in, link_out  4 x 685.49 x 219.77 um                      0.603 mm2
-SRAMs                              sum                                         1.283 mm2
-Standard cells with scan flops     estimate for 31,000 cells                   0.69 mm2
-Placeable core                     (1.283 + 0.69) / 0.54                       3.65 mm2
-Keep-out                           300 x 300 um                                0.09 mm2
-Core                               2,340 x 1,600 um                            3.74 mm2
-Die                                core plus 360 um a side, 3,060 x 2,320 um   7.10 mm2
-=================================  ==========================================  ==========
+SRAMs                              measured                                    1,282,730 um2
+Standard cells with scan flops     measured at the floorplan                   612,534 um2
+Placeable core                     (1,282,730 + 612,534) / 0.54                3,509,748 um2
+Keep-out                           300 x 300 um                                90,000 um2
+Core area needed                   placeable core plus keep-out                3,599,748 um2
+Core height                        424 rows of 3.78 um                         1,602.72 um
+Core width                         3,599,748 / 1,602.72, rounded to 0.48 um    2,245.92 um
+Core                               2,245.92 x 1,602.72 um                      3,599,581 um2
+Starting utilization               1,895,264 / (3,599,581 - 90,000)            54.00%
+Die                                core plus 360 um a side, 2,965.92 x         6,883,663 um2
+                                   2,320.92 um
+=================================  ==========================================  =============
 
-The core outline is fixed at RTL freeze from the measured synthesis area (section 12).
+The height is set by the two SRAM bands and the logic between them, so the width takes up the
+difference. The outline is written in the flow settings (``CORE_AREA`` and ``DIE_AREA``). From
+the freeze on, a change of the RTL needs a reason from a report, a review or a failing test.
 
 10.2 Macro placement
 --------------------
@@ -921,7 +931,7 @@ Cells, configuration                     8,600 at 12         8,194 at 9 (first p
 Cells, clocks and resets                 400                 69, and 1,698 at the SRAM pins
 Cell area with scan flops                0.69 mm2            0.650 mm2 placed (first placement run)
 Flops and scan chain length              none                6,071 flops, chains of 1,517 to 1,518
-Core and die outline                     2,340 x 1,600 um    to be measured at first synthesis
+Core and die outline                     2,340 x 1,600 um    2,245.92 x 1,602.72 um core, 6,883,663 um2 die, frozen (section 10.1)
 Utilization                              54%                 53.7% (first placement run)
 CORE_CLK flops behind a gate             85% or more         to be measured after clock tree synthesis
 Insertion delays, skews, trunk arrivals  section 10.5        to be measured after clock tree synthesis
