@@ -18,6 +18,15 @@ placement. Area is standard-cell area without the nine SRAMs and the pads.
 Run                         Commit     Stage reached        WNS ns   TNS ns   Hold ns   Overflow  DRC    Cell area um2
 ==========================  =========  ===================  =======  =======  ========  ========  =====  ==============
 first-placement_            ec663ba    global placement     +0.30    0.00     n/a       n/a       n/a    649,588
+first-full-pass_            20d4790    GDS, whole sign-off  +0.402   0.00     +0.057    802       1      709,037
 ==========================  =========  ===================  =======  =======  ========  ========  =====  ==============
 
+The first placement was timed with ideal clocks and estimated parasitics.
+The first full pass was timed by the sign-off run after extraction, worst
+over both modes and both corners; its overflow is the global route's last
+iteration (tracks); its router DRC count was 0, and the kit's deck found one
+counted marker (TM2.bR) before the run was stopped in its last extra-rule
+part.
+
 .. _first-placement: first-placement.rst
+.. _first-full-pass: first-full-pass.rst
