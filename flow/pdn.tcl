@@ -23,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 may cross it.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
