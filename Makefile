@@ -14,7 +14,7 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture finish signoff clean
+        check-floorplan check-floorplan-fault equivalence early picture finish signoff views clean
 
 .DEFAULT_GOAL := all
 
@@ -138,6 +138,34 @@ $(FILLED): $(BUILD)/stamps/finish
 signoff: $(FILLED)
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/redbox -j $(THREADS)
 	$(MAKE) checks reset-xcheck
+
+# Hand-off views of the signed-off layout, with the parasitics of the whole
+# sign-off run
+VIEWS := $(BUILD)/views
+
+views: $(FILLED)
+	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "views: run make signoff first"; exit 1; }
+	@test -f $(CHECK_BUILD)/clock_tree_slow.log -a -f $(CHECK_BUILD)/clock_tree_fast.log \
+	  || { echo "views: run make checks first"; exit 1; }
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $(VIEWS)/redbox.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/redbox.v
+	cp $(LAYOUT_RESULTS)/redbox_pads.txt $(VIEWS)/redbox_pads.txt
+	cp $(SPEF_slow) $(VIEWS)/redbox_slow.spef
+	cp $(SPEF_fast) $(VIEWS)/redbox_fast.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	DEF=$(ROUTED_DEF) LEF_OUT=$(VIEWS)/redbox.lef $(CHECK_OPENROAD) -exit -no_init scripts/views.tcl > $(VIEWS)/lef.log 2>&1 \
+	  || { tail -5 $(VIEWS)/lef.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+	  spef=$(SPEF_slow); test $$corner = fast && spef=$(SPEF_fast); \
+	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner LIBERTY_OUT=$(VIEWS)/redbox_$${mode}_$$corner.lib \
+	    $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	for corner in slow fast; do \
+	  grep '^trunk ' $(CHECK_BUILD)/clock_tree_$$corner.log | sed "s/^trunk /$$corner /"; \
+	done > $(VIEWS)/gate_arrivals.txt
+	ls -l $(VIEWS)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

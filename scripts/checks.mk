@@ -16,9 +16,13 @@ FLOORPLAN_DEF  ?= $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def
 FLOW_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 SCAN_NETLIST   ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_REPORT    ?= $(LAYOUT_RESULTS)/scan_chains.txt
-IR_DIR         ?= $(BUILD)/signoff/redbox/ir
-SPEF_slow      ?=
-SPEF_fast      ?=
+IR_DIR         ?= $(SIGNOFF_DIR)/ir
+# The clock and gate checks time the layout with the parasitics that the
+# whole sign-off run extracted (slow: maximum RC, fast: minimum RC). They fail
+# when those files are missing; estimates from placement serve only the cases.
+SIGNOFF_DIR    ?= $(BUILD)/signoff/redbox
+SPEF_slow      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+SPEF_fast      ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 UTILIZATION    ?= 54
 TOLERANCE      ?= 2
 
