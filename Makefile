@@ -14,7 +14,7 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture finish signoff views clean
+        check-floorplan check-floorplan-fault equivalence early picture finish eco signoff views clean
 
 .DEFAULT_GOAL := all
 
@@ -79,6 +79,7 @@ clean:
 LAYOUT_WORK := $(BUILD)/layout
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/redbox/base
 PLACED_DEF  := $(LAYOUT_RESULTS)/3_5_place_dp.def
+LAYOUT_TCL  := $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl))
 
 # The flow's own make runs one stage at a time; it fails on its SDC copies
 # when run in parallel.
@@ -86,7 +87,7 @@ LAYOUT_FLOW  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
                WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/redbox.v \
                NUM_CORES=$(THREADS)
 
-$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(wildcard flow/*.tcl) flow/config.mk constraints/func.sdc FORCE
+$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(LAYOUT_TCL) flow/config.mk constraints/func.sdc FORCE
 	$(call stamp)
 
 floorplan: $(BUILD)/synth/redbox.v
@@ -122,7 +123,7 @@ FINAL_GDS   := $(LAYOUT_RESULTS)/6_final.gds
 FILLED      := $(LAYOUT_RESULTS)/6_final.filled
 KLAYOUT_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout
 
-$(BUILD)/stamps/finish: $(PLACED_DEF) $(wildcard flow/*.tcl) $(wildcard flow/*.mk) flow/finish_fill.py FORCE
+$(BUILD)/stamps/finish: $(PLACED_DEF) $(LAYOUT_TCL) $(wildcard flow/*.mk) flow/finish_fill.py FORCE
 	$(call stamp)
 
 finish: $(FILLED)
@@ -133,6 +134,19 @@ $(FILLED): $(BUILD)/stamps/finish
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish_fill.py \
 	    -rd gds=$(CURDIR)/$(FINAL_GDS) -rd keepout=$(CURDIR)/$(LAYOUT_RESULTS)/6_final_keepout.txt
 	touch $@
+
+# Repair of what sign-off still fails, on the routed database with the whole
+# sign-off run's parasitics, as the flow variant eco with its own GDS and fill
+ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/redbox/eco
+
+eco: $(FILLED)
+	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "eco: run make signoff first"; exit 1; }
+	$(LAYOUT_FLOW) FLOW_VARIANT=eco ECO_DATABASE=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.odb \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(SPEF_slow) ECO_SPEF_FAST=$(CURDIR)/$(SPEF_fast) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish_fill.py \
+	    -rd gds=$(CURDIR)/$(ECO_RESULTS)/6_final.gds -rd keepout=$(CURDIR)/$(ECO_RESULTS)/6_final_keepout.txt
 
 # The whole sign-off run, then the project's own checks on the same layout
 signoff: $(FILLED)

@@ -2,11 +2,9 @@
 # eco.tcl  Timing repair on the routed database
 # ------------------------------------------------------------------------------
 
-# Run through the flow's own shell so that its settings are set, with a flow
-# variant of its own, for example:
-#   make ... FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl
-# It writes 6_1_fill.odb and .sdc of that variant, from which the flow's final
-# report and GDS steps go on as usual.
+# Run by make eco through the flow's own shell, so that its settings are set,
+# as the flow variant eco. It writes 6_1_fill.odb and .sdc of that variant,
+# from which the flow's final report and GDS steps go on as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] modes.tcl]
 
@@ -87,9 +85,15 @@ foreach inst [$block getInsts] {
   set status([$inst getName]) [$inst getPlacementStatus]
 }
 
-repair_design
+# Only what sign-off would fail is repaired: no margin is asked for by
+# default, and the electrical repair, which also buffers against crosstalk
+# that no limit covers, runs only when asked.
+set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0 }]
+if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
+  repair_design
+}
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $eco_hold_margin
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
