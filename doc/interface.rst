@@ -117,8 +117,8 @@ Address   Name          Access              Reset value
 0x30 + n  COUNT_C_n     RO, a write clears  0x00000000
 ========  ============  ==================  ========================
 
-Counter n exists for n below ``STAT_COUNTERS`` (12 as built, so 0x1C to 0x1F, 0x2C to 0x2F and
-0x3C to 0x3F read 0).
+Counter n exists for n below ``STAT_COUNTERS`` (9 as built, so 0x19 to 0x1F, 0x29 to 0x2F and
+0x39 to 0x3F read 0).
 
 2.2 Bit fields
 --------------

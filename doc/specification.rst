@@ -716,6 +716,16 @@ The height is set by the two SRAM bands and the logic between them, so the width
 difference. The outline is written in the flow settings (``CORE_AREA`` and ``DIE_AREA``). From
 the freeze on, a change of the RTL needs a reason from a report, a review or a failing test.
 
+The changes made since the freeze are given in the following table.
+
+==================  ==============================================  ========================================
+Unit                Change                                          Reason
+==================  ==============================================  ========================================
+``copy_engine``     A copy starts only once the descriptor of the   Failing testbench case
+                    frame before has been pushed into the           ``link_out_overload`` (RedBox Testbench
+                    descriptor FIFO of ``link_out``                 Notes, section 8)
+==================  ==============================================  ========================================
+
 10.2 Macro placement
 --------------------
 
