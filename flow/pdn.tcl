@@ -28,7 +28,10 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.6  -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 3.6  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+
+# TopMetal2 keeps 5 um from the 10 um ring wherever they run side by side
+# (TM2.bR). An offset of 13.6 left the last stripe 4.2 um below the north ring.
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.6  -pitch 75.6 -offset 10.0 -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
