@@ -46,8 +46,16 @@ metals = {
 
 # Activ and GatPoly fill stand only outside every cell, so their distance to
 # a cell's edge covers the spacing rules to the cell's own devices and wells.
-activ_fill   = ((1, 22), 3.4, 3.4, 1.6)
-gatpoly_fill = ((5, 22), 5.0, 1.4, 1.1)
+# They are laid as one tile: a GatPoly bar across each Activ square, ending
+# 0.3 um beyond it on both sides, since a GatPoly fill edge that ends over
+# Activ fill, or less than 0.18 um past it, breaks GFil.j.
+activ_filler   = (1, 22)
+gatpoly_filler = (5, 22)
+device_tile = {
+    "activ":   (0.3, 0.0, 3.7, 3.4),
+    "gatpoly": (0.0, 1.0, 4.0, 2.4),
+}
+device_pitch = (5.0, 5.0)
 device_clearance = 1.5
 
 seal_layer = layout.layer(39, 0)
@@ -149,9 +157,19 @@ cells = outlines(device_clearance)
 device_area = inside - keepout - cells
 print(f"finish_fill.py: inside {inside.area() * dbu * dbu:.0f} um2, free of cells {device_area.area() * dbu * dbu:.0f} um2")
 
-for name, (layer, width_um, height_um, space) in (("activ", activ_fill), ("gatpoly", gatpoly_fill)):
-    count = fill(name, layer, device_area, ((width_um, height_um),), space)
-    print(f"finish_fill.py: {count} {name} fill shapes")
+pattern = layout.create_cell("fill_device")
+for name, layer in (("activ", activ_filler), ("gatpoly", gatpoly_filler)):
+    pattern.shapes(layout.layer(*layer)).insert(db.Box(*[um(value) for value in device_tile[name]]))
+host = layout.create_cell("fill_device_host")
+host.fill_region(device_area, pattern.cell_index(), db.Box(0, 0, um(device_pitch[0]), um(device_pitch[1])),
+                 None, None, db.Vector(0, 0), None)
+for name, layer in (("activ", activ_filler), ("gatpoly", gatpoly_filler)):
+    shapes = db.Region(host.begin_shapes_rec(layout.layer(*layer)))
+    shapes.merged_semantics = False
+    top.shapes(layout.layer(*layer)).insert(shapes)
+    print(f"finish_fill.py: {shapes.count()} {name} fill shapes")
+host.delete()
+pattern.delete()
 
 for name, (drawn, filler, sizes, space, clearance) in metals.items():
     area = inside - blocked(layout.layer(*drawn), clearance)
@@ -160,7 +178,7 @@ for name, (drawn, filler, sizes, space, clearance) in metals.items():
     count = fill(name.lower(), filler, area, sizes, space)
     print(f"finish_fill.py: {count} {name} fill shapes")
 
-for name, (drawn, filler) in (("Activ", ((1, 0), (1, 22))), ("GatPoly", ((5, 0), (5, 22))),
+for name, (drawn, filler) in (("Activ", ((1, 0), activ_filler)), ("GatPoly", ((5, 0), gatpoly_filler)),
                                *((name, values[:2]) for name, values in metals.items())):
     print(f"finish_fill.py: {name} density {100 * density(drawn, filler):.1f} %")
 
