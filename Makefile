@@ -148,10 +148,12 @@ eco: $(FILLED)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish_fill.py \
 	    -rd gds=$(CURDIR)/$(ECO_RESULTS)/6_final.gds -rd keepout=$(CURDIR)/$(ECO_RESULTS)/6_final_keepout.txt
 
-# The whole sign-off run, then the project's own checks on the same layout
+# The whole sign-off run, which records its figures in runs/signoff.csv, then
+# the project's own checks on the same layout, which run whatever the verdict
 signoff: $(FILLED)
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/redbox -j $(THREADS)
-	$(MAKE) checks reset-xcheck
+	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/redbox -j $(THREADS); status=$$?; \
+	  $(MAKE) checks reset-xcheck || status=1; \
+	  exit $$status
 
 # Hand-off views of the signed-off layout, with the parasitics of the whole
 # sign-off run

@@ -14,19 +14,23 @@ read with OpenSTA from the run's DEF and ``constraints/func.sdc``; before the
 clock tree the clocks are ideal and the parasitics are estimated from the
 placement. Area is standard-cell area without the nine SRAMs and the pads.
 
-==========================  =========  ===================  =======  =======  ========  ========  =====  ==============
-Run                         Commit     Stage reached        WNS ns   TNS ns   Hold ns   Overflow  DRC    Cell area um2
-==========================  =========  ===================  =======  =======  ========  ========  =====  ==============
-first-placement_            ec663ba    global placement     +0.30    0.00     n/a       n/a       n/a    649,588
-first-full-pass_            20d4790    GDS, whole sign-off  +0.402   0.00     +0.057    802       1      709,037
-==========================  =========  ===================  =======  =======  ========  ========  =====  ==============
+==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
+Run                         Commit     Stage reached        WNS ns   TNS ns   Hold ns   Overflow  DRC     Cell area um2
+==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
+first-placement_            ec663ba    global placement     +0.30    0.00     n/a       n/a       n/a     649,588
+first-full-pass_            20d4790    GDS, whole sign-off  +0.402   0.00     +0.057    802       1       709,037
+second-full-pass_           a9c9c6e    GDS, whole sign-off  +0.687   0.00     +0.043    78        64,885  708,066
+==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
 The first full pass was timed by the sign-off run after extraction, worst
 over both modes and both corners; its overflow is the global route's last
 iteration (tracks); its router DRC count was 0, and the kit's deck found one
 counted marker (TM2.bR) before the run was stopped in its last extra-rule
-part.
+part. The second full pass ran the DRC check to its end, with 64,884
+GFil.j markers from the fill and the one TM2.bR marker, now placed at the
+north ring's last stripe.
 
 .. _first-placement: first-placement.rst
 .. _first-full-pass: first-full-pass.rst
+.. _second-full-pass: second-full-pass.rst
