@@ -3,9 +3,9 @@
    second-full-pass.rst  Second pass to GDS and whole sign-off run
    -----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Second pass to GDS and a whole sign-off run
-==========================================
+===========================================
 
 The chip was laid out again at commit ``a9c9c6e``, with the scan stitch and
 lockup latch fixes of the first pass and the core supply ring spaced 5 um
