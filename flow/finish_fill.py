@@ -48,12 +48,13 @@ metals = {
 # a cell's edge covers the spacing rules to the cell's own devices and wells.
 # They are laid as one tile: a GatPoly bar across each Activ square, ending
 # 0.3 um beyond it on both sides, since a GatPoly fill edge that ends over
-# Activ fill, or less than 0.18 um past it, breaks GFil.j.
+# Activ fill, or less than 0.18 um past it, breaks GFil.j. The bar is 2.4 um
+# tall, since a 1.4 um bar left GatPoly at 14.0% against the 15% of GFil.g.
 activ_filler   = (1, 22)
 gatpoly_filler = (5, 22)
 device_tile = {
     "activ":   (0.3, 0.0, 3.7, 3.4),
-    "gatpoly": (0.0, 1.0, 4.0, 2.4),
+    "gatpoly": (0.0, 0.5, 4.0, 2.9),
 }
 device_pitch = (5.0, 5.0)
 device_clearance = 1.5
