@@ -32,9 +32,11 @@ export CTS_BUF_DISTANCE = 500
 # Timing repair
 # ==============================================================================
 
-# SRAM inputs need the hold margin at the fast corner.
+# SRAM inputs need the hold margin at the fast corner. Without a setup margin
+# the repair stopped at +0.014 ns after extraction, on an engine path whose
+# one-size inverters drove long wires.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.3
 
 # ==============================================================================
 # Routing
