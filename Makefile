@@ -139,7 +139,8 @@ $(FILLED): $(BUILD)/stamps/finish
 # sign-off run's parasitics, as the flow variant eco with its own GDS and fill
 ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/redbox/eco
 
-eco: $(FILLED)
+eco:
+	@test -f $(FILLED) || { echo "eco: run make finish and make signoff first"; exit 1; }
 	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "eco: run make signoff first"; exit 1; }
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco ECO_DATABASE=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.odb \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(SPEF_slow) ECO_SPEF_FAST=$(CURDIR)/$(SPEF_fast) \
@@ -156,10 +157,12 @@ signoff: $(FILLED)
 	  exit $$status
 
 # Hand-off views of the signed-off layout, with the parasitics of the whole
-# sign-off run
+# sign-off run. Like eco, it takes the layout as it stands and never remakes
+# it, so that the views stay those of the layout signed off.
 VIEWS := $(BUILD)/views
 
-views: $(FILLED)
+views:
+	@test -f $(FILLED) || { echo "views: run make finish and make signoff first"; exit 1; }
 	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "views: run make signoff first"; exit 1; }
 	@test -f $(CHECK_BUILD)/clock_tree_slow.log -a -f $(CHECK_BUILD)/clock_tree_fast.log \
 	  || { echo "views: run make checks first"; exit 1; }
