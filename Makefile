@@ -54,7 +54,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 unit:
-	$(MAKE) -C tb/unit
+	$(MAKE) -C tb/unit config port_c ring_port engine
 
 model:
 	$(MAKE) -C model
