@@ -69,17 +69,17 @@ R8        Enable flops on the trunk at 1.6 ns   High      Enables come from leaf
           0.9 to 1.5 ns of skew against the               clock-gating check without exception  synthesis and the
           limit of 0.6 ns.                                (10.5, 11.2).                         gating checks at the
                                                                                                 slow corner (run
-                                                                                                first-full-pass)
+                                                                                                fourth-full-pass)
 R9        Upright SRAMs had their vertical      Medium    SRAMs keep N, FS, FN or S, and the    check_power_grid and
           Metal4 supply pins parallel to the              engine became a north band of two     the floorplan check of
           horizontal Metal5 stripes and would             rows (10.2).                          orientations, and
           have been left unpowered.                                                             sign-off grid (run
-                                                                                                first-full-pass)
+                                                                                                fourth-full-pass)
 R10       With a very short REFCLK_C tree the   Medium    The REFCLK_C tree is kept between     RMII min-delay reports
           RMII output path summed to about                1.0 and 1.8 ns at the slow corner,    at both corners
           1.90 ns at the fast corner against              with about 0.3 ns of delay on the     (sign-off slack and
           2.05 ns. Input hold at the slow                 RMII outputs (11.3).                  the clock tree script,
-                                                                                                run first-full-pass)
+                                                                                                run fourth-full-pass)
           corner allows no more than about 2
           ns of tree.
 R11       The 2P macro's clock-to-output with   Medium    Read data is registered at the pins,  SRAM setup reports
@@ -87,7 +87,7 @@ R11       The 2P macro's clock-to-output with   Medium    Read data is registere
           a late SRAM clock within the skew               SRAM clock pin arrive no later than   synthesis
           limit leaves 0.18 ns.                           its read-data flops (11.1).           (sign-off slack and
                                                                                                 the clock tree script,
-                                                                                                run first-full-pass)
+                                                                                                run fourth-full-pass)
 R12       Lesser points: mode and node address  Low       Mode and address are latched per      registers, resets, the
           not latched per frame, valid bits               frame. The table is cleared before    four-state reset
           unknown after reset, no start for               the first grant, with the ports in    simulation,

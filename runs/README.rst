@@ -21,6 +21,7 @@ first-placement_            ec663ba    global placement     +0.30    0.00     n/
 first-full-pass_            20d4790    GDS, whole sign-off  +0.402   0.00     +0.057    802       1       709,037
 second-full-pass_           a9c9c6e    GDS, whole sign-off  +0.687   0.00     +0.043    78        64,885  708,066
 third-full-pass_            f2af91c    GDS, whole sign-off  +0.014   0.00     +0.069    2         0       703,817
+fourth-full-pass_           dabb46e    GDS, whole sign-off  +0.571   0.00     +0.063    2         0       705,867
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -31,9 +32,13 @@ counted marker (TM2.bR) before the run was stopped in its last extra-rule
 part. The second full pass ran the DRC check to its end, with 64,884
 GFil.j markers from the fill and the one TM2.bR marker, now placed at the
 north ring's last stripe. The third full pass passed DRC with the extra
-rules and ended in SIGNOFF OPEN.
+rules and ended in SIGNOFF OPEN, as did the fourth, whose timing repair
+kept a setup margin. ``signoff.csv`` is generated: ``make signoff`` has the
+sign-off run write it (``--record``), and it holds the figures of the fourth
+run, against which later runs are compared.
 
 .. _first-placement: first-placement.rst
 .. _first-full-pass: first-full-pass.rst
 .. _second-full-pass: second-full-pass.rst
 .. _third-full-pass: third-full-pass.rst
+.. _fourth-full-pass: fourth-full-pass.rst
