@@ -46,7 +46,7 @@ The other checks passed: lock, design, size, antenna, placement, grid,
 equiv, bench, parasitics, electrical, corners, coverage, constrained,
 clocks, sdc, exceptions, rtl, macros, gatesim and power.
 
-The DRC check had not ended when the session closed, so the run has no
+The DRC check had not ended when the run was stopped, so the run has no
 verdict. Its decks that had ended (front end, back end, wells, density and
 five of the six extra-rule parts) found one marker that counts, ``TM2.bR`` on
 the core supply ring of TopMetal2, and 933 ``Pad.fR`` markers where the kit's
