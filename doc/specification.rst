@@ -663,6 +663,16 @@ leaves reset two edges of its own clock later and takes the next frame whose sta
 ``rx_dv`` (``crs_dv`` on C) has been low, so a frame in progress at the release is ignored. A
 request raised in the first cycle after ``table_clear_done`` rises is granted as usual.
 
+The transmit MAC of X also leaves reset at the second rising edge of its own clock (TX_CLK on A and
+B, REF_CLK on C) after ``port_reset_X`` falls. Its copy of the transmit FIFO's write pointer passes
+a two-flop synchronizer that is reset with the MAC, so a word written while the MAC is in reset is
+seen at the second edge after the MAC leaves reset, and a word written later at the second edge
+after the write. The MAC leaves its idle state at the next edge and raises ``tx_en`` one edge after
+that. The first ``tx_en`` after a release therefore rises no earlier than the sixth rising edge of
+the transmit clock after ``port_reset_X`` falls, and never earlier than the fourth edge after its
+first word is written. Each edge in these counts is a settling time of a crossing and must not be
+shortened.
+
 9.5 Modes
 ---------
 
