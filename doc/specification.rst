@@ -777,6 +777,12 @@ North  clock, reset, test, scan  12           18    30
 Total                            48           72    102
 =====  ========================  ===========  ====  =====
 
+Bonding is on the bond pads, 70 by 70 um of TopMetal2 just outside each pad cell, and the pad
+order of the hand-off gives each bond pad's centre. A signal port's terminal is the Metal5 shape
+of its pad cell's ``pad`` pin, the 70 by 3 um strip along the cell's outer edge that the pin
+carries from Metal2 to TopMetal2, so that no signal pin lies above Metal5. A supply port's
+terminal is its bond pad.
+
 10.4 Power grid
 ---------------
 
@@ -841,10 +847,20 @@ Wire and setup of the read-data flop                         -0.22
 Left                                                         0.78
 ===========================================================  ======
 
-A late SRAM clock within the skew limit of 0.6 ns would leave 0.18 ns, so the clock script makes
-each SRAM clock pin arrive no later than its read-data flops. The four-way compare then starts
-from registered data and fits in one cycle if the key is broadcast from registers along the
-engine channel.
+A late SRAM clock within the skew limit of 0.6 ns would leave 0.18 ns, so each SRAM clock pin
+leads its read-data flops. The four-way compare then starts from registered data and fits in one
+cycle if the key is broadcast from registers along the engine channel.
+
+The lead is planned at 0.15 ns with placement estimates at the slow corner, and the clock script
+hangs an SRAM that falls short one buffer, or one pair of inverters, higher in its branch. After
+extraction the lead must be at least 0.05 ns at the slow corner and 0.02 ns at the fast corner. The
+lead costs only slack that is not needed. In the run record "Fourth pass to GDS and a whole
+sign-off run" the read paths had 0.49 to 0.88 ns of setup slack at the slow corner and 2.2 ns of
+hold slack at the fast corner, and the write paths had 3.5 ns or more of setup slack, so a lead of
+several tenths of a nanosecond would still pass. The placement estimate put link_in's lead 80 ps
+above the extracted 6 ps of that run, the largest difference seen, so a planned 0.15 ns keeps the
+bound of 0.05 ns over trees. Tree delays at the fast corner are about 0.45 of those at the slow
+corner, which gives the fast bound.
 
 11.2 Gate enables
 -----------------

@@ -87,6 +87,12 @@ $(CASES)/clock_bad.def: tests/cases/clock_case_bad.v tests/cases/place_case.tcl
 	@mkdir -p $(CASES)
 	CASE=$< OUT=$@ $(PLACE_CASE) > $(CASES)/clock_bad.log 2>&1
 
+# Read flops one buffer earlier, so that the SRAM leads them by only about
+# 10 ps at the fast corner
+$(CASES)/clock_lead.def: tests/cases/clock_case_lead.v tests/cases/place_case.tcl
+	@mkdir -p $(CASES)
+	CASE=$< OUT=$@ $(PLACE_CASE) > $(CASES)/clock_lead.log 2>&1
+
 # A large hold margin makes the resizer add far too many hold cells.
 $(CASES)/hold_bad.def: tests/cases/clock_case_good.v tests/cases/place_case.tcl tests/cases/clock_case.sdc
 	@mkdir -p $(CASES)
@@ -107,7 +113,7 @@ $(CASES)/ir_bad/VDD.current.csv: $(CASES)/ir/VDD.current.csv tests/cases/scale_c
 	@mkdir -p $(dir $@)
 	$(CHECK_PYTHON) tests/cases/scale_currents.py $< $@ 100
 
-CASE_INPUTS := $(CASES)/clock_good.def $(CASES)/clock_bad.def $(CASES)/hold_bad.def $(CASES)/utilization_good.def \
+CASE_INPUTS := $(CASES)/clock_good.def $(CASES)/clock_bad.def $(CASES)/clock_lead.def $(CASES)/hold_bad.def $(CASES)/utilization_good.def \
                $(CASES)/power.def $(CASES)/ir/VDD.current.csv $(CASES)/ir_bad/VDD.current.csv
 
 check-cases: $(CASE_INPUTS)
@@ -121,6 +127,7 @@ check-cases: $(CASE_INPUTS)
 
 check-faults: $(CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_tree_fault.log)
+	$(call expect_fail,DEF=$(CASES)/clock_lead.def SDC=tests/cases/clock_case.sdc CORNER=fast $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_lead_fault.log)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case_bad.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,gate_coverage,$(CASES)/gate_coverage_fault.log)
 	$(call expect_fail,DEF=$(CASES)/hold_bad.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/hold_buffers_fault.log)
 	$(call expect_fail,DEF=$(CASES)/clock_good.def CORE_AREA="300 300 1300 900" $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,utilization,$(CASES)/utilization_fault.log)

@@ -21,6 +21,7 @@ try {
   set port_insertion_max 3.5
   set port_skew_max      0.5
   set refclk_window      {1.0 1.8}
+  set sram_lead_min      [dict get {slow 0.05 fast 0.02} $corner]
 
   # Tree figures are nominal, so the constraints' OCV derates are taken off.
   unset_timing_derate
@@ -210,8 +211,8 @@ try {
     puts [format "sram      %-40s clock %5.3f ns   %3d read flops from %5.3f ns   lead %6.3f ns" \
       [get_full_name $read_pin] [expr { $sram_arrival - $origin($core_clock) }] [llength $flops] \
       [expr { $earliest - $origin($core_clock) }] $lead]
-    if { $lead < 0 } {
-      lappend failures [format "%s clocked %.3f ns after its read data flops" $name [expr { -$lead }]]
+    if { $lead < $sram_lead_min } {
+      lappend failures [format "%s leads its read data flops by %.3f ns, under %.2f" $name $lead $sram_lead_min]
     }
   }
 
