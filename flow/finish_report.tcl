@@ -1,6 +1,15 @@
 # ------------------------------------------------------------------------------
-# finish_report.tcl  Keep-out boxes for the density fill
+# finish_report.tcl  Final report modes and keep-out boxes for the fill
 # ------------------------------------------------------------------------------
+
+# Both modes
+
+# The final report times the functional mode with its own constraint file and
+# the shift mode with the shift file, as sign-off does.
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+
+# Keep-out boxes
 
 # The final DEF loses the routing obstructions, so those on Metal1, which mark
 # the keep-out, are written out here. The fill of the GDS leaves them empty
