@@ -359,33 +359,9 @@ foreach name $roots {
 }
 balance $tests [lindex [spread $all_sinks] 2] shift_means pad_test
 
-# The whole tree is held from here on, so that timing repair does not undo
-# the balance.
-set_dont_touch [get_cells [lmap inst $tree_cells { $inst getName }]]
-
 # ==============================================================================
-# Report
+# SRAM clock lead
 # ==============================================================================
-
-# Insertion delays count from the clock pad's outside pin.
-estimate_parasitics -placement
-set pad_arrival [arrival [[$block findInst pad_core_clk] findITerm pad]]
-set all_sinks {}
-foreach name $roots {
-  set sinks [tree_sinks $root($name)]
-  lassign [spread $sinks] low high average
-  utl::info FLW 862 [format "Tree %-7s %5d sinks, %.3f to %.3f ns after the pad, mean %.3f ns" \
-    $name [llength $sinks] [expr { $low - $pad_arrival }] [expr { $high - $pad_arrival }] \
-    [expr { $average - $pad_arrival }]]
-  set all_sinks [concat $all_sinks $sinks]
-}
-lassign [spread $all_sinks] low high
-utl::info FLW 863 [format "CORE_CLK sinks %.3f to %.3f ns after the pad, skew %.3f ns" \
-  [expr { $low - $pad_arrival }] [expr { $high - $pad_arrival }] [expr { $high - $low }]]
-foreach { port value } [shift_means] {
-  utl::info FLW 866 [format "Port tree %-6s in scan shift, mean %.3f ns after the pad" \
-    $port [expr { $value - $pad_arrival }]]
-}
 
 # Read-data registers are the first registers that an SRAM output reaches,
 # through the wrapper's hold multiplexer. Their clock must come no earlier than
@@ -418,6 +394,136 @@ proc read_registers { inst port } {
     set nets $next
   }
   return [lsort -unique $registers]
+}
+
+# Each SRAM clock must lead its read registers by the planned lead, with the
+# placement estimates at the slow corner. An SRAM short of it is hung one
+# buffer, or one pair of inverters, higher in its copied branch until it has
+# the lead. The lead only takes slack from the write paths, which have over
+# 3 ns to spare, and from the read path's hold, which has 2 ns.
+set sram_lead 0.15                          ;# ns
+
+proc measured_lead { entry } {
+  global block
+  lassign $entry inst_name pin_name
+  set inst      [$block findInst $inst_name]
+  set iterm     [$inst findITerm $pin_name]
+  set registers [read_registers $inst [string index $pin_name 0]]
+  if { ![llength $registers] } {
+    return 1e9
+  }
+  return [expr { [lindex [spread $registers] 0] - [arrival $iterm] }]
+}
+
+proc copied_driver { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match clock_sram_* [[$driver getInst] getName]] } {
+    return {}
+  }
+  return [$driver getInst]
+}
+
+proc hang_higher { entry max_fanout } {
+  global block tree_cells
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net   [$iterm getNet]
+  set last  [copied_driver $net]
+
+  # Copied cells are taken off, a buffer or a pair of inverters at a time.
+  if { $last != {} } {
+    set removed [list $last]
+    if { [string match *_inv_* [[$last getMaster] getName]] } {
+      set above [copied_driver [[$last findITerm A] getNet]]
+      if { $above == {} } {
+        return 0
+      }
+      lappend removed $above
+    }
+    set upper_net [[[lindex $removed end] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper_net
+    foreach cell $removed {
+      set tree_cells [lsearch -all -inline -not -exact $tree_cells $cell]
+      set out_net [output_net $cell]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out_net
+    }
+    return 1
+  }
+
+  # On the tree itself, the pin moves above a buffer or a pair of inverters
+  # whose input net has a free load.
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+    return 0
+  }
+  set first [$driver getInst]
+  set upper_net [[$first findITerm A] getNet]
+  if { [string match *_inv_* [[$first getMaster] getName]] } {
+    set driver [$upper_net getFirstOutput]
+    if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if { [llength [loads $upper_net]] >= $max_fanout } {
+    return 0
+  }
+  set held_lower [$net isDoNotTouch]
+  set held_upper [$upper_net isDoNotTouch]
+  $net setDoNotTouch 0
+  $upper_net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $upper_net
+  $net setDoNotTouch $held_lower
+  $upper_net setDoNotTouch $held_upper
+  return 1
+}
+
+estimate_parasitics -placement
+foreach entry $::sram_clock_pins {
+  set lead [measured_lead $entry]
+  if { $lead > 1e6 } {
+    continue
+  }
+  while { $lead < $sram_lead && [hang_higher $entry $max_fanout] } {
+    estimate_parasitics -placement
+    set lead [measured_lead $entry]
+  }
+  utl::info FLW 867 [format "SRAM %s lead %.3f ns over its read registers, planned %.3f ns" \
+    [lindex $entry 0] $lead $sram_lead]
+  if { $lead < $sram_lead } {
+    utl::warn FLW 868 "SRAM [lindex $entry 0] cannot be hung higher and leads by only [format %.3f $lead] ns."
+  }
+}
+
+# The whole tree is held from here on, so that timing repair does not undo
+# the balance.
+set_dont_touch [get_cells [lmap inst $tree_cells { $inst getName }]]
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
+# Insertion delays count from the clock pad's outside pin.
+estimate_parasitics -placement
+set pad_arrival [arrival [[$block findInst pad_core_clk] findITerm pad]]
+set all_sinks {}
+foreach name $roots {
+  set sinks [tree_sinks $root($name)]
+  lassign [spread $sinks] low high average
+  utl::info FLW 862 [format "Tree %-7s %5d sinks, %.3f to %.3f ns after the pad, mean %.3f ns" \
+    $name [llength $sinks] [expr { $low - $pad_arrival }] [expr { $high - $pad_arrival }] \
+    [expr { $average - $pad_arrival }]]
+  set all_sinks [concat $all_sinks $sinks]
+}
+lassign [spread $all_sinks] low high
+utl::info FLW 863 [format "CORE_CLK sinks %.3f to %.3f ns after the pad, skew %.3f ns" \
+  [expr { $low - $pad_arrival }] [expr { $high - $pad_arrival }] [expr { $high - $low }]]
+foreach { port value } [shift_means] {
+  utl::info FLW 866 [format "Port tree %-6s in scan shift, mean %.3f ns after the pad" \
+    $port [expr { $value - $pad_arrival }]]
 }
 
 set late_srams 0
