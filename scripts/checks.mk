@@ -73,6 +73,12 @@ current-check:
 scan-check:
 	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_REPORT) --work $(CHECK_BUILD)/scan_shift,$(CHECK_BUILD)/scan_shift.log)
 
+# Unit centroids, spread and reach against the planned regions. It reports and
+# fails only when a unit, an SRAM or a placed cell is missing.
+.PHONY: placement-regions
+placement-regions:
+	$(call run_check,DEF=$(ROUTED_DEF) CORE_AREA="$(FLOW_CORE_AREA)" $(CHECK_OPENROAD) -exit -no_init scripts/placement_regions.tcl,$(CHECK_BUILD)/placement_regions.log)
+
 # ------------------------------------------------------------------------------
 # Own cases
 # ------------------------------------------------------------------------------
