@@ -78,6 +78,8 @@ try {
   set interfaces {
     "MII A input"   from {mii_a_rxd[*] mii_a_rx_dv mii_a_rx_er}
     "MII A output"  to   {mii_a_txd[*] mii_a_tx_en mii_a_tx_er}
+    "MII B input"   from {mii_b_rxd[*] mii_b_rx_dv mii_b_rx_er}
+    "MII B output"  to   {mii_b_txd[*] mii_b_tx_en mii_b_tx_er}
     "RMII C input"  from {rmii_c_rxd[*] rmii_c_crs_dv rmii_c_rx_er}
     "RMII C output" to   {rmii_c_txd[*] rmii_c_tx_en}
   }
