@@ -2,163 +2,364 @@
 RedBox Integration Notes
 ########################
 
-The RedBox is delivered as one hardened block, ``redbox``, that carries its own pad ring and
-seal ring. It is a single flat level in IHP SG13G2 with 72 pads, nine SRAMs and an estimated
-31,000 standard cells, and its sign-off runs at the slow corner (1.08 V, 125 C) with 5% OCV and
-at the fast corner (1.32 V, -40 C) for hold. Its pins and registers are specified in the RedBox
-Interface and its function in the RedBox Specification.
+The RedBox is delivered as one hardened chip, ``redbox``, with its own pad ring and seal ring. It
+is a single flat level in IHP SG13G2 with 72 pads and nine SRAMs, timed for a core supply of 1.08
+to 1.32 V, a pad supply of 3.0 to 3.6 V and -40 to 125 C. Its pins and registers are specified in the RedBox Interface and its function in
+the RedBox Specification.
+
+Every measured figure stands in a table with the run that made it. Run 4 is the fourth pass to
+GDS and its whole sign-off run, laid out at commit ``dabb46e`` (run record "Fourth pass to GDS and
+a whole sign-off run"), together with the project's own reports on that run's layout and
+extracted parasitics. Run 4 ended in SIGNOFF OPEN, so the chip is not signed off. The closing
+run replaces every run 4 figure.
 
 ================
 1 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout. The views are given in the following
-table.
+``make views`` builds the views from the signed-off layout and the parasitics of its sign-off
+run into ``build/views``. The small text views are also committed in ``handoff/``, and
+``SHA256SUMS`` holds the checksum of every view. The views are given in the following table.
 
-=============  ================================================================================
-View           Contents
-=============  ================================================================================
-GDS            The whole die, pad ring and seal ring included.
-LEF            Abstract of the die with its bond pad pins and blockages.
-Liberty        Timing of the pins at the slow and fast corners, per mode.
-Netlist        Routed Verilog netlist of redbox, pad cells and stitched scan chains included.
-SPEF           Extracted parasitics at each corner.
-SDC            Constraints of the func and shift modes.
-Pad order      Pads of each side in order, with cell and position, exported from the floorplan
-               script.
-Gate arrivals  Measured CORE_CLK arrival at the five regional gates at both corners.
-=============  ================================================================================
+==========================  ==============================  ================================================================
+View                        File                            Contents
+==========================  ==============================  ================================================================
+GDS                         ``redbox.gds``                  Whole die with pad ring, seal ring and density fill.
+Netlist                     ``redbox.v``                    Routed Verilog netlist with pad cells, scan chains, clock tree and
+                                                            repair cells, without supply pins.
+Netlist with supply pins    ``redbox.pg.v``                 The same netlist with the VDD and VSS pins of every cell
+                                                            connected, as LVS compares it with the GDS.
+LEF                         ``redbox.lef``                  Abstract of the die with its port terminals and an obstruction
+                                                            over the die on every routing layer.
+Liberty                     ``redbox_MODE_CORNER.lib``      Timing model of the pins, MODE ``func`` or ``shift`` and CORNER
+                                                            ``slow`` or ``fast``.
+SPEF                        ``redbox_CORNER.spef``          Parasitics extracted by the sign-off run, maximum RC at the slow
+                                                            corner and minimum RC at the fast one.
+SDC                         ``func.sdc``, ``shift.sdc``     Constraints of the two modes.
+Pad order                   ``redbox_pads.txt``             Pads of each side in order, with cell, port, pad cell centre and
+                                                            bond pad centre.
+Gate arrivals               ``gate_arrivals.txt``           CORE_CLK arrival at the five regional gates at both corners
+                                                            (section 5.3).
+Scan chains                 ``scan_chains.txt``             Each chain's ``scan_in``, ``scan_out``, length and flops in shift
+                                                            order.
+Checksums                   ``SHA256SUMS``                  SHA-256 of every file above.
+==========================  ==============================  ================================================================
 
-The README gives the targets against the measured results and says whether the design is signed
-off. A figure that rests on an abstract or typical-only SRAM model is marked there as an
-estimate.
+The figures in these notes are those of the views' run. Targets against measured figures and the
+verdict of every sign-off run stand in the RedBox Release Notes.
 
 =========
 2 Outline
 =========
 
-The outline is fixed at RTL freeze from the measured synthesis area. Its first estimate is given
-in the following table.
+The outline was fixed when the RTL was frozen (RedBox Specification, section 10.1).
+Coordinates are in um from the lower-left corner of the die. The outline, the pad rows and the
+size of the logic are given in the following table.
 
-========================================  =================  ==================================
-Item                                      Estimate           Measured
-========================================  =================  ==================================
-Core                                      2,340 x 1,600 um   to be measured at first synthesis
-Die, core plus 360 um a side              3,060 x 2,320 um   to be measured at first synthesis
-Keep-out at the core's north-east corner  300 x 300 um       fixed
-========================================  =================  ==================================
-
-The keep-out is left for the process monitor and its ESD clamp, which the integrator places. The
-block puts no cells, macros, signal wires or supply wires below TopMetal1 there, and only its
-TopMetal1 and TopMetal2 supply straps may cross it.
+==========================  =========================================  =====
+Item                        Value                                      Run
+==========================  =========================================  =====
+Die                         2,965.92 x 2,320.92 um, 6,883,663 um2      fixed
+Core                        (360.00, 359.10) to (2,605.92, 1,961.82)   fixed
+Keep-out                    (2,305.92, 1,661.82) to (2,605.92,         fixed
+                            1,961.82), 300 x 300 um
+Pad cell centres            x = 230.00 west, 2,735.00 east,            4
+                            y = 230.00 south, 2,090.00 north
+Bond pads                   70 x 70 um, one outside each pad cell      4
+Bond pad centres            x = 105.00 west, 2,860.00 east,            4
+                            y = 105.00 south, 2,215.00 north
+Standard cells              30,850 from synthesis, 705,867 um2         4
+                            placed and routed
+==========================  =========================================  =====
 
 ====================
 3 Pads and pad order
 ====================
 
-The pads of each side are given in the following table. Each side also carries two core VDD, two
-core VSS, one IOVDD and one IOVSS pad. The order of the pads within each side is the pad order
-view.
+Each side carries six supply pads besides its signal pads. Each bond pad is centred on its pad cell
+along the side, so a pad's position along the side is the same for both. West and east run from
+south to north, south and north from west to east. The pad order is given in the following
+table, and the pad order view gives every position.
 
-=====  ====  ================================================================================
-Side   Pads  Signal pins
-=====  ====  ================================================================================
-West   20    port A: mii_a_rx_clk, mii_a_rxd[3:0], mii_a_rx_dv, mii_a_rx_er, mii_a_tx_clk,
-             mii_a_txd[3:0], mii_a_tx_en, mii_a_tx_er
-East   20    port B: the same pins with ``mii_b_``
-South  14    port C: rmii_c_ref_clk, rmii_c_crs_dv, rmii_c_rxd[1:0], rmii_c_rx_er,
-             rmii_c_tx_en, rmii_c_txd[1:0]
-North  18    core_clk, rst_n, test_mode, scan_en, scan_in[3:0], scan_out[3:0]
-=====  ====  ================================================================================
+=====  ====  ==============  ==========  ===========================================================
+Side   Pads  First centre    Pitch       Order
+=====  ====  ==============  ==========  ===========================================================
+West   20    y = 362.00      84 um       vss_w0, vdd_w0, mii_a_tx_clk, mii_a_txd0 to mii_a_txd3,
+                                         mii_a_tx_en, mii_a_tx_er, iovdd_w, iovss_w, mii_a_rx_clk,
+                                         mii_a_rxd0 to mii_a_rxd3, mii_a_rx_dv, mii_a_rx_er, vdd_w1,
+                                         vss_w1
+East   20    y = 362.00      84 um       mii_b_tx_clk, mii_b_txd0 to mii_b_txd3, mii_b_tx_en,
+                                         mii_b_tx_er, mii_b_rx_clk, mii_b_rxd0 to mii_b_rxd3,
+                                         mii_b_rx_dv, vdd_e0, vss_e0, mii_b_rx_er, iovdd_e, iovss_e,
+                                         vdd_e1, vss_e1
+South  14    x = 403.00      166 um      vss_s0, vdd_s0, iovss_s, rmii_c_ref_clk, rmii_c_crs_dv,
+                                         rmii_c_rxd0, rmii_c_rxd1, rmii_c_rx_er, rmii_c_tx_en,
+                                         rmii_c_txd0, rmii_c_txd1, iovdd_s, vdd_s1, vss_s1
+North  18    x = 386.00      129 um      iovss_n, vss_n0, scan_in0 to scan_in3, vdd_n0, scan_en,
+                                         core_clk, rst_n, test_mode, scan_out0 to scan_out3, vdd_n1,
+                                         vss_n1, iovdd_n
+=====  ====  ==============  ==========  ===========================================================
 
-The west and east rows hold 20 pads in about 21 slots, so those sides have no room for another
-pad. The order within each side is set by the floorplan script and must be taken from the view.
+Pad instances are named ``pad_`` followed by the name in the table. The positions are those of
+run 4. In run 4 every port terminal is a 70 x 70 um TopMetal2 shape on its bond pad. From the
+closing run on, the terminal of a port is the Metal5 shape of its pad cell's ``pad`` pin instead.
+Bonding stays on the bond pads' TopMetal2 in both.
 
-========
-4 Clocks
-========
+==========
+4 Supplies
+==========
 
-The clocks and their sources are given in the following table. All are asynchronous to each
-other, and no clock is made or divided inside the block other than by gating and the test muxes.
+The supply pads are given in the following table.
 
-==========================  ==========  ========================================
-Pin                         Frequency   Source
-==========================  ==========  ========================================
-core_clk                    120 MHz     board oscillator
-mii_a_rx_clk, mii_b_rx_clk  25 MHz      recovered by PHY A and PHY B
-mii_a_tx_clk, mii_b_tx_clk  25 MHz      PHY A and PHY B
-rmii_c_ref_clk              50 MHz      board oscillator shared with PHY C
-==========================  ==========  ========================================
+==========  ===================  ========  ==============  =======================
+Supply      Pad cell             Per side  Pads in total   Voltage
+==========  ===================  ========  ==============  =======================
+VDD         sg13g2_IOPadVdd      2         8               1.2 V, core
+VSS         sg13g2_IOPadVss      2         8               core ground
+IOVDD       sg13g2_IOPadIOVdd    1         4               3.3 V, pad ring
+IOVSS       sg13g2_IOPadIOVss    1         4               pad ring ground
+==========  ===================  ========  ==============  =======================
 
-A stopped port clock is tolerated. Its port goes down after 160 core cycles of work without
-progress and comes back when the clock has been seen running again, while the other ports go on.
-CORE_CLK must run for any function. In shift mode ``core_clk`` alone clocks every domain at 25
-MHz.
+The whole static IR drop limit of 3% per rail is taken inside the chip, from the supply pads
+inward, so drops in the package and on the board come on top. The measured supply figures are
+given in the following table. Power and IR drop are taken at the typical corner (1.2 V, 25 C)
+with the activity of the workload test.
 
-================
-5 Reset sequence
-================
+===========================================  ========================================  =====
+Figure                                       Measured                                  Run
+===========================================  ========================================  =====
+Static IR drop, VDD                          1.11% (13.3 mV)                           4
+Static IR drop, VSS                          0.99% (11.9 mV)                           4
+Power                                        38.26 mW, of which 6.03 mW in the pads    4
+DC current density, worst grid segment       91.2% of the technology LEF's limit       4
+===========================================  ========================================  =====
 
-``rst_n`` resets the block asynchronously and may be asserted without clocks. It must be held
-low for at least two CORE_CLK periods (17 ns), which covers the 8.333 ns allowed for it to reach
-every reset synchronizer. After ``rst_n`` rises, each clock domain leaves reset two edges of its
-own clock later, and a domain whose clock is stopped stays in reset until the clock starts.
+=======================
+5 Clocks and pin timing
+=======================
 
-The steps after the release are given in the following table, with the reset values of the
-registers.
+5.1 Clocks
+----------
 
-================  ==============================  ============================================================
-Step              Time after release              What the ports see
-================  ==============================  ============================================================
-Table clear       512 core cycles, 4.3 us         All ports held in reset. Outputs idle, received frames
-                                                  ignored.
-Ports released    after the table clear           Ring frames handled. Configuration frames on C served.
-Hold-off          AGE_LIMIT x AGE_PERIOD, 400     Frames from C dropped and counted, neither numbered nor
-                  ms, none while AGE_PERIOD is 0  sent.
+The board must drive the clock pins given in the following table. The clocks are asynchronous to
+each other, and no clock is divided inside the chip. CORE_CLK passes the regional gates, and in
+test mode it replaces every port clock (section 7). The insertion delay is
+measured from the clock's pad pin to its flops and SRAM clock pins, without the OCV derates.
+
+==============  ========  ========  ==============================  ==============  ==============  =====
+Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
+==============  ========  ========  ==============================  ==============  ==============  =====
+core_clk        CORE_CLK  120 MHz   board oscillator                1.760 to 2.163  0.784 to 0.924  4
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.901 to 0.930  0.376 to 0.390  4
+mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.830 to 0.854  0.346 to 0.372  4
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                1.052 to 1.071  0.441 to 0.456  4
+mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           1.033 to 1.055  0.431 to 0.454  4
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator shared with    1.372 to 1.410  0.595 to 0.615  4
+                                    PHY C
+==============  ========  ========  ==============================  ==============  ==============  =====
+
+Insertion delays are in ns. CORE_CLK must run for any function. A stopped port clock is
+tolerated: its port goes down after 160 core cycles of work without progress and comes back once
+the clock has been seen running again, while the other ports go on.
+
+5.2 Data pins
+-------------
+
+The budgets at the pins and their measured margins are given in the following table. Times are
+from the rising edge of the named clock at its pin. Every output is timed into 10 pF. The
+margins are the worst slack of each group, setup at the slow corner and hold at the worse of the
+two corners, from the port path report (``scripts/port_paths.tcl``) on the layout and extracted
+parasitics of the run.
+
+==============  ========  ================================================  ========  =======  =====
+Pins            Clock     The board must meet                               Setup ns  Hold ns  Run
+==============  ========  ================================================  ========  =======  =====
+mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   7.549     9.951    4
+                          edge
+mii_b inputs    RXCLK_B   as mii_a inputs                                   7.674     9.833    4
+mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.183    2.011    4
+                          next edge (outputs change 0 to 25 ns after it)
+mii_b outputs   TXCLK_B   as mii_a outputs                                  16.896    2.091    4
+rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      4.004     1.796    4
+rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.617     1.199    4
+                          after the next (outputs change 2 to 12 ns after
+                          it)
+==============  ========  ================================================  ========  =======  =====
+
+Input budgets are constrained as input delays of 10 to 30 ns on MII and 2 to 14 ns on RMII, and
+output budgets as output delays of 0 to 15 ns on MII and -2 to 8 ns on RMII. Both are applied at
+the port, on the board side of the pad cell, so each pad cell's own delay is spent inside the
+budget. At the slow corner the input pad takes 0.79 ns from ``pad`` to ``p2c`` on
+``mii_a_rxd[3]`` and 0.89 ns on ``rmii_c_rxd[0]``, and the output pad takes 4.76 ns from ``c2p``
+to ``pad`` into 10 pF on ``mii_a_tx_er`` and 4.87 ns on ``rmii_c_txd[1]``. Every input is also
+driven by a board driver modelled as ``sg13g2_buf_4``, whose 0.25 ns into the pad comes on top of
+the budget. The output pads drive the 10 pF beyond their Liberty capacitance limit of 2.1 pF, but
+inside their delay tables.
+
+``rst_n`` is asynchronous and reaches every reset synchronizer within one CORE_CLK period
+(8.333 ns). ``test_mode`` and ``scan_en`` are static in function. The scan pins are timed in the
+``shift`` mode only (section 7).
+
+5.3 Gate arrivals
+-----------------
+
+CORE_CLK reaches the five regional gates over a balanced trunk. The arrivals from the
+``core_clk`` pad pin at each gate's clock pin, without the OCV derates, are given in the
+following table. The trunk must reach every gate within 1.6 ns and within 0.15 ns of the others.
+
+====================================  ============  ============  =====
+Gate                                  Slow ns       Fast ns       Run
+====================================  ============  ============  =====
+``u_core.u_clocks.u_gate_port_a``     0.983         0.421         4
+``u_core.u_clocks.u_gate_port_b``     0.969         0.410         4
+``u_core.u_clocks.u_gate_port_c``     0.956         0.406         4
+``u_core.u_clocks.u_gate_engine``     0.984         0.424         4
+``u_core.u_clocks.u_gate_config``     1.001         0.428         4
+Spread                                0.045         0.022         4
+====================================  ============  ============  =====
+
+====================
+6 Reset and power-up
+====================
+
+``rst_n`` resets the chip asynchronously and may be asserted without clocks. It must be held low
+for at least two CORE_CLK periods (17 ns). After it rises, each clock domain leaves reset at the
+second edge of its own clock, and a domain whose clock is stopped stays in reset until the clock
+starts. The steps after the release are given in the following table.
+
+================  ==============================  ===========================================================
+Step              Time after the release          What the ports do
+================  ==============================  ===========================================================
+Table clear       512 core cycles (4.3 us)        All ports held in reset, outputs low, frames ignored.
+Ports released    after the table clear           Ring frames handled, configuration frames on C served.
+Hold-off          ``AGE_LIMIT`` x ``AGE_PERIOD``  Frames from C dropped and counted, neither numbered nor
+                  core cycles, 400 ms at reset    sent.
 Normal operation  after the hold-off              Frames from C tagged and sent on A and B.
-================  ==============================  ============================================================
+================  ==============================  ===========================================================
+
+``STATUS`` shows the end of the table clear (bit 3) and of the hold-off (bit 4). The first
+``tx_en`` of a port after its release rises no earlier than the sixth rising edge of its transmit
+clock. The node address resets to 02:00:00:00:00:01 and is written with a configuration frame on
+C.
 
 The hold-off keeps the RedBox from reusing sequence numbers that ring nodes may still hold from
-before the reset. Shortening it through ``AGE_PERIOD`` or ``AGE_LIMIT`` is safe only when every
-node of the network forgets its entries at least as fast. Soft resets and watchdog trips do not
-restart the hold-off.
+before the reset. It can be shortened by writing ``AGE_PERIOD`` or ``AGE_LIMIT``, which is safe
+only when every node of the network forgets its entries at least as fast. Writing 0 to
+``AGE_PERIOD`` ends it at once and stops aging. A nonzero ``AGE_PERIOD`` must be 2,048 or more.
+Soft resets and watchdog trips do not restart the hold-off, and the sequence counter keeps its
+value through them.
 
-======
-6 Scan
-======
+====================
+7 Test mode and scan
+====================
 
-The block has four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``, balanced in length.
-Their lengths are given in the following table.
+The chip has four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``. A chain that passes
+from one clock tree to another does so through a lockup latch. The chains are given in the
+following table.
 
-======  ==================================
-Chain   Length in flops
-======  ==================================
-0 to 3  to be measured at first synthesis
-======  ==================================
+======  ===========  ============  =====  =====
+Chain   From         To            Flops  Run
+======  ===========  ============  =====  =====
+0       scan_in[0]   scan_out[0]   1,518  4
+1       scan_in[1]   scan_out[1]   1,518  4
+2       scan_in[2]   scan_out[2]   1,517  4
+3       scan_in[3]   scan_out[3]   1,518  4
+======  ===========  ============  =====  =====
 
-For shift, ``test_mode`` and ``scan_en`` are held at 1 and ``core_clk`` runs at 25 MHz. Every
-port clock is then replaced by ``core_clk``, every clock gate is open, and every internal reset
-follows ``rst_n``, which must be held high. Lockup latches join the clock trees within a chain.
-Capture cycles use ``scan_en`` at 0 with ``test_mode`` still 1 and are not constrained as a mode
-of their own, so they should be clocked no faster than the shift. In function ``test_mode``,
-``scan_en`` and ``scan_in`` are tied low on the board.
+The 6,071 flops are joined by 10 lockup latches in run 4. The pin settings of each phase of a
+scan test are given in the following table.
 
-==============================
-7 What the integrator provides
-==============================
+=========  ===========  =========  ========  ================================================
+Phase      test_mode    scan_en    rst_n     core_clk
+=========  ===========  =========  ========  ================================================
+Shift      1            1          1         25 MHz (40 ns)
+Capture    1            0          1         no faster than the shift
+Function   0            0          as used   120 MHz
+=========  ===========  =========  ========  ================================================
 
-The integrator provides the items given in the following table.
+In test mode a mux in front of each port clock tree selects ``core_clk``, so every domain runs
+from that pad, and every internal reset follows ``rst_n`` directly, which must therefore stay
+high while shifting. ``scan_en`` holds the five regional gates open. During capture the gates
+follow their units' enables again. Capture is not constrained as a mode of its own. In shift the
+tester drives ``scan_in`` and the port data inputs 2 to 20 ns after the ``core_clk`` edge at its
+pin, and samples ``scan_out`` and the port data outputs in the last 20 ns before the next edge.
+In function ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board, and ``scan_out``
+carries no function.
 
-===============  ================================================================================
-Item             Requirement
-===============  ================================================================================
-Output loads     10 pF or less on every output, the load for which the outputs are timed.
-Core clock       120 MHz oscillator on core_clk.
-RMII reference   50 MHz oscillator driving rmii_c_ref_clk and PHY C together.
-PHYs             MII PHYs on A and B in full duplex at 100 Mb/s, an RMII PHY on C at 100 Mb/s.
-Supplies         VDD 1.2 V and IOVDD 3.3 V on the supply pads of every side.
-Supply drop      The block takes the whole static IR drop limit of 3% per rail from its supply
-                 pads inward. Drops in the package and board come on top.
-Process monitor  Placed in the keep-out with its ESD clamp.
-Test pins        test_mode, scan_en and scan_in tied low in function.
-===============  ================================================================================
+The measured shift figures are given in the following table.
+
+===========================================  =====================================  =====
+Figure                                       Measured                               Run
+===========================================  =====================================  =====
+Worst setup slack in shift, slow corner      +2.017 ns                              4
+Worst hold slack in shift, fast corner       +0.063 ns                              4
+Shift simulation through the four chains     256 of 256 bits in each chain          4
+===========================================  =====================================  =====
+
+==================================
+8 Keep-out for the process monitor
+==================================
+
+The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82),
+is left for the process monitor and its ESD clamp. In run 4 it holds no cells, no signal wires
+and no supply shapes below TopMetal1. The rows stop at its edge, so the Metal1 rails do not
+enter it. The density fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while
+TopMetal1 and TopMetal2 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes,
+3.6 um wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north and east
+edges outside the core.
+
+Whatever is placed there must keep to the following rules:
+
+- Every shape of the monitor and its clamp lies inside the square.
+- The monitor uses Metal1 to Metal5 and the vias between them. It keeps the TopMetal1 and
+  TopMetal2 stripes as they are, and may take VDD and VSS from them through vias.
+- Its shapes keep the DRC spacings to the stripes above, to the core ring and to the cells and
+  SRAM halos outside the square. ``way1`` with its 40 um halo ends 33.28 um west of the square,
+  and ``state`` with its halo 69.68 um below it.
+- No port or pad of the chip is reserved for the monitor. The pads nearest to the square are
+  supply pads (``pad_vdd_n1``, ``pad_vss_n1`` and ``pad_iovdd_n`` on the north side,
+  ``pad_iovdd_e``, ``pad_iovss_e``, ``pad_vdd_e1`` and ``pad_vss_e1`` on the east side).
+- The merged GDS is checked again with the DRC deck, density included, and with LVS against a
+  netlist that holds the monitor.
+
+The hand-off views do not mark the square. The LEF abstract puts an obstruction over the whole
+die on every routing layer, and the routed DEF of run 4 no longer carries the Metal1 to Metal5
+routing blockages over the square, which the layout held up to the filled routing stage. The
+monitor must therefore be placed against the GDS and the coordinates above.
+
+=============================
+9 Known limits and open items
+=============================
+
+The known limits and open items are given in the following table.
+
+=========================================  ==============================================================  =====
+Item                                       State                                                           Run
+=========================================  ==============================================================  =====
+Sign-off                                   SIGNOFF OPEN. The mutant check catches 25 of 30 mutants         4
+                                           against 26, and the routing check counts the 48 port
+                                           terminals on TopMetal2 as signals above Metal5.
+Port terminals                             Move to the pad pins' Metal5 shapes in the closing run          4
+                                           (section 3).
+RMII outputs                               Smallest pin margins: setup 1.617 ns at the slow corner and     4
+                                           hold 1.199 ns at the fast corner. About 2.7 ns of delay
+                                           cells sit between each output flop and its pad, to hold
+                                           the outputs 2 ns after REF_CLK at the fast corner.
+SRAM read                                  Worst setup slack +0.571 ns, on the ``link_in`` read, whose     4
+                                           SRAM clock leads its read-data flops by only 6 ps at the slow
+                                           corner.
+Fast-corner SRAM models                    The kit characterizes the SRAMs fast at -55 C, so the fast
+                                           corner times them slightly faster than the cells at -40 C.
+Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
+Capture                                    Not constrained as a mode. It must be clocked no faster
+                                           than the shift.
+Keep-out in the views                      Not marked in the LEF or the routed DEF (section 8).            4
+Placement                                  Ports B and C and the configuration unit are not in their       4
+                                           planned regions, since port C and the configuration unit
+                                           need more area than the middle column holds. Port B's
+                                           egress and read arbiter sit about 1.2 mm west of
+                                           ``ring_b``, which they read, and of the transmit FIFO that
+                                           the egress feeds. Paths ending in them meet setup with
+                                           1.569 ns or more at the slow corner.
+Statistics counters                        ``STAT_COUNTERS`` = 9, so counters 9 to 15 read 0.
+=========================================  ==============================================================  =====
