@@ -154,8 +154,8 @@ mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.901 to 0.9
 mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.830 to 0.854  0.346 to 0.372  4
 mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                1.052 to 1.071  0.441 to 0.456  4
 mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           1.033 to 1.055  0.431 to 0.454  4
-rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator shared with    1.372 to 1.410  0.595 to 0.615  4
-                                    PHY C
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.372 to 1.410  0.595 to 0.615  4
+                                    clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
 Insertion delays are in ns. CORE_CLK must run for any function. A stopped port clock is

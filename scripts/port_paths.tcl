@@ -24,7 +24,7 @@ try {
   # Libraries
   # ============================================================================
 
-  # One corner a session, with the cell, pad and SRAM views that sign-off
+  # One corner a run, with the cell, pad and SRAM views that sign-off
   # takes for it: cells from the platform, pads and SRAMs from the kit.
   set corner [expr { [info exists ::env(CORNER)] ? $::env(CORNER) : "slow" }]
   switch -- $corner {
