@@ -159,7 +159,7 @@ rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.372 to 1.4
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
 Insertion delays are in ns. CORE_CLK must run for any function. A stopped port clock is
-tolerated: its port goes down after 160 core cycles of work without progress and comes back once
+tolerated. Its port goes down after 160 core cycles of work without progress and comes back once
 the clock has been seen running again, while the other ports go on.
 
 5.2 Data pins
@@ -341,8 +341,8 @@ Sign-off                                   SIGNOFF OPEN. The mutant check catche
                                            terminals on TopMetal2 as signals above Metal5.
 Port terminals                             Move to the pad pins' Metal5 shapes in the closing run          4
                                            (section 3).
-RMII outputs                               Smallest pin margins: setup 1.617 ns at the slow corner and     4
-                                           hold 1.199 ns at the fast corner. About 2.7 ns of delay
+RMII outputs                               The smallest pin margins, setup 1.617 ns at the slow corner     4
+                                           and hold 1.199 ns at the fast corner. About 2.7 ns of delay
                                            cells sit between each output flop and its pad, to hold
                                            the outputs 2 ns after REF_CLK at the fast corner.
 SRAM read                                  Worst setup slack +0.571 ns, on the ``link_in`` read, whose     4

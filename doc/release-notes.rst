@@ -44,7 +44,7 @@ First placement     ec663ba    global placement     SIGNOFF PARTIAL, early sign-
 First full pass     20d4790    GDS, whole sign-off  none, the run was stopped before its DRC ended
 Second full pass    a9c9c6e    GDS, whole sign-off  SIGNOFF FAIL
 Third full pass     f2af91c    GDS, whole sign-off  SIGNOFF OPEN
-Fourth full pass    dabb46e    GDS, whole sign-off  SIGNOFF OPEN, open: mutants, routing
+Fourth full pass    dabb46e    GDS, whole sign-off  SIGNOFF OPEN with mutants and routing open
 ==================  =========  ===================  =================================================
 
 The closing run is added to this table when its record is written.
