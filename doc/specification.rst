@@ -748,8 +748,8 @@ macros, reaches under the keep-out, whose lower edge is 1,300 um from the south 
 row's top at about 1,170 um.
 
 The south edge carries ``ring_a`` in the west, ``link_in`` in the middle and ``ring_b`` in the
-east, pins facing up. Their 2,056 um leave gaps of about 100 um, which hold the RMII pads'
-flops. ``link_out`` sits above ``link_in`` with pins facing down, and the channel between them
+east, pins facing up. Their 2,056 um leave gaps of 74.35 and 74.83 um, which the 40 um halos
+cover, so the RMII pads' flops stand in the rows just above the south SRAMs. ``link_out`` sits above ``link_in`` with pins facing down, and the channel between them
 holds port C's logic. Port A's logic fills the west between ``ring_a`` and the engine, port B's
 the east, and the configuration unit the middle between ``link_out`` and the engine.
 
@@ -851,16 +851,17 @@ A late SRAM clock within the skew limit of 0.6 ns would leave 0.18 ns, so each S
 leads its read-data flops. The four-way compare then starts from registered data and fits in one
 cycle if the key is broadcast from registers along the engine channel.
 
-The lead is planned at 0.15 ns with placement estimates at the slow corner, and the clock script
-hangs an SRAM that falls short one buffer, or one pair of inverters, higher in its branch. After
-extraction the lead must be at least 0.05 ns at the slow corner and 0.02 ns at the fast corner. The
-lead costs only slack that is not needed. In the run record "Fourth pass to GDS and a whole
-sign-off run" the read paths had 0.49 to 0.88 ns of setup slack at the slow corner and 2.2 ns of
-hold slack at the fast corner, and the write paths had 3.5 ns or more of setup slack, so a lead of
-several tenths of a nanosecond would still pass. The placement estimate put link_in's lead 80 ps
-above the extracted 6 ps of that run, the largest difference seen, so a planned 0.15 ns keeps the
-bound of 0.05 ns over trees. Tree delays at the fast corner are about 0.45 of those at the slow
-corner, which gives the fast bound.
+The lead is planned at 0.15 to 0.35 ns with placement estimates at the slow corner. The clock
+script hangs an SRAM that falls short one buffer, or one pair of inverters, higher in its branch,
+but not where it would lead by more than 0.35 ns, because SRAM clock pins count in the CORE_CLK
+skew of 0.6 ns and a stage is about 0.2 ns. After extraction the lead must be at least 0.05 ns at
+the slow corner and 0.02 ns at the fast corner. The lead costs only slack that is not needed. In
+the run record "Fourth pass to GDS and a whole sign-off run" the read paths had 0.49 to 0.88 ns of
+setup slack at the slow corner and 2.2 ns of hold slack at the fast corner, and the write paths had
+3.5 ns or more of setup slack, so a lead of several tenths of a nanosecond would still pass. The
+placement estimate put link_in's lead 80 ps above the extracted 6 ps of that run, the largest
+difference seen, so a planned 0.15 ns keeps the bound of 0.05 ns over trees. Tree delays at the
+fast corner are about 0.45 of those at the slow corner, which gives the fast bound.
 
 11.2 Gate enables
 -----------------

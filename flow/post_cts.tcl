@@ -398,21 +398,26 @@ proc read_registers { inst port } {
 
 # Each SRAM clock must lead its read registers by the planned lead, with the
 # placement estimates at the slow corner. An SRAM short of it is hung one
-# buffer, or one pair of inverters, higher in its copied branch until it has
-# the lead. The lead only takes slack from the write paths, which have over
-# 3 ns to spare, and from the read path's hold, which has 2 ns.
-set sram_lead 0.15                          ;# ns
+# buffer, or one pair of inverters, higher in its branch until it has the
+# lead, but never where it would lead by more than the maximum, since SRAM
+# clock pins count in the CORE_CLK skew. A stage is about 0.2 ns, and the
+# estimate missed the extracted lead by up to 80 ps either way.
+set sram_lead     0.15                      ;# ns
+set sram_lead_max 0.35                      ;# ns
 
-proc measured_lead { entry } {
+# Lead of an SRAM's read registers over a pin, its own clock pin by default
+proc lead_at { entry { pin {} } } {
   global block
   lassign $entry inst_name pin_name
   set inst      [$block findInst $inst_name]
-  set iterm     [$inst findITerm $pin_name]
   set registers [read_registers $inst [string index $pin_name 0]]
   if { ![llength $registers] } {
     return 1e9
   }
-  return [expr { [lindex [spread $registers] 0] - [arrival $iterm] }]
+  if { $pin == {} } {
+    set pin [$inst findITerm $pin_name]
+  }
+  return [expr { [lindex [spread $registers] 0] - [arrival $pin] }]
 }
 
 proc copied_driver { net } {
@@ -423,7 +428,7 @@ proc copied_driver { net } {
   return [$driver getInst]
 }
 
-proc hang_higher { entry max_fanout } {
+proc hang_higher { entry max_fanout lead_max } {
   global block tree_cells
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -441,6 +446,9 @@ proc hang_higher { entry max_fanout } {
       lappend removed $above
     }
     set upper_net [[[lindex $removed end] findITerm A] getNet]
+    if { [lead_at $entry [[lindex $removed end] findITerm A]] > $lead_max } {
+      return 0
+    }
     $iterm disconnect
     $iterm connect $upper_net
     foreach cell $removed {
@@ -459,15 +467,16 @@ proc hang_higher { entry max_fanout } {
     return 0
   }
   set first [$driver getInst]
-  set upper_net [[$first findITerm A] getNet]
+  set probe [$first findITerm A]
   if { [string match *_inv_* [[$first getMaster] getName]] } {
-    set driver [$upper_net getFirstOutput]
+    set driver [[$probe getNet] getFirstOutput]
     if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
       return 0
     }
-    set upper_net [[[$driver getInst] findITerm A] getNet]
+    set probe [[$driver getInst] findITerm A]
   }
-  if { [llength [loads $upper_net]] >= $max_fanout } {
+  set upper_net [$probe getNet]
+  if { [llength [loads $upper_net]] >= $max_fanout || [lead_at $entry $probe] > $lead_max } {
     return 0
   }
   set held_lower [$net isDoNotTouch]
@@ -483,13 +492,13 @@ proc hang_higher { entry max_fanout } {
 
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
-  set lead [measured_lead $entry]
+  set lead [lead_at $entry]
   if { $lead > 1e6 } {
     continue
   }
-  while { $lead < $sram_lead && [hang_higher $entry $max_fanout] } {
+  while { $lead < $sram_lead && [hang_higher $entry $max_fanout $sram_lead_max] } {
     estimate_parasitics -placement
-    set lead [measured_lead $entry]
+    set lead [lead_at $entry]
   }
   utl::info FLW 867 [format "SRAM %s lead %.3f ns over its read registers, planned %.3f ns" \
     [lindex $entry 0] $lead $sram_lead]
