@@ -34,9 +34,10 @@ export CTS_BUF_DISTANCE = 500
 
 # SRAM inputs need the hold margin at the fast corner. Without a setup margin
 # the repair stopped at +0.014 ns after extraction, on an engine path whose
-# one-size inverters drove long wires.
+# one-size inverters drove long wires, and with 0.3 ns an engine path of the
+# same kind ended at +0.137 ns, so extraction takes up to 0.17 ns of it.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.5
 
 # ==============================================================================
 # Routing

@@ -405,8 +405,8 @@ proc read_registers { inst port } {
 set sram_lead     0.15                      ;# ns
 set sram_lead_max 0.35                      ;# ns
 
-# Lead of an SRAM's read registers over a pin, its own clock pin by default
-proc lead_at { entry { pin {} } } {
+# Lead of an SRAM's read registers over its clock pin
+proc lead_at { entry } {
   global block
   lassign $entry inst_name pin_name
   set inst      [$block findInst $inst_name]
@@ -414,10 +414,7 @@ proc lead_at { entry { pin {} } } {
   if { ![llength $registers] } {
     return 1e9
   }
-  if { $pin == {} } {
-    set pin [$inst findITerm $pin_name]
-  }
-  return [expr { [lindex [spread $registers] 0] - [arrival $pin] }]
+  return [expr { [lindex [spread $registers] 0] - [arrival [$inst findITerm $pin_name]] }]
 }
 
 proc copied_driver { net } {
@@ -428,16 +425,31 @@ proc copied_driver { net } {
   return [$driver getInst]
 }
 
+proc move_pin { iterm net } {
+  set old_net [$iterm getNet]
+  set held_old [$old_net isDoNotTouch]
+  set held_new [$net isDoNotTouch]
+  $old_net setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $old_net setDoNotTouch $held_old
+  $net setDoNotTouch $held_new
+}
+
+# Moves the SRAM clock pin above its last copied buffer or pair of inverters,
+# or above the tree's own where nothing is copied, and keeps the move only if
+# the lead stays within the maximum.
 proc hang_higher { entry max_fanout lead_max } {
   global block tree_cells
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set net   [$iterm getNet]
-  set last  [copied_driver $net]
 
-  # Copied cells are taken off, a buffer or a pair of inverters at a time.
+  set removed {}
+  set last [copied_driver $net]
   if { $last != {} } {
-    set removed [list $last]
+    lappend removed $last
     if { [string match *_inv_* [[$last getMaster] getName]] } {
       set above [copied_driver [[$last findITerm A] getNet]]
       if { $above == {} } {
@@ -446,47 +458,38 @@ proc hang_higher { entry max_fanout lead_max } {
       lappend removed $above
     }
     set upper_net [[[lindex $removed end] findITerm A] getNet]
-    if { [lead_at $entry [[lindex $removed end] findITerm A]] > $lead_max } {
+  } else {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
       return 0
     }
-    $iterm disconnect
-    $iterm connect $upper_net
-    foreach cell $removed {
-      set tree_cells [lsearch -all -inline -not -exact $tree_cells $cell]
-      set out_net [output_net $cell]
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $out_net
+    set first [$driver getInst]
+    set upper_net [[$first findITerm A] getNet]
+    if { [string match *_inv_* [[$first getMaster] getName]] } {
+      set driver [$upper_net getFirstOutput]
+      if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
+        return 0
+      }
+      set upper_net [[[$driver getInst] findITerm A] getNet]
     }
-    return 1
+    if { [llength [loads $upper_net]] >= $max_fanout } {
+      return 0
+    }
   }
 
-  # On the tree itself, the pin moves above a buffer or a pair of inverters
-  # whose input net has a free load.
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+  move_pin $iterm $upper_net
+  estimate_parasitics -placement
+  if { [lead_at $entry] > $lead_max } {
+    move_pin $iterm $net
+    estimate_parasitics -placement
     return 0
   }
-  set first [$driver getInst]
-  set probe [$first findITerm A]
-  if { [string match *_inv_* [[$first getMaster] getName]] } {
-    set driver [[$probe getNet] getFirstOutput]
-    if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
-      return 0
-    }
-    set probe [[$driver getInst] findITerm A]
+  foreach cell $removed {
+    set tree_cells [lsearch -all -inline -not -exact $tree_cells $cell]
+    set out_net [output_net $cell]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out_net
   }
-  set upper_net [$probe getNet]
-  if { [llength [loads $upper_net]] >= $max_fanout || [lead_at $entry $probe] > $lead_max } {
-    return 0
-  }
-  set held_lower [$net isDoNotTouch]
-  set held_upper [$upper_net isDoNotTouch]
-  $net setDoNotTouch 0
-  $upper_net setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $upper_net
-  $net setDoNotTouch $held_lower
-  $upper_net setDoNotTouch $held_upper
   return 1
 }
 
