@@ -159,17 +159,23 @@ signoff: $(FILLED)
 # Hand-off views of the signed-off layout, with the parasitics of the whole
 # sign-off run. Like eco, it takes the layout as it stands and never remakes
 # it, so that the views stay those of the layout signed off.
-VIEWS := $(BUILD)/views
+VIEWS        := $(BUILD)/views
+VIEW_WORK    := $(VIEWS)/work
+VIEW_SESSION  = $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS)
+
+# A session's log is shown from its end when the session fails.
+define view_session
+	$(1) > $(VIEW_WORK)/$(2).log 2>&1 || { tail -5 $(VIEW_WORK)/$(2).log; exit 1; }
+endef
 
 views:
 	@test -f $(FILLED) || { echo "views: run make finish and make signoff first"; exit 1; }
 	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "views: run make signoff first"; exit 1; }
 	@test -f $(CHECK_BUILD)/clock_tree_slow.log -a -f $(CHECK_BUILD)/clock_tree_fast.log \
 	  || { echo "views: run make checks first"; exit 1; }
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEW_WORK)
 	cp $(FINAL_GDS) $(VIEWS)/redbox.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/redbox.v
-	cp $(LAYOUT_RESULTS)/redbox_pads.txt $(VIEWS)/redbox_pads.txt
 	cp $(SPEF_slow) $(VIEWS)/redbox_slow.spef
 	cp $(SPEF_fast) $(VIEWS)/redbox_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
@@ -181,6 +187,7 @@ views:
 	    $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	$(call view_session,DEF=$(ROUTED_DEF) PADS_OUT=$(VIEWS)/redbox_pads.txt $(VIEW_SESSION) scripts/pad_order.tcl,pad_order)
 	for corner in slow fast; do \
 	  grep '^trunk ' $(CHECK_BUILD)/clock_tree_$$corner.log | sed "s/^trunk /$$corner /"; \
 	done > $(VIEWS)/gate_arrivals.txt
