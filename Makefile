@@ -188,6 +188,8 @@ views:
 	    || { tail -5 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	$(call view_session,DEF=$(ROUTED_DEF) PADS_OUT=$(VIEWS)/redbox_pads.txt $(VIEW_SESSION) scripts/pad_order.tcl,pad_order)
+	$(call view_session,DEF=$(ROUTED_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(VIEWS)/redbox_scan_chains.txt \
+	  $(VIEW_SESSION) scripts/scan_chains.tcl,scan_chains)
 	for corner in slow fast; do \
 	  grep '^trunk ' $(CHECK_BUILD)/clock_tree_$$corner.log | sed "s/^trunk /$$corner /"; \
 	done > $(VIEWS)/gate_arrivals.txt
