@@ -177,13 +177,13 @@ views:
 	cp $(SPEF_slow) $(VIEWS)/redbox_slow.spef
 	cp $(SPEF_fast) $(VIEWS)/redbox_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	DEF=$(ROUTED_DEF) LEF_OUT=$(VIEWS)/redbox.lef $(CHECK_OPENROAD) -exit -no_init scripts/views.tcl > $(VIEWS)/lef.log 2>&1 \
-	  || { tail -5 $(VIEWS)/lef.log; exit 1; }
+	$(call view_session,DEF=$(ROUTED_DEF) LEF_OUT=$(VIEWS)/redbox.lef SUPPLY_NETLIST_OUT=$(VIEWS)/redbox_supply.v \
+	  $(VIEW_SESSION) scripts/views.tcl,abstract)
 	for mode in func shift; do for corner in slow fast; do \
 	  spef=$(SPEF_slow); test $$corner = fast && spef=$(SPEF_fast); \
 	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner LIBERTY_OUT=$(VIEWS)/redbox_$${mode}_$$corner.lib \
-	    $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS) scripts/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	    $(VIEW_SESSION) scripts/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	$(call view_session,DEF=$(ROUTED_DEF) PADS_OUT=$(VIEWS)/redbox_pads.txt $(VIEW_SESSION) scripts/pad_order.tcl,pad_order)
 	$(call view_session,DEF=$(ROUTED_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(VIEWS)/redbox_scan_chains.txt \
