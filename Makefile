@@ -184,7 +184,12 @@ views:
 	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner LIBERTY_OUT=$(VIEWS)/redbox_$${mode}_$$corner.lib \
 	    $(VIEW_SESSION) scripts/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner ARCS_OUT=$(VIEW_WORK)/arcs_$${mode}_$$corner.tsv \
+	    $(VIEW_SESSION) scripts/flat_arcs.tcl > $(VIEW_WORK)/arcs_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_WORK)/arcs_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	$(CHECK_PYTHON) scripts/compare_arcs.py --views $(VIEWS) --out $(VIEWS)/redbox_arcs.txt \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_WORK)/arcs_$(mode)_$(corner).tsv))
 	$(call view_session,DEF=$(ROUTED_DEF) PADS_OUT=$(VIEWS)/redbox_pads.txt $(VIEW_SESSION) scripts/pad_order.tcl,pad_order)
 	$(call view_session,DEF=$(ROUTED_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(VIEWS)/redbox_scan_chains.txt \
 	  $(VIEW_SESSION) scripts/scan_chains.tcl,scan_chains)
