@@ -14,7 +14,7 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture finish eco signoff views clean
+        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views clean
 
 .DEFAULT_GOAL := all
 
@@ -149,19 +149,43 @@ eco:
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish_fill.py \
 	    -rd gds=$(CURDIR)/$(ECO_RESULTS)/6_final.gds -rd keepout=$(CURDIR)/$(ECO_RESULTS)/6_final_keepout.txt
 
-# The whole sign-off run, which records its figures in runs/signoff.csv, then
-# the project's own checks on the same layout, which run whatever the verdict
-signoff: $(FILLED)
-	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/redbox -j $(THREADS); status=$$?; \
-	  $(MAKE) checks reset-xcheck || status=1; \
-	  exit $$status
+# Parasitics of the routed layout, from a sign-off run of their own
+parasitics:
+	@test -f $(FILLED) || { echo "parasitics: run make finish first"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(PARASITICS_RUN) -j $(THREADS)
+	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "parasitics: the run left no $(SPEF_slow) or $(SPEF_fast)"; exit 1; }
 
-# Hand-off views of the signed-off layout, with the parasitics of the whole
-# sign-off run. Like eco, it takes the layout as it stands and never remakes
-# it, so that the views stay those of the layout signed off.
-VIEWS        := $(BUILD)/views
-VIEW_WORK    := $(VIEWS)/work
-VIEW_SESSION  = $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS)
+# Sign-off in four steps: the parasitics; the project's checks and the views
+# from them; the whole sign-off run, whose rebuilt check compares the
+# committed hand-off views with those just built, and which records its
+# figures in runs/signoff.csv; and the current density check, which reads the
+# whole run's IR results. Every step after the first runs whatever the others
+# gave, and the target fails if one of them failed.
+#
+# make -n still runs every recipe line that names $(MAKE), so the whole run
+# keeps a line of its own without it and a dry run only prints it.
+FAILED_STEPS := $(BUILD)/signoff/failed_steps
+
+signoff: $(FILLED)
+	@mkdir -p $(dir $(FAILED_STEPS)) && rm -f $(FAILED_STEPS)
+	$(MAKE) parasitics
+	$(MAKE) clock-check gate-check hold-check utilization-check scan-check reset-xcheck || echo checks >> $(FAILED_STEPS)
+	$(MAKE) views || echo views >> $(FAILED_STEPS)
+	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/redbox -j $(THREADS) || echo "whole run" >> $(FAILED_STEPS)
+	$(MAKE) current-check || echo current-check >> $(FAILED_STEPS)
+	@if test -s $(FAILED_STEPS); then echo "signoff: failed in" $$(paste -sd, $(FAILED_STEPS)); exit 1; fi
+
+# Hand-off views of the signed-off layout, from the parasitics of the
+# extraction run, which is repeated first when its files are missing or older
+# than the layout. Like eco, it takes the layout as it stands and never
+# remakes it, so that the views stay those of the layout signed off.
+VIEWS          := $(BUILD)/views
+VIEW_WORK      := $(VIEWS)/work
+VIEW_SESSION    = $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS)
+RELEASED_VIEWS := redbox.gds redbox.v redbox_supply.v redbox.lef \
+                  redbox_func_slow.lib redbox_func_fast.lib redbox_shift_slow.lib redbox_shift_fast.lib \
+                  redbox_slow.spef redbox_fast.spef func.sdc shift.sdc
+HANDOFF_VIEWS  := redbox_pads.txt redbox_scan_chains.txt gate_arrivals.txt redbox_arcs.txt
 
 # A session's log is shown from its end when the session fails.
 define view_session
@@ -169,8 +193,9 @@ define view_session
 endef
 
 views:
-	@test -f $(FILLED) || { echo "views: run make finish and make signoff first"; exit 1; }
-	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "views: run make signoff first"; exit 1; }
+	@test -f $(FILLED) || { echo "views: run make finish first"; exit 1; }
+	@if test ! -f $(SPEF_slow) -o ! -f $(SPEF_fast) -o $(FILLED) -nt $(SPEF_slow) -o $(FILLED) -nt $(SPEF_fast); then \
+	  $(MAKE) parasitics; fi
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_WORK)
 	cp $(FINAL_GDS) $(VIEWS)/redbox.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/redbox.v
@@ -203,7 +228,8 @@ views:
 	  echo "# CORE_CLK arrival in ns after the core_clk pad pin, without the OCV derates"; \
 	  printf "%-6s %-40s %8s\n" corner gate arrival; \
 	  cat $(VIEW_WORK)/gate_arrivals_slow.txt $(VIEW_WORK)/gate_arrivals_fast.txt; } > $(VIEWS)/gate_arrivals.txt
-	ls -l $(VIEWS)
+	cd $(VIEWS) && sha256sum $(RELEASED_VIEWS) > SHA256SUMS
+	cd $(VIEWS) && ls -l $(RELEASED_VIEWS) $(HANDOFF_VIEWS) SHA256SUMS
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -17,12 +17,15 @@ FLOW_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 SCAN_NETLIST   ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_REPORT    ?= $(LAYOUT_RESULTS)/scan_chains.txt
 IR_DIR         ?= $(SIGNOFF_DIR)/ir
-# The clock and gate checks time the layout with the parasitics that the
-# whole sign-off run extracted (slow: maximum RC, fast: minimum RC). They fail
-# when those files are missing; estimates from placement serve only the cases.
 SIGNOFF_DIR    ?= $(BUILD)/signoff/redbox
-SPEF_slow      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
-SPEF_fast      ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+# The clock and gate checks time the layout with the parasitics of the
+# extraction run that make signoff starts with (slow: maximum RC, fast:
+# minimum RC). Extraction repeats exactly, so they differ from the whole
+# run's only in their date line. The checks fail when those files are
+# missing; estimates from placement serve only the cases.
+PARASITICS_RUN ?= $(BUILD)/signoff/parasitics
+SPEF_slow      ?= $(PARASITICS_RUN)/parasitics/slow_1p08V_125C.spef
+SPEF_fast      ?= $(PARASITICS_RUN)/parasitics/fast_1p32V_m40C.spef
 UTILIZATION    ?= 54
 TOLERANCE      ?= 2
 
