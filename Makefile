@@ -14,7 +14,7 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views clean
+        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views handoff clean
 
 .DEFAULT_GOAL := all
 
@@ -230,6 +230,16 @@ views:
 	  cat $(VIEW_WORK)/gate_arrivals_slow.txt $(VIEW_WORK)/gate_arrivals_fast.txt; } > $(VIEWS)/gate_arrivals.txt
 	cd $(VIEWS) && sha256sum $(RELEASED_VIEWS) > SHA256SUMS
 	cd $(VIEWS) && ls -l $(RELEASED_VIEWS) $(HANDOFF_VIEWS) SHA256SUMS
+
+# Committed copies of the small views, renewed after a new layout. Sign-off's
+# rebuilt check compares them with the views just built.
+handoff:
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -f $(VIEWS)/$$view || { echo "handoff: no $(VIEWS)/$$view, run make views first"; exit 1; }; \
+	  test ! $(FILLED) -nt $(VIEWS)/$$view || { echo "handoff: $(VIEWS)/$$view is older than the layout"; exit 1; }; \
+	done
+	mkdir -p handoff
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) handoff/
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

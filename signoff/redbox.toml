@@ -170,3 +170,24 @@ name = [
     "pad_scan_out0/pad", "pad_scan_out1/pad", "pad_scan_out2/pad", "pad_scan_out3/pad",
 ]
 reason = "the 10 pF board load lies above the output pad's Liberty limit of about 2 pF but inside its delay tables"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Small views committed in handoff/ by make handoff, compared with make views
+[[rebuilt]]
+committed = "handoff/redbox_pads.txt"
+built     = "build/views/redbox_pads.txt"
+
+[[rebuilt]]
+committed = "handoff/redbox_scan_chains.txt"
+built     = "build/views/redbox_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/gate_arrivals.txt"
+built     = "build/views/gate_arrivals.txt"
+
+[[rebuilt]]
+committed = "handoff/redbox_arcs.txt"
+built     = "build/views/redbox_arcs.txt"
