@@ -113,7 +113,22 @@ $(CASES)/ir_bad/VDD.current.csv: $(CASES)/ir/VDD.current.csv tests/cases/scale_c
 CASE_INPUTS := $(CASES)/clock_good.def $(CASES)/clock_bad.def $(CASES)/hold_bad.def $(CASES)/utilization_good.def \
                $(CASES)/power.def $(CASES)/ir/VDD.current.csv $(CASES)/ir_bad/VDD.current.csv
 
-check-cases: $(CASE_INPUTS)
+# The placed layout already has its pad ring, bond pads and scan chains, so
+# the pad order and scan chain views are tried on it, once as placed, once
+# without the bond pad of scan_in2 and once with a chain cut at a lockup latch.
+VIEW_CASE_DEF ?= $(LAYOUT_RESULTS)/3_5_place_dp.def
+
+$(CASES)/no_bond_pad.def: $(VIEW_CASE_DEF) tests/cases/views_bad_input.tcl
+	@mkdir -p $(CASES)
+	tclsh tests/cases/views_bad_input.tcl bond $< $@
+
+$(CASES)/cut_chain.def: $(VIEW_CASE_DEF) tests/cases/views_bad_input.tcl
+	@mkdir -p $(CASES)
+	tclsh tests/cases/views_bad_input.tcl chain $< $@
+
+VIEW_CASE_INPUTS := $(CASES)/no_bond_pad.def $(CASES)/cut_chain.def
+
+check-cases: $(CASE_INPUTS) $(VIEW_CASE_DEF)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_slow.log)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=fast $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_fast.log)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,$(CASES)/gate_coverage.log)
@@ -121,8 +136,10 @@ check-cases: $(CASE_INPUTS)
 	$(call run_check,DEF=$(CASES)/utilization_good.def CORE_AREA="300 300 900 701.4" $(CHECK_OPENROAD) -exit -no_init scripts/utilization.tcl,$(CASES)/utilization.log)
 	$(call run_check,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(CASES)/power.def $(CASES)/ir/VDD.current.csv,$(CASES)/current_density.log)
 	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_good.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_good,$(CASES)/scan_shift.log)
+	$(call run_check,DEF=$(VIEW_CASE_DEF) PADS_OUT=$(CASES)/pads.txt $(CHECK_OPENROAD) -exit -no_init scripts/pad_order.tcl,$(CASES)/pad_order.log)
+	$(call run_check,DEF=$(VIEW_CASE_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(CASES)/scan_chains.txt $(CHECK_OPENROAD) -exit -no_init scripts/scan_chains.tcl,$(CASES)/scan_chains.log)
 
-check-faults: $(CASE_INPUTS)
+check-faults: $(CASE_INPUTS) $(VIEW_CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_tree_fault.log)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case_bad.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,gate_coverage,$(CASES)/gate_coverage_fault.log)
 	$(call expect_fail,DEF=$(CASES)/hold_bad.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/hold_buffers_fault.log)
@@ -130,3 +147,5 @@ check-faults: $(CASE_INPUTS)
 	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/current_density.py $(CASES)/power.def $(CASES)/ir_bad/VDD.current.csv,current_density,$(CASES)/current_density_fault.log)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_bad.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_bad,scan_shift,$(CASES)/scan_shift_fault.log)
 	$(call expect_fail,DEF=$(CASES)/missing.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/missing_input_fault.log)
+	$(call expect_fail,DEF=$(CASES)/no_bond_pad.def PADS_OUT=$(CASES)/no_bond_pad.txt $(CHECK_OPENROAD) -exit -no_init scripts/pad_order.tcl,pad_order,$(CASES)/pad_order_fault.log)
+	$(call expect_fail,DEF=$(CASES)/cut_chain.def SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(CASES)/cut_chain.txt $(CHECK_OPENROAD) -exit -no_init scripts/scan_chains.tcl,scan_chains,$(CASES)/scan_chains_fault.log)
