@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flat_arcs.tcl  Flat figures of the port arcs kept in the Liberty views
+# flat_arcs.tcl  Flat figures of the Liberty views' port arcs
 # ------------------------------------------------------------------------------
 
 set with_timing 1
@@ -60,8 +60,9 @@ try {
   # ============================================================================
 
   # Both kinds are taken from pin to pin, as a Liberty arc is, so the board
-  # driver's delay before a data or clock port is left out. The OCV derates
-  # of the constraints stay in, and the clock uncertainty stays out.
+  # driver's delay before a data or clock port is left out. Its slew still
+  # reaches the input pads. The OCV derates of the constraints stay in, and
+  # the clock uncertainty stays out.
   set view [open $out_file w]
   puts $view [join {mode corner kind port related edge flat_ns load_pf} \t]
   foreach { kind port } $arcs {

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# views_bad_input.tcl  Placed DEF without a bond pad or with a cut chain
+# views_bad_input.tcl  Bad placed DEFs for the view cases
 # ------------------------------------------------------------------------------
 
 # Usage: tclsh views_bad_input.tcl bond|chain PLACED.def BAD.def
