@@ -669,8 +669,9 @@ a two-flop synchronizer that is reset with the MAC, so a word written while the 
 seen at the second edge after the MAC leaves reset, and a word written later at the second edge
 after the write. The MAC leaves its idle state at the next edge and raises ``tx_en`` one edge after
 that. The first ``tx_en`` after a release therefore rises no earlier than the sixth rising edge of
-the transmit clock after ``port_reset_X`` falls, and never earlier than the fourth edge after its
-first word is written. Each edge in these counts is a settling time of a crossing and must not be
+the transmit clock after ``port_reset_X`` falls, exactly at the sixth when its first word was
+written before the MAC left reset, and never earlier than the fourth edge after that word is
+written. Each edge in these counts is a settling time of a crossing and must not be
 shortened.
 
 9.5 Modes
