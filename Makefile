@@ -178,7 +178,9 @@ signoff: $(FILLED)
 # Hand-off views of the signed-off layout, from the parasitics of the
 # extraction run, which is repeated first when its files are missing or older
 # than the layout. Like eco, it takes the layout as it stands and never
-# remakes it, so that the views stay those of the layout signed off.
+# remakes it, so that the views stay those of the layout signed off. The
+# SPEF views leave out the extraction date, so that a rebuild gives the same
+# checksums.
 VIEWS          := $(BUILD)/views
 VIEW_WORK      := $(VIEWS)/work
 VIEW_SESSION    = $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS)
@@ -199,8 +201,8 @@ views:
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_WORK)
 	cp $(FINAL_GDS) $(VIEWS)/redbox.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/redbox.v
-	cp $(SPEF_slow) $(VIEWS)/redbox_slow.spef
-	cp $(SPEF_fast) $(VIEWS)/redbox_fast.spef
+	sed '1,10s/^\*DATE .*/*DATE ""/' $(SPEF_slow) > $(VIEWS)/redbox_slow.spef
+	sed '1,10s/^\*DATE .*/*DATE ""/' $(SPEF_fast) > $(VIEWS)/redbox_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	$(call view_session,DEF=$(ROUTED_DEF) LEF_OUT=$(VIEWS)/redbox.lef SUPPLY_NETLIST_OUT=$(VIEWS)/redbox_supply.v \
 	  $(VIEW_SESSION) scripts/views.tcl,abstract)
