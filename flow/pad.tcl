@@ -139,6 +139,41 @@ foreach name $all_pads {
 }
 place_io_terminals $pad_pins
 
+# Each signal port gets a terminal on its bond pad and another on the thin
+# pin strip of its pad cell, whose shape is the same from Metal2 to
+# TopMetal2. The port keeps one terminal, on the strip's Metal5 shape, so that
+# no signal pin sits above Metal5. Bonding stays on the bond pad's TopMetal2.
+set terminal_layer [[[ord::get_db] getTech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if { [llength $pins] != 2 } {
+    utl::error FLW 873 "Port [$bterm getName] has [llength $pins] terminals, not one on its bond pad and one on its pad pin."
+  }
+  set strip {}
+  set strip_area 1e30
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set area [expr { double([$box getDX]) * [$box getDY] }]
+      if { $area < $strip_area } {
+        set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set strip_area $area
+      }
+    }
+  }
+  foreach pin $pins {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $terminal_layer {*}$strip
+  $pin setPlacementStatus FIRM
+  incr moved
+}
+utl::info FLW 874 "Moved $moved signal port terminals to the Metal5 shape of their pad pins."
+
 remove_io_rows
 
 # ==============================================================================

@@ -11,28 +11,18 @@ set block [ord::get_db_block]
 # Port terminals
 # ==============================================================================
 
-# Each port gets a terminal on its bond pad and another on the thin pin strip
-# of its pad cell, whose shape is the same from Metal2 to TopMetal2. A signal
-# port keeps one terminal, on the strip's Metal5 shape, so that no signal pin
-# sits above Metal5. Bonding stays on the bond pad's TopMetal2. A supply port
-# keeps only its bond pad, since extraction takes the strip, which meets the
-# bond pad only along an edge, for an open net.
-set terminal_layer [[[ord::get_db] getTech] findLayer Metal5]
-set moved 0
+# A supply port has a terminal on its bond pad and another on the thin pin
+# strip of its pad cell, which meets the bond pad only along an edge.
+# Extraction takes that strip for an open net, so only the bond pad's
+# terminal is kept. Signal ports have one terminal each from the floorplan.
 set dropped 0
 foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
-  set supply [expr { [[$bterm getNet] getSigType] in {POWER GROUND} }]
   if { [llength $pins] < 2 } {
-    if { !$supply } {
-      utl::error FLW 873 "Port [$bterm getName] has no terminal on a pad cell pin."
-    }
     continue
   }
   set largest {}
   set largest_area -1
-  set smallest {}
-  set smallest_area 1e30
   foreach pin $pins {
     set area 0
     foreach box [$pin getBoxes] {
@@ -42,33 +32,15 @@ foreach bterm [$block getBTerms] {
       set largest $pin
       set largest_area $area
     }
-    if { $area < $smallest_area } {
-      set smallest $pin
-      set smallest_area $area
-    }
   }
-
-  if { $supply } {
-    foreach pin $pins {
-      if { $pin != $largest } {
-        odb::dbBPin_destroy $pin
-        incr dropped
-      }
-    }
-    continue
-  }
-
-  set strip [lindex [$smallest getBoxes] 0]
-  set rect [list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]]
   foreach pin $pins {
-    odb::dbBPin_destroy $pin
+    if { $pin != $largest } {
+      odb::dbBPin_destroy $pin
+      incr dropped
+    }
   }
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $terminal_layer {*}$rect
-  $pin setPlacementStatus FIRM
-  incr moved
 }
-utl::info FLW 872 "Moved $moved signal port terminals to Metal5 and dropped $dropped supply terminals on pad cell pins."
+utl::info FLW 872 "Dropped $dropped supply port terminals that lie on pad cell pins."
 
 # ==============================================================================
 # SRAM antenna diodes

@@ -100,6 +100,11 @@ try {
     return [[$pad findITerm [string tolower $supply]] getNet]
   }
 
+  proc touches { first second } {
+    expr { [$first xMin] <= [$second xMax] && [$first xMax] >= [$second xMin]
+           && [$first yMin] <= [$second yMax] && [$first yMax] >= [$second yMin] }
+  }
+
   proc covers { outer inner } {
     expr { [$outer xMin] <= [$inner xMin] && [$outer yMin] <= [$inner yMin]
            && [$outer xMax] >= [$inner xMax] && [$outer yMax] >= [$inner yMax] }
@@ -125,8 +130,9 @@ try {
       continue
     }
 
-    # A signal port has its pin on the bond pad. A supply port has a pin on one
-    # of its bond pads only, so its pads are matched by net alone.
+    # A signal port has its pin on the Metal5 shape of its pad cell's pad pin,
+    # along the edge where the bond pad meets the cell. A supply port has a
+    # pin on one of its bond pads only, so its pads are matched by net alone.
     set port ""
     foreach bterm [$net getBTerms] {
       if { [$net getSigType] in {POWER GROUND} } {
@@ -135,14 +141,15 @@ try {
       }
       foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
-          if { [covers $shape $bond_box] } {
+          if { [[$shape getTechLayer] getName] == "Metal5" && [covers [$pad getBBox] $shape]
+               && [touches $shape $bond_box] } {
             set port [$bterm getName]
           }
         }
       }
     }
     if { $port == "" } {
-      lappend failures "no port of net [$net getName] reaches bond pad [$bond getName]"
+      lappend failures "no port of net [$net getName] has its pin on the pad pin beside bond pad [$bond getName]"
       continue
     }
 
