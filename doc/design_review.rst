@@ -7,7 +7,8 @@ through the design step by step (areas and pin counts against the floorplan, tim
 across boundaries and corners, the clock and power plans, and the design's own hazards),
 recomputed its budgets and reported only faults that it could show with a failing case. The
 first review gave findings R1 to R12, which were adopted, and B2 and O lesser, which were not. A
-second review of the fixed design gave S1 to S5.
+second review of the fixed design gave S1 to S5. The closure of the layout gave C1 to C7, each
+found by a failing check, a mutant or a trial layout.
 
 ==========
 1 Findings
@@ -142,4 +143,44 @@ S5        A reset of port A rewound its         High      The writer's port rese
           pointer moved back under the reader,            the frame is ended as aborted, with   cut_through_error and
           and B sent stale words as the rest              a wrong FCS and tx_er (4.2).          review_cases
           of the frame.
+C1        A first flop of the write-pointer     High      The specification bounds the first    resets (transmit
+          synchronizer of A's transmit FIFO               tx_en after a release at exactly the  release on A, B and C,
+          without a reset (mutant 29) sampled             sixth transmit clock edge for a word  clock held across the
+          the pointer while the MAC was in                written during reset (9.4). The       release) and the
+          reset, so a word written then                   resets run counts the edges on each   mutant check
+          reached the MAC one edge early and              port and fails at the fifth.
+          the crossing settled for one clock.
+          No run bounded the transmit start.
+C2        link_in's SRAM clock led its          Medium    The clock script plans a lead of      clock tree script
+          read-data flops by 6 ps at the slow             0.15 to 0.35 ns and hangs an SRAM     (leads at both
+          corner, and trial trees gave                    higher in its branch until it has     corners, fault case
+          link_out 17 and 35 ps. Another tree             it. The clock check fails under 0.05  clock_lead)
+          could clock the SRAM after its flops            ns slow and 0.02 ns fast (11.1).
+          and take up to 0.6 ns from the read
+          path.
+C3        Hanging ring_a a stage higher led     Medium    A higher hang is kept only while the  clock tree script
+          its flops by 0.37 ns and raised the             lead stays within 0.35 ns (11.1).     (CORE_CLK skew)
+          CORE_CLK skew, which counts SRAM
+          clock pins, to 0.612 ns.
+C4        After the scan swap the flow timed    Medium    Every stage's constraints are the     flow reports of the
+          with its own copy of the functional             functional constraint file itself,    closing run
+          constraints, written before scan                with propagated clocks once the tree
+          flops existed, so                               stands, and the final report times
+          lockup-to-scan-data paths had no                the shift mode with its own file.
+          bound in the flow's reports.
+C5        The 48 signal ports had their         Medium    Each signal port's terminal is the    routing and LVS of the
+          terminals on the bond pads'                     Metal5 shape of its pad pin, along    closing run, pad order
+          TopMetal2, above the Metal5 limit               the bond pad. Bonding stays on the    view
+          for signals.                                    bond pads (10.3).
+C6        The pad order gave each pad cell's    Medium    The pad order is written from the     rebuilt check, pad
+          centre, 125 um inside the bond pad              routed layout with each bond pad's    order fault case
+          that is bonded.                                 centre, and a pad without its bond
+                                                          pad or port pin fails it.
+C7        Port B's egress and read arbiter      Low       Not fixed. Port C needs 1.25 times    placement regions
+          were placed about 1.2 mm west of                its planned channel and the           report in the closing
+          ring_b, and port C and the                      configuration unit 0.57 of its        run record
+          configuration unit outside their                column, so the placer spread them.
+          planned regions.                                Paths into port B's egress have 1.5
+                                                          ns or more of setup slack. The south
+                                                          gaps are 74 um, not 100 (10.2).
 ========  ====================================  ========  ====================================  ======================
