@@ -39,6 +39,11 @@ export CTS_BUF_DISTANCE = 500
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.5
 
+# The repair estimates wire capacitance at nominal RC, while sign-off takes
+# 1.12 times it at the slow corner, which left a buffer at 301 fF against its
+# 300 fF limit. Loads are kept 15% under the limit.
+export CAP_MARGIN = 15
+
 # ==============================================================================
 # Routing
 # ==============================================================================
