@@ -908,18 +908,28 @@ The tree is therefore kept between 1.0 and 1.8 ns at the slow corner. The min-de
 11.4 Port budgets
 -----------------
 
-The port budgets are given in the RedBox Interface, section 1.1. Their estimated margins at the
-slow corner, with the pad delays from the pad Liberty, are given in the following table.
+The port budgets are given in the RedBox Interface, section 1.1. Their margins after extraction,
+with the pad delays from the pad Liberty and the board driver and load of the constraints, are
+given in the following table. They were measured on the layout of the run record "Closing pass to
+GDS and a whole sign-off run" with the port path report. Setup is worst at the slow corner and
+hold at the fast corner, except the RMII input hold, which is worst at the slow corner.
 
-============  ========================================  ==============================
-Interface     Check                                     Estimated margin
-============  ========================================  ==============================
-MII inputs    setup, data at 30 ns of 40                about 8 ns plus the tree
-MII inputs    hold, data held 10 ns                     about 6 ns with a 3.5 ns tree
-MII outputs   arrival by 25 ns, 4.6 ns pad into 10 pF   about 15 ns
-RMII inputs   setup, data at 14 ns of 20                about 5 ns
-RMII outputs  arrival by 12 ns                          about 4 ns
-============  ========================================  ==============================
+============  ========================================  ========  ========
+Interface     Check                                     Estimate  Measured
+============  ========================================  ========  ========
+MII inputs    setup, data at 30 ns of 40                8 ns      6.944 ns
+MII inputs    hold, data held 10 ns                     6 ns      10.056 ns
+MII outputs   arrival by 25 ns, 4.6 ns pad into 10 pF   15 ns     16.885 ns
+MII outputs   hold, change no earlier than 0 ns         none      1.988 ns
+RMII inputs   setup, data at 14 ns of 20                5 ns      4.243 ns
+RMII inputs   hold, data held to 2 ns                   none      1.806 ns
+RMII outputs  arrival by 12 ns                          4 ns      1.645 ns
+RMII outputs  hold, change no earlier than 2 ns         none      1.214 ns
+============  ========================================  ========  ========
+
+The budgets are taken at the port, on the board side of the pad cell, so each pad's own delay is
+spent inside them. The RMII output setup margin is smaller than estimated because about 2.7 ns of
+delay cells stand between each output flop and its pad to meet the 2 ns hold at the fast corner.
 
 Output pads drive the 10 pF board load beyond their Liberty capacitance limit (2.1 pF) but
 inside their delay tables. The sign-off configuration lists each output pad pin for this load.
@@ -971,12 +981,12 @@ Cell area with scan flops                0.69 mm2            0.650 mm2 placed (f
 Flops and scan chain length              none                6,071 flops, chains of 1,517 to 1,518
 Core and die outline                     2,340 x 1,600 um    2,245.92 x 1,602.72 um core, 6,883,663 um2 die, frozen (section 10.1)
 Utilization                              54%                 53.7% (first placement run)
-CORE_CLK flops behind a gate             85% or more         to be measured after clock tree synthesis
-Insertion delays, skews, trunk arrivals  section 10.5        to be measured after clock tree synthesis
-REFCLK_C tree at both corners            1.0 to 1.8 ns       to be measured after clock tree synthesis
-SRAM read slack                          0.78 ns             to be measured after clock tree synthesis
-Hold buffer area                         below 8%            to be measured after routing
-Static IR drop per rail                  3% or less          to be measured after routing
+CORE_CLK flops behind a gate             85% or more         98.3%, every enable met (closing run)
+Insertion delays, skews, trunk arrivals  section 10.5        CORE_CLK 1.80 to 2.25 ns, skew 0.451 ns (closing run)
+REFCLK_C tree at the slow corner         1.0 to 1.8 ns       1.211 to 1.273 ns (closing run)
+SRAM read slack                          0.78 ns             0.678 ns, link_out, slow corner (closing run)
+Hold buffer area                         below 8%            0.97% (closing run)
+Static IR drop per rail                  3% or less          1.11% VDD, 1.00% VSS (closing run)
 Decided frames per ms, workload          446.4 or more       446.4, HSR and PRP (bench at ec663ba)
 Murphi models, states and run time       under 5 minutes     1.0 and 3.0 million states, 6 and 85 s
 =======================================  ==================  ==========================================
