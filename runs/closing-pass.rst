@@ -201,7 +201,10 @@ sign-off also times (+1.343 and +1.645 ns there). The two differ because the
 flow's extraction puts 1.6 to 1.9 pF on each port net (the bond pad and the pad pin's metal
 stack), where sign-off's extraction gives about 0.24 pF. The input slew at the pad then reads
 2.4 ns in the flow against 0.4 ns in sign-off, and the pad's delay 2.4 ns against 0.17 ns.
-Inside the core the two agree. This difference was not acted on.
+Inside the core the flow's report is optimistic instead. Its worst CORE_CLK path, an SRAM read
+of ``ring_b``, has +0.71 ns, where sign-off's worst is +0.466 ns on an engine path, since the
+flow extracts at nominal RC and sign-off at 1.12 times the capacitance for the slow corner.
+Neither difference was acted on, and the repair margins of the flow allow for the second.
 
 7 Pad budgets
 =============
