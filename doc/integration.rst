@@ -4,14 +4,13 @@ RedBox Integration Notes
 
 The RedBox is delivered as one hardened chip, ``redbox``, with its own pad ring and seal ring. It
 is a single flat level in IHP SG13G2 with 72 pads and nine SRAMs, timed for a core supply of 1.08
-to 1.32 V, a pad supply of 3.0 to 3.6 V and -40 to 125 C. Its pins and registers are specified in the RedBox Interface and its function in
-the RedBox Specification.
+to 1.32 V, a pad supply of 3.0 to 3.6 V and -40 to 125 C. Its pins and registers are specified in
+the RedBox Interface and its function in the RedBox Specification.
 
-Every measured figure stands in a table with the run that made it. Run 4 is the fourth pass to
-GDS and its whole sign-off run, laid out at commit ``dabb46e`` (run record "Fourth pass to GDS and
-a whole sign-off run"), together with the project's own reports on that run's layout and
-extracted parasitics. Run 4 ended in SIGNOFF OPEN, so the chip is not signed off. The closing
-run replaces every run 4 figure.
+Every measured figure stands in a table with the run that made it. Run C is the closing pass to
+GDS and its whole sign-off run, laid out and signed off at commit ``7f61ba8`` (run record
+"Closing pass to GDS and a whole sign-off run"), together with the project's own reports on that
+run's layout and extracted parasitics. Run C is the layout of release 1.0.
 
 ================
 1 Hand-off views
@@ -24,26 +23,32 @@ run into ``build/views``. The small text views are also committed in ``handoff/`
 ==========================  ==============================  ================================================================
 View                        File                            Contents
 ==========================  ==============================  ================================================================
-GDS                         ``redbox.gds``                  Whole die with pad ring, seal ring and density fill.
-Netlist                     ``redbox.v``                    Routed Verilog netlist with pad cells, scan chains, clock tree and
-                                                            repair cells, without supply pins.
-Netlist with supply pins    ``redbox.pg.v``                 The same netlist with the VDD and VSS pins of every cell
-                                                            connected, as LVS compares it with the GDS.
+GDS                         ``redbox.gds``                  The whole die with pad ring, seal ring and fill, as signed off.
+Netlist                     ``redbox.v``                    Routed netlist with pad cells, scan chains, clock tree and repair
+                                                            cells, without supply pins.
+Netlist with supply pins    ``redbox_supply.v``             The same with supply pins, and with the antenna diodes, pad
+                                                            fillers and corners that LVS compares.
 LEF                         ``redbox.lef``                  Abstract of the die with its port terminals and an obstruction
                                                             over the die on every routing layer.
 Liberty                     ``redbox_MODE_CORNER.lib``      Timing model of the pins, MODE ``func`` or ``shift`` and CORNER
-                                                            ``slow`` or ``fast``.
-SPEF                        ``redbox_CORNER.spef``          Parasitics extracted by the sign-off run, maximum RC at the slow
-                                                            corner and minimum RC at the fast one.
-SDC                         ``func.sdc``, ``shift.sdc``     Constraints of the two modes.
-Pad order                   ``redbox_pads.txt``             Pads of each side in order, with cell, port, pad cell centre and
-                                                            bond pad centre.
-Gate arrivals               ``gate_arrivals.txt``           CORE_CLK arrival at the five regional gates at both corners
-                                                            (section 5.3).
-Scan chains                 ``scan_chains.txt``             Each chain's ``scan_in``, ``scan_out``, length and flops in shift
-                                                            order.
-Checksums                   ``SHA256SUMS``                  SHA-256 of every file above.
+                                                            ``slow`` or ``fast``, each written in a session of its own.
+SPEF                        ``redbox_CORNER.spef``          Parasitics at the slow and fast corners, from the extraction run
+                                                            of sign-off, without the extraction date.
+SDC                         ``func.sdc``, ``shift.sdc``     Constraints of the two modes, as signed off.
+Pad order                   ``redbox_pads.txt``             Pads of each side in order, each with master, port and the centre
+                                                            of its bond pad in um, from the routed layout.
+Gate arrivals               ``gate_arrivals.txt``           CORE_CLK arrival at the five regional gates and their spread at
+                                                            both corners, after extraction (section 5.3).
+Scan chains                 ``redbox_scan_chains.txt``      For each chain its scan_in and scan_out, its length, its runs of
+                                                            flops by clock and clock tree, and its lockup latches.
+Arc comparison              ``redbox_arcs.txt``             MII input setup and MII and RMII clock-to-output of each Liberty
+                                                            view against flat timing of the layout.
+Checksums                   ``SHA256SUMS``                  SHA-256 of the twelve released views.
 ==========================  ==============================  ================================================================
+
+The small views (pad order, gate arrivals, scan chains and arc comparison) are kept in
+``handoff/``, and sign-off compares them with each build. The Liberty views are up to 0.2 ns
+optimistic against flat timing of the layout, most on the RMII clock-to-output (section 9).
 
 The figures in these notes are those of the views' run. Targets against measured figures and the
 verdict of every sign-off run stand in the RedBox Release Notes.
@@ -63,12 +68,12 @@ Die                         2,965.92 x 2,320.92 um, 6,883,663 um2      fixed
 Core                        (360.00, 359.10) to (2,605.92, 1,961.82)   fixed
 Keep-out                    (2,305.92, 1,661.82) to (2,605.92,         fixed
                             1,961.82), 300 x 300 um
-Pad cell centres            x = 230.00 west, 2,735.00 east,            4
+Pad cell centres            x = 230.00 west, 2,735.00 east,            C
                             y = 230.00 south, 2,090.00 north
-Bond pads                   70 x 70 um, one outside each pad cell      4
-Bond pad centres            x = 105.00 west, 2,860.00 east,            4
+Bond pads                   70 x 70 um, one outside each pad cell      C
+Bond pad centres            x = 105.00 west, 2,860.00 east,            C
                             y = 105.00 south, 2,215.00 north
-Standard cells              30,850 from synthesis, 705,867 um2         4
+Standard cells              30,850 from synthesis, 704,303 um2         C
                             placed and routed
 ==========================  =========================================  =====
 
@@ -101,9 +106,10 @@ North  18    x = 386.00      129 um      iovss_n, vss_n0, scan_in0 to scan_in3, 
 =====  ====  ==============  ==========  ===========================================================
 
 Pad instances are named ``pad_`` followed by the name in the table. The positions are those of
-run 4. In run 4 every port terminal is a 70 x 70 um TopMetal2 shape on its bond pad. From the
-closing run on, the terminal of a port is the Metal5 shape of its pad cell's ``pad`` pin instead.
-Bonding stays on the bond pads' TopMetal2 in both.
+run C. The terminal of each signal port is the Metal5 shape of its pad cell's ``pad`` pin, the
+70 x 3 um strip along the cell's outer edge, and that of each supply port is one of its bond
+pads. Bonding is on the bond pads' TopMetal2 in every case, at the centres that the pad order
+view gives.
 
 ==========
 4 Supplies
@@ -128,10 +134,10 @@ with the activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop, VDD                          1.11% (13.3 mV)                           4
-Static IR drop, VSS                          0.99% (11.9 mV)                           4
-Power                                        38.26 mW, of which 6.03 mW in the pads    4
-DC current density, worst grid segment       91.2% of the technology LEF's limit       4
+Static IR drop, VDD                          1.11% (13.3 mV)                           C
+Static IR drop, VSS                          1.00% (12.0 mV)                           C
+Power                                        40.53 mW, of which 8.04 mW in the pads    C
+DC current density, worst grid segment       92.0% of the technology LEF's limit       C
 ===========================================  ========================================  =====
 
 =======================
@@ -149,12 +155,12 @@ measured from the clock's pad pin to its flops and SRAM clock pins, without the 
 ==============  ========  ========  ==============================  ==============  ==============  =====
 Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
 ==============  ========  ========  ==============================  ==============  ==============  =====
-core_clk        CORE_CLK  120 MHz   board oscillator                1.760 to 2.163  0.784 to 0.924  4
-mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.901 to 0.930  0.376 to 0.390  4
-mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.830 to 0.854  0.346 to 0.372  4
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                1.052 to 1.071  0.441 to 0.456  4
-mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           1.033 to 1.055  0.431 to 0.454  4
-rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.372 to 1.410  0.595 to 0.615  4
+core_clk        CORE_CLK  120 MHz   board oscillator                1.801 to 2.252  0.777 to 1.013  C
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.780 to 0.793  0.330 to 0.342  C
+mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.829 to 0.842  0.345 to 0.354  C
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.845 to 0.853  0.362 to 0.370  C
+mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           1.071 to 1.088  0.443 to 0.460  C
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.211 to 1.273  0.551 to 0.574  C
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
@@ -174,14 +180,14 @@ parasitics of the run.
 ==============  ========  ================================================  ========  =======  =====
 Pins            Clock     The board must meet                               Setup ns  Hold ns  Run
 ==============  ========  ================================================  ========  =======  =====
-mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   7.549     9.951    4
+mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.944     10.068   C
                           edge
-mii_b inputs    RXCLK_B   as mii_a inputs                                   7.674     9.833    4
-mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.183    2.011    4
+mii_b inputs    RXCLK_B   as mii_a inputs                                   7.065     10.056   C
+mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.248    1.988    C
                           next edge (outputs change 0 to 25 ns after it)
-mii_b outputs   TXCLK_B   as mii_a outputs                                  16.896    2.091    4
-rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      4.004     1.796    4
-rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.617     1.199    4
+mii_b outputs   TXCLK_B   as mii_a outputs                                  16.885    2.092    C
+rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      4.243     1.806    C
+rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.645     1.214    C
                           after the next (outputs change 2 to 12 ns after
                           it)
 ==============  ========  ================================================  ========  =======  =====
@@ -189,9 +195,9 @@ rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.61
 Input budgets are constrained as input delays of 10 to 30 ns on MII and 2 to 14 ns on RMII, and
 output budgets as output delays of 0 to 15 ns on MII and -2 to 8 ns on RMII. Both are applied at
 the port, on the board side of the pad cell, so each pad cell's own delay is spent inside the
-budget. At the slow corner the input pad takes 0.79 ns from ``pad`` to ``p2c`` on
-``mii_a_rxd[3]`` and 0.89 ns on ``rmii_c_rxd[0]``, and the output pad takes 4.76 ns from ``c2p``
-to ``pad`` into 10 pF on ``mii_a_tx_er`` and 4.87 ns on ``rmii_c_txd[1]``. Every input is also
+budget. In run C at the slow corner the input pad takes 0.86 ns from ``pad`` to ``p2c`` on
+``mii_a_rxd[0]`` and 0.84 ns on ``rmii_c_crs_dv``, and the output pad takes 4.74 ns from ``c2p``
+to ``pad`` into 10 pF on ``mii_a_tx_er`` and 4.83 ns on ``rmii_c_tx_en``. Every input is also
 driven by a board driver modelled as ``sg13g2_buf_4``, whose 0.25 ns into the pad comes on top of
 the budget. The output pads drive the 10 pF beyond their Liberty capacitance limit of 2.1 pF, but
 inside their delay tables.
@@ -210,12 +216,12 @@ following table. The trunk must reach every gate within 1.6 ns and within 0.15 n
 ====================================  ============  ============  =====
 Gate                                  Slow ns       Fast ns       Run
 ====================================  ============  ============  =====
-``u_core.u_clocks.u_gate_port_a``     0.983         0.421         4
-``u_core.u_clocks.u_gate_port_b``     0.969         0.410         4
-``u_core.u_clocks.u_gate_port_c``     0.956         0.406         4
-``u_core.u_clocks.u_gate_engine``     0.984         0.424         4
-``u_core.u_clocks.u_gate_config``     1.001         0.428         4
-Spread                                0.045         0.022         4
+``u_core.u_clocks.u_gate_port_a``     0.986         0.415         C
+``u_core.u_clocks.u_gate_port_b``     0.966         0.404         C
+``u_core.u_clocks.u_gate_port_c``     0.963         0.404         C
+``u_core.u_clocks.u_gate_engine``     0.998         0.428         C
+``u_core.u_clocks.u_gate_config``     0.979         0.413         C
+Spread                                0.035         0.024         C
 ====================================  ============  ============  =====
 
 ====================
@@ -260,13 +266,13 @@ following table.
 ======  ===========  ============  =====  =====
 Chain   From         To            Flops  Run
 ======  ===========  ============  =====  =====
-0       scan_in[0]   scan_out[0]   1,518  4
-1       scan_in[1]   scan_out[1]   1,518  4
-2       scan_in[2]   scan_out[2]   1,517  4
-3       scan_in[3]   scan_out[3]   1,518  4
+0       scan_in[0]   scan_out[0]   1,518  C
+1       scan_in[1]   scan_out[1]   1,518  C
+2       scan_in[2]   scan_out[2]   1,517  C
+3       scan_in[3]   scan_out[3]   1,518  C
 ======  ===========  ============  =====  =====
 
-The 6,071 flops are joined by 10 lockup latches in run 4. The pin settings of each phase of a
+The 6,071 flops are joined by 10 lockup latches in run C. The pin settings of each phase of a
 scan test are given in the following table.
 
 =========  ===========  =========  ========  ================================================
@@ -291,9 +297,9 @@ The measured shift figures are given in the following table.
 ===========================================  =====================================  =====
 Figure                                       Measured                               Run
 ===========================================  =====================================  =====
-Worst setup slack in shift, slow corner      +2.017 ns                              4
-Worst hold slack in shift, fast corner       +0.063 ns                              4
-Shift simulation through the four chains     256 of 256 bits in each chain          4
+Worst setup slack in shift, slow corner      +1.343 ns                              C
+Worst hold slack in shift, fast corner       +0.044 ns                              C
+Shift simulation through the four chains     256 of 256 bits in each chain          C
 ===========================================  =====================================  =====
 
 ==================================
@@ -301,7 +307,7 @@ Shift simulation through the four chains     256 of 256 bits in each chain      
 ==================================
 
 The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82),
-is left for the process monitor and its ESD clamp. In run 4 it holds no cells, no signal wires
+is left for the process monitor and its ESD clamp. In run C it holds no cells, no signal wires
 and no supply shapes below TopMetal1. The rows stop at its edge, so the Metal1 rails do not
 enter it. The density fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while
 TopMetal1 and TopMetal2 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes,
@@ -323,7 +329,7 @@ Whatever is placed there must keep to the following rules:
   netlist that holds the monitor.
 
 The hand-off views do not mark the square. The LEF abstract puts an obstruction over the whole
-die on every routing layer, and the routed DEF of run 4 no longer carries the Metal1 to Metal5
+die on every routing layer, and the routed DEF of run C no longer carries the Metal1 to Metal5
 routing blockages over the square, which the layout held up to the filled routing stage. The
 monitor must therefore be placed against the GDS and the coordinates above.
 
@@ -336,30 +342,28 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF OPEN. The mutant check catches 25 of 30 mutants         4
-                                           against 26, and the routing check counts the 48 port
-                                           terminals on TopMetal2 as signals above Metal5.
-Port terminals                             Move to the pad pins' Metal5 shapes in the closing run          4
-                                           (section 3).
-RMII outputs                               The smallest pin margins, setup 1.617 ns at the slow corner     4
-                                           and hold 1.199 ns at the fast corner. About 2.7 ns of delay
+Sign-off                                   SIGNOFF PASS in the closing run and the release run.            C
+RMII outputs                               The smallest pin margins, setup 1.645 ns at the slow corner     C
+                                           and hold 1.214 ns at the fast corner. About 2.9 ns of delay
                                            cells sit between each output flop and its pad, to hold
                                            the outputs 2 ns after REF_CLK at the fast corner.
-SRAM read                                  Worst setup slack +0.571 ns, on the ``link_in`` read, whose     4
-                                           SRAM clock leads its read-data flops by only 6 ps at the slow
+SRAM read                                  The SRAM clocks lead their read-data flops by 0.158 ns or       C
+                                           more at the slow corner and 0.067 ns or more at the fast
                                            corner.
 Fast-corner SRAM models                    The kit characterizes the SRAMs fast at -55 C, so the fast
                                            corner times them slightly faster than the cells at -40 C.
 Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
 Capture                                    Not constrained as a mode. It must be clocked no faster
                                            than the shift.
-Keep-out in the views                      Not marked in the LEF or the routed DEF (section 8).            4
-Placement                                  Ports B and C and the configuration unit are not in their       4
+Liberty views                              Up to 0.2 ns optimistic against flat timing of the layout on    C
+                                           the arcs compared, most on the RMII clock-to-output
+                                           (``redbox_arcs.txt``). Flat timing with the netlist and SPEF
+                                           is the reference.
+Keep-out in the views                      Not marked in the LEF or the routed DEF (section 8).            C
+Placement                                  Ports B and C and the configuration unit are not in their       C
                                            planned regions, since port C and the configuration unit
                                            need more area than the middle column holds. Port B's
                                            egress and read arbiter sit about 1.2 mm west of
-                                           ``ring_b``, which they read, and of the transmit FIFO that
-                                           the egress feeds. Paths ending in them meet setup with
-                                           1.569 ns or more at the slow corner.
+                                           ``ring_b``, which they read. Timing is met on those paths.
 Statistics counters                        ``STAT_COUNTERS`` = 9, so counters 9 to 15 read 0.
 =========================================  ==============================================================  =====
