@@ -7,10 +7,9 @@ ring, together with the netlists, constraints and timing views that an integrato
 function is specified in the RedBox Specification, its pins in the RedBox Interface, and its use
 on a board and in test in the RedBox Integration Notes.
 
-Every measured figure below stands in a table with the run that made it. Run 4 is the fourth
-pass to GDS and its whole sign-off run (run record "Fourth pass to GDS and a whole sign-off
-run"). The closing run replaces every run 4 figure, in these notes and in the integration notes
-alike.
+Every measured figure below comes from run C, the closing pass to GDS and its whole sign-off
+run, made from a clean checkout of the release commit (run record "Closing pass to GDS and a
+whole sign-off run"), or from the release run on the same checkout.
 
 =========
 1 Release
@@ -18,17 +17,19 @@ alike.
 
 The release is identified by the items in the following table.
 
-=================================  =============================================  =====
-Item                               Value                                          Run
-=================================  =============================================  =====
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
 Version                            1.0
-Commit of the layout and figures   ``dabb46e``                                    4
-Sign-off verdict                   SIGNOFF OPEN, not signed off                   4
-Hand-off views                     ``make views`` on the layout of that commit    4
-Tool versions                      "redbox tools", section 1
-=================================  =============================================  =====
+Release commit                     ``4f611f1``, whose layout, views and figures these notes give
+Sign-off verdict, closing run      SIGNOFF PASS
+Sign-off verdict, release run      SIGNOFF PASS
+Tools                              "redbox tools", section 1
+=================================  ==============================================================
 
-Only a whole sign-off run that ends in SIGNOFF PASS signs the chip off.
+Only a whole sign-off run that ends in SIGNOFF PASS signs the chip off. The notes themselves,
+the run record and the figures in the documents were committed after the release commit and
+change no file that the build reads.
 
 ===============
 2 Sign-off runs
@@ -45,103 +46,107 @@ First full pass     20d4790    GDS, whole sign-off  none, the run was stopped be
 Second full pass    a9c9c6e    GDS, whole sign-off  SIGNOFF FAIL
 Third full pass     f2af91c    GDS, whole sign-off  SIGNOFF OPEN
 Fourth full pass    dabb46e    GDS, whole sign-off  SIGNOFF OPEN with mutants and routing open
+Closing pass, 1     7f61ba8    GDS, whole sign-off  SIGNOFF FAIL, one pin 1.1 fF over its
+                                                    capacitance limit
+Closing pass, 2     4f611f1    GDS, whole sign-off  SIGNOFF PASS
+Release run         4f611f1    release bars         SIGNOFF PASS
 ==================  =========  ===================  =================================================
-
-The closing run is added to this table when its record is written.
 
 ==============================
 3 Targets and measured figures
 ==============================
 
 The targets of the RedBox Specification and of the sign-off limits are given against the
-measured figures in the following table. Timing is after extraction, with the 5% OCV derates and
-the specification's uncertainty.
+measured figures of run C in the following table. Timing is after extraction, with the 5% OCV
+derates and the specification's uncertainty.
 
-=======================================  ==========================  ===========================  ===================================  =====
-Figure                                   Source                      Target                       Measured                             Run
-=======================================  ==========================  ===========================  ===================================  =====
-Core clock, both modes, all corners      Specification 9.1           120 MHz (8.333 ns)           worst setup +0.571 ns, worst hold    4
-                                                                                                  +0.063 ns
-Decided frames per ms, workload          Specification 11.5          446.4 or more                446.4, HSR and PRP workloads         4
-Decision latency                         Specification 3.4           8 core cycles or less        6 from a free slot, at most 8        unit
-                                                                                                  asserted                             bench
-Die area                                 sign-off limits             6,883,700 um2 or less        6,883,663 um2                        4
-Standard cells                           sign-off limits             62,000 planned               30,850 from synthesis                4
-Starting utilization                     Specification 10.1          54%, keep-out excluded       54.01%                               4
-CORE_CLK insertion                       Specification 10.5          3.5 ns or less               1.760 to 2.163 ns, slow corner       4
-CORE_CLK skew                            Specification 10.5          0.6 ns or less               0.403 ns slow, 0.140 ns fast         4
-Trunk arrival at the five gates          Specification 10.5          1.6 ns or less, within       0.956 to 1.001 ns, spread 0.045 ns   4
-                                                                     0.15 ns                      slow and 0.022 ns fast
-Port clocks                              Specification 10.5          3.5 ns insertion, 0.5 ns     0.830 to 1.410 ns, skew 0.038 ns     4
+=======================================  ==========================  ===========================  ===================================
+Figure                                   Source                      Target                       Measured
+=======================================  ==========================  ===========================  ===================================
+Core clock, both modes, all corners      Specification 9.1           120 MHz (8.333 ns)           worst setup +0.466 ns, worst
+                                                                                                  hold +0.044 ns
+Decided frames per ms, workload          Specification 11.5          446.4 or more                446.4, HSR and PRP workloads
+Decision latency                         Specification 3.4           8 core cycles or less        6 from a free slot, at most 8
+                                                                                                  asserted (engine unit bench)
+Die area                                 sign-off limits             6,883,700 um2 or less        6,883,663 um2
+Standard cells                           sign-off limits             62,000 at most               30,850 from synthesis
+Starting utilization                     Specification 10.1          54%, keep-out excluded       54.01%
+CORE_CLK insertion                       Specification 10.5          3.5 ns or less               1.801 to 2.252 ns, slow corner
+CORE_CLK skew                            Specification 10.5          0.6 ns or less               0.451 ns slow, 0.236 ns fast
+Trunk arrival at the five gates          Specification 10.5          1.6 ns or less, within       0.963 to 0.998 ns, spread 0.035 ns
+                                                                     0.15 ns                      slow and 0.024 ns fast
+Port clocks                              Specification 10.5          3.5 ns insertion, 0.5 ns     0.780 to 1.273 ns, skew 0.061 ns
                                                                      skew                         or less
-REFCLK_C tree, slow corner               Specification 11.3          1.0 to 1.8 ns                1.372 to 1.410 ns                    4
-CORE_CLK flops behind a regional gate    Specification 10.5          85% or more                  98.3%, every enable met              4
-Hold buffers                             Specification 10.5          under 8% of cell area        1.10%                                4
-Static IR drop                           Specification 10.4          3% per rail                  1.11% VDD, 0.99% VSS                 4
-DC current density                       Specification 10.4          within the technology LEF    91.2% of the limit, worst segment    4
-Signal layers                            Specification 10.4          Metal1 to Metal5             no routed signal wire above Metal5,  4
-                                                                                                  48 port terminals on TopMetal2
-DRC and LVS                              sign-off                    clean                        clean, extra rules included          4
-Pin budgets                              Interface 1.1               met at every pin             worst margin 1.199 ns, RMII output   4
+REFCLK_C tree, slow corner               Specification 11.3          1.0 to 1.8 ns                1.211 to 1.273 ns
+SRAM clock lead                          Specification 11.1          0.05 ns slow, 0.02 ns fast   0.158 ns slow, 0.067 ns fast
+CORE_CLK flops behind a regional gate    Specification 10.5          85% or more                  98.3%, every enable met
+Hold buffers                             Specification 10.5          under 8% of cell area        0.97%
+Static IR drop                           sign-off limits             3% per rail                  1.11% VDD, 1.00% VSS
+DC current density                       Specification 10.4          within the technology LEF    92.0% of the limit, worst segment
+Signal layers                            sign-off limits             Metal1 to Metal5             no signal wire or pin above Metal5
+DRC and LVS                              sign-off                    clean                        clean, extra rules included
+Pin budgets                              Interface 1.1               met at every pin             worst margin 1.214 ns, RMII output
                                                                                                   hold at the fast corner
-Lines and branches reached               sign-off                    90% each                     97.6% and 96.7%                      4
-Mutants caught                           sign-off                    85% of 30, 70% of 20 in      25 of 30 (83.3%), 20 of 20           4
+Lines and branches reached               sign-off                    90% each                     97.6% and 96.7%
+Mutants caught                           sign-off                    85% of 30, 70% of 20 in      26 of 30 (86.7%), 20 of 20
                                                                      control
-Power, typical corner, workload          none                                                     38.26 mW                             4
-=======================================  ==========================  ===========================  ===================================  =====
+Power, typical corner, workload          none                                                     40.53 mW, 8.04 mW of it in the pads
+=======================================  ==========================  ===========================  ===================================
 
 ================
 4 Hand-off views
 ================
 
-The views of the release are given in the following table, with the checksums from
-``SHA256SUMS`` of the closing run's views. Their contents are described in the RedBox
-Integration Notes, section 1.
+The views of the release are built by ``make views`` into ``build/views``. They are given in
+the following table with the checksums from ``SHA256SUMS`` of run C. Their contents are
+described in the RedBox Integration Notes, section 1.
 
 ==========================  ==============================  ================================================================
 View                        File                            SHA-256
 ==========================  ==============================  ================================================================
-GDS                         ``redbox.gds``
-Netlist                     ``redbox.v``
-Netlist with supply pins    ``redbox.pg.v``
-LEF                         ``redbox.lef``
-Liberty, func, slow         ``redbox_func_slow.lib``
-Liberty, func, fast         ``redbox_func_fast.lib``
-Liberty, shift, slow        ``redbox_shift_slow.lib``
-Liberty, shift, fast        ``redbox_shift_fast.lib``
-SPEF, slow                  ``redbox_slow.spef``
-SPEF, fast                  ``redbox_fast.spef``
-SDC, func                   ``func.sdc``
-SDC, shift                  ``shift.sdc``
-Pad order                   ``redbox_pads.txt``
-Gate arrivals               ``gate_arrivals.txt``
-Scan chains                 ``scan_chains.txt``
+GDS                         ``redbox.gds``                  ba70d37a7d7de370ba7303e20432a7ed74202cea5a4f4967fa5639ee1792b6fb
+Netlist                     ``redbox.v``                    f8e5c83d4a56c1dbf366018435e4e8ceb5d929a2765e144c61d59cab6227e0dd
+Netlist with supply pins    ``redbox_supply.v``             7d34afc742ac39e0d331c8bc781176b116e8e306c792f5ac8b503905242a6648
+LEF                         ``redbox.lef``                  ab72e2c97211d1437b571a3928d6161bd76e83a55c6ce23242e36212a540d948
+Liberty, func, slow         ``redbox_func_slow.lib``        6b42c22bff4c49f5f5d321600c54366a930976c3ae44ed721634c7cdeedf52c7
+Liberty, func, fast         ``redbox_func_fast.lib``        3e110f56419fa4d5a11580bbd255f8356e6f1d9bf17325ae3d444e85865c0795
+Liberty, shift, slow        ``redbox_shift_slow.lib``       91e11912880983eb2cd5454319e7dc2411439c85bf52ad7f810b9db27591037e
+Liberty, shift, fast        ``redbox_shift_fast.lib``       cdb017bec425f4f5c51adc416d23b7cd0d1202b80275814d6df960dff76de84b
+SPEF, slow                  ``redbox_slow.spef``            2ef3a5f002d771b861b9e29cb70803fa5c9b1ce253362ac7bed7e7a4a88095a5
+SPEF, fast                  ``redbox_fast.spef``            f42634e12061055806c8bd4d268d82350a01ec779c2d88f76fd09222b14fbc57
+SDC, func                   ``func.sdc``                    3c383a19871452199fc2ff4c44cdfc933103bc39d8cefe5fbd505f6c507431ce
+SDC, shift                  ``shift.sdc``                   fb836be9daffce5c9856699d97d7d3dc8c9e90118719a317faee838051c499ef
 ==========================  ==============================  ================================================================
+
+Every view but the GDS repeats its checksum when it is rebuilt from a clean checkout. The GDS
+records the time at which each of its structures was written, so its checksum differs from
+build to build while its contents do not. The small views, pad order
+(``redbox_pads.txt``), gate arrivals (``gate_arrivals.txt``), scan chains
+(``redbox_scan_chains.txt``) and the arc comparison (``redbox_arcs.txt``), are committed in
+``handoff/`` and compared with the build by sign-off.
+
+The hand-off is rebuilt from a clean checkout of the release commit with ``make signoff views``
+and checked with ``signoff run signoff/redbox.toml --release --out build/signoff/release``.
 
 ======
 5 Open
 ======
 
-The items still open for this release are given in the following table.
+The items still open for this release are given in the following table. None of them fails a
+sign-off check or a target.
 
 =====================================  ========================================================================
 Item                                   State
 =====================================  ========================================================================
-Closing run                            Layout, whole sign-off run and views still to be made. Its figures
-                                       replace those of run 4 here and in the integration notes.
-Mutant check                           25 of 30 mutants caught against 26. Open in sign-off's pending list with
-                                       the reason that the five survivors change no output at the pins, or
-                                       only a transmit start that the specification does not bound.
-Routing check, top layer               The 48 port terminals sit on the bond pads' TopMetal2. They move to the
-                                       pad pins' Metal5 shapes in the closing run.
-Hand-off views                         The netlist with supply pins, the bond pad centres in the pad order, the
-                                       scan chains and ``SHA256SUMS`` are to come from ``make views``.
 Keep-out in the views                  The routed DEF no longer carries the Metal1 to Metal5 routing blockages
                                        over the keep-out, and the LEF abstract blocks the whole die.
 Unit placement                         Ports B and C and the configuration unit lie outside the regions of the
                                        specification's macro placement plan (section 10.2), whose middle
                                        column cannot hold port C and the configuration unit. Timing is met.
-                                       The plan and the placement are still to be brought into line.
-Port margins in the specification      Section 11.4 of the specification still gives estimated margins. The
-                                       measured ones stand in the integration notes, section 5.2.
+Flow timing report on the pads         The flow's own final report reads 1.6 to 1.9 pF on each port net,
+                                       against about 0.24 pF in sign-off, so its worst paths from and to the
+                                       pads are pessimistic.
+Liberty views                          Up to 0.2 ns optimistic against flat timing on the arcs compared, most
+                                       on the RMII clock-to-output, whose cause is not found.
+GDS checksum                           Changes with each build because of the write times it records.
 =====================================  ========================================================================
