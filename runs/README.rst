@@ -22,6 +22,9 @@ first-full-pass_            20d4790    GDS, whole sign-off  +0.402   0.00     +0
 second-full-pass_           a9c9c6e    GDS, whole sign-off  +0.687   0.00     +0.043    78        64,885  708,066
 third-full-pass_            f2af91c    GDS, whole sign-off  +0.014   0.00     +0.069    2         0       703,817
 fourth-full-pass_           dabb46e    GDS, whole sign-off  +0.571   0.00     +0.063    2         0       705,867
+closing-pass_ (1)           7f61ba8    GDS, whole sign-off  +0.758   0.00     +0.042    0         0       707,808
+closing-pass_ (2)           4f611f1    GDS, whole sign-off  +0.466   0.00     +0.044    0         0       704,303
+release-1.0_                4f611f1    release bars         +0.466   0.00     +0.044    0         0       704,303
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -33,12 +36,17 @@ part. The second full pass ran the DRC check to its end, with 64,884
 GFil.j markers from the fill and the one TM2.bR marker, now placed at the
 north ring's last stripe. The third full pass passed DRC with the extra
 rules and ended in SIGNOFF OPEN, as did the fourth, whose timing repair
-kept a setup margin. ``signoff.csv`` is generated: ``make signoff`` has the
-sign-off run write it (``--record``), and it holds the figures of the fourth
-run, against which later runs are compared.
+kept a setup margin. The first closing run failed on one pin 1.1 fF over its
+capacitance limit, and the second, from a clean checkout of the release
+commit, ended in SIGNOFF PASS, as did the release run on the same checkout.
+``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
+(``--record``), and it holds the figures of the second closing run, against
+which later runs are compared.
 
 .. _first-placement: first-placement.rst
 .. _first-full-pass: first-full-pass.rst
 .. _second-full-pass: second-full-pass.rst
 .. _third-full-pass: third-full-pass.rst
 .. _fourth-full-pass: fourth-full-pass.rst
+.. _closing-pass: closing-pass.rst
+.. _release-1.0: release-1.0.rst
