@@ -11,10 +11,12 @@ set block [ord::get_db_block]
 # Port terminals
 # ==============================================================================
 
-# A supply port has a terminal on its bond pad and another on the thin pin
-# strip of its pad cell, which meets the bond pad only along an edge.
-# Extraction takes that strip for an open net, so only the bond pad's
-# terminal is kept. Signal ports have one terminal each from the floorplan.
+# Routing sees one terminal on each supply port: the largest, which holds one
+# bond pad and the grid's TopMetal1 and TopMetal2 stripes. The others, on the
+# port's other bond pads, are dropped here as in release 1.0, whose signal
+# wiring depends on it, and every supply bond pad becomes a terminal again
+# after routing (finish_report.tcl). Signal ports have one terminal each from
+# the floorplan.
 set dropped 0
 foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
@@ -40,7 +42,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-utl::info FLW 872 "Dropped $dropped supply port terminals that lie on pad cell pins."
+utl::info FLW 872 "Dropped $dropped supply port terminals until routing is done."
 
 # ==============================================================================
 # SRAM antenna diodes
