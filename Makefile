@@ -14,7 +14,8 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views handoff clean
+        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views handoff clean \
+        compare-layout
 
 .DEFAULT_GOAL := all
 
@@ -185,9 +186,14 @@ VIEWS          := $(BUILD)/views
 VIEW_WORK      := $(VIEWS)/work
 VIEW_SESSION    = $(CHECK_OPENROAD) -exit -no_init -threads $(THREADS)
 RELEASED_VIEWS := redbox.gds redbox.v redbox_supply.v redbox.lef \
-                  redbox_func_slow.lib redbox_func_fast.lib redbox_shift_slow.lib redbox_shift_fast.lib \
+                  redbox_func_slow.lib redbox_func_slow_min.lib redbox_func_fast.lib redbox_func_fast_min.lib \
+                  redbox_shift_slow.lib redbox_shift_slow_min.lib redbox_shift_fast.lib redbox_shift_fast_min.lib \
                   redbox_slow.spef redbox_fast.spef func.sdc shift.sdc
-HANDOFF_VIEWS  := redbox_pads.txt redbox_scan_chains.txt gate_arrivals.txt redbox_arcs.txt
+HANDOFF_VIEWS  := redbox.lef redbox_pads.txt redbox_scan_chains.txt gate_arrivals.txt redbox_arcs.txt
+
+# Output loads of the Liberty views' clock-to-output tables, in pF: board
+# loads from 1 to 15 pF, with the constraints' 10 pF as a point of its own.
+VIEW_LOADS     := 1 3 7 10 12 15
 
 # A session's log is shown from its end when the session fails.
 define view_session
@@ -204,18 +210,34 @@ views:
 	sed '1,10s/^\*DATE .*/*DATE ""/' $(SPEF_slow) > $(VIEWS)/redbox_slow.spef
 	sed '1,10s/^\*DATE .*/*DATE ""/' $(SPEF_fast) > $(VIEWS)/redbox_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	$(call view_session,DEF=$(ROUTED_DEF) LEF_OUT=$(VIEWS)/redbox.lef SUPPLY_NETLIST_OUT=$(VIEWS)/redbox_supply.v \
+	$(call view_session,DEF=$(ROUTED_DEF) LEF_OUT=$(VIEW_WORK)/abstract.lef SUPPLY_NETLIST_OUT=$(VIEWS)/redbox_supply.v \
 	  $(VIEW_SESSION) scripts/views.tcl,abstract)
+	$(CHECK_PYTHON) scripts/lef_keepout.py $(VIEW_WORK)/abstract.lef $(ROUTED_DEF) --out $(VIEWS)/redbox.lef
+	$(CHECK_PYTHON) scripts/check_lef.py $(VIEWS)/redbox.lef $(ROUTED_DEF)
 	for mode in func shift; do for corner in slow fast; do \
 	  spef=$(SPEF_slow); test $$corner = fast && spef=$(SPEF_fast); \
-	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner LIBERTY_OUT=$(VIEWS)/redbox_$${mode}_$$corner.lib \
-	    $(VIEW_SESSION) scripts/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
-	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner ARCS_OUT=$(VIEW_WORK)/arcs_$${mode}_$$corner.tsv \
-	    $(VIEW_SESSION) scripts/flat_arcs.tcl > $(VIEW_WORK)/arcs_$${mode}_$$corner.log 2>&1 \
+	  DEF=$(ROUTED_DEF) SDC=constraints/$$mode.sdc SPEF=$$spef CORNER=$$corner LOADS="$(VIEW_LOADS)" \
+	    ARCS_OUT=$(VIEW_WORK)/arcs_$${mode}_$$corner.tsv \
+	    $(VIEW_SESSION) scripts/port_arcs.tcl > $(VIEW_WORK)/arcs_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(VIEW_WORK)/arcs_$${mode}_$$corner.log; exit 1; }; \
+	  $(CHECK_PYTHON) scripts/write_liberty.py $(VIEW_WORK)/arcs_$${mode}_$$corner.tsv --mode $$mode --corner $$corner \
+	    --delays max --def $(ROUTED_DEF) --out $(VIEWS)/redbox_$${mode}_$$corner.lib || exit 1; \
+	  $(CHECK_PYTHON) scripts/write_liberty.py $(VIEW_WORK)/arcs_$${mode}_$$corner.tsv --mode $$mode --corner $$corner \
+	    --delays min --def $(ROUTED_DEF) --out $(VIEWS)/redbox_$${mode}_$${corner}_min.lib || exit 1; \
 	done; done
-	$(CHECK_PYTHON) scripts/compare_arcs.py --views $(VIEWS) --out $(VIEWS)/redbox_arcs.txt \
+	@for lib in $(filter %.lib,$(RELEASED_VIEWS)); do \
+	  LIBERTY_FILES=$(VIEWS)/$$lib $(VIEW_SESSION) scripts/read_views.tcl > $(VIEW_WORK)/read_$$lib.log 2>&1 \
+	    || { tail -5 $(VIEW_WORK)/read_$$lib.log; exit 1; }; \
+	  if grep -E "WARNING|ERROR" $(VIEW_WORK)/read_$$lib.log; then echo "views: the timer warned on $$lib"; exit 1; fi; \
+	  grep "^PASS read_views" $(VIEW_WORK)/read_$$lib.log; \
+	done
+	for mode in func shift; do for corner in slow fast; do \
+	  ARCS=$(VIEW_WORK)/arcs_$${mode}_$$corner.tsv VIEW_MAX=$(VIEWS)/redbox_$${mode}_$$corner.lib \
+	    VIEW_MIN=$(VIEWS)/redbox_$${mode}_$${corner}_min.lib WORK=$(VIEW_WORK) TIMED_OUT=$(VIEW_WORK)/timed_$${mode}_$$corner.tsv \
+	    $(CHECK_STA) -no_init -exit scripts/time_views.tcl > $(VIEW_WORK)/timed_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_WORK)/timed_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(CHECK_PYTHON) scripts/compare_arcs.py --views $(VIEWS) --timed $(VIEW_WORK) --out $(VIEWS)/redbox_arcs.txt \
 	  $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_WORK)/arcs_$(mode)_$(corner).tsv))
 	$(call view_session,DEF=$(ROUTED_DEF) PADS_OUT=$(VIEWS)/redbox_pads.txt $(VIEW_SESSION) scripts/pad_order.tcl,pad_order)
 	$(call view_session,DEF=$(ROUTED_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(VIEWS)/redbox_scan_chains.txt \
@@ -242,6 +264,12 @@ handoff:
 	done
 	mkdir -p handoff
 	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) handoff/
+
+# The routed DEF against that of another build, such as release 1.0's from a
+# checkout of its commit: components, nets, special nets, pins and blockages.
+compare-layout:
+	@test -n "$(REFERENCE_DEF)" || { echo "compare-layout: give REFERENCE_DEF, the other build's 6_final.def"; exit 1; }
+	$(CHECK_PYTHON) scripts/compare_def.py $(REFERENCE_DEF) $(ROUTED_DEF) --out $(BUILD)/layout_compare.txt
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

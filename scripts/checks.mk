@@ -6,6 +6,7 @@ BUILD          ?= build
 THREADS        ?= 4
 CHECK_OPENROAD ?= openroad
 CHECK_PYTHON   ?= python3
+CHECK_STA      ?= sta
 CHECK_BUILD    := $(BUILD)/checks
 CASES          := $(CHECK_BUILD)/cases
 
@@ -138,9 +139,43 @@ $(CASES)/cut_chain.def: $(VIEW_CASE_DEF) tests/cases/views_bad_input.tcl
 	@mkdir -p $(CASES)
 	tclsh tests/cases/views_bad_input.tcl chain $< $@
 
-VIEW_CASE_INPUTS := $(CASES)/no_bond_pad.def $(CASES)/cut_chain.def
+$(CASES)/no_supply_pin.def: $(VIEW_CASE_DEF) tests/cases/views_bad_input.tcl
+	@mkdir -p $(CASES)
+	tclsh tests/cases/views_bad_input.tcl supply $< $@
 
-check-cases: $(CASE_INPUTS) $(VIEW_CASE_DEF)
+# The LEF abstract of the placed layout, as written and with the keep-out
+# square opened; the first is the bad case of the LEF check.
+$(CASES)/abstract.lef: $(VIEW_CASE_DEF) scripts/views.tcl
+	@mkdir -p $(CASES)
+	DEF=$< LEF_OUT=$@ $(CHECK_OPENROAD) -exit -no_init scripts/views.tcl > $(CASES)/abstract.log 2>&1 || { tail -5 $(CASES)/abstract.log; exit 1; }
+
+$(CASES)/keepout.lef: $(CASES)/abstract.lef $(VIEW_CASE_DEF) scripts/lef_keepout.py
+	$(CHECK_PYTHON) scripts/lef_keepout.py $< $(VIEW_CASE_DEF) --out $@
+
+# Liberty views written from a small table of flat figures, and a copy of the
+# latest view whose 10 pF clock-to-output delay of q is 20 ps too short.
+$(CASES)/arcs_good/redbox_func_slow.lib: tests/cases/arcs_case.tsv scripts/write_liberty.py $(VIEW_CASE_DEF)
+	@mkdir -p $(dir $@)
+	$(CHECK_PYTHON) scripts/write_liberty.py $< --mode func --corner slow --delays max --def $(VIEW_CASE_DEF) --out $@
+	$(CHECK_PYTHON) scripts/write_liberty.py $< --mode func --corner slow --delays min --def $(VIEW_CASE_DEF) \
+	  --out $(dir $@)redbox_func_slow_min.lib
+
+$(CASES)/arcs_bad/redbox_func_slow.lib: $(CASES)/arcs_good/redbox_func_slow.lib
+	@mkdir -p $(dir $@)
+	cp $(CASES)/arcs_good/redbox_func_slow_min.lib $(dir $@)
+	sed 's/"5.17000, 6.70000, 7.55000"/"5.17000, 6.68000, 7.55000"/' $< > $@
+	@! cmp -s $< $@ || { echo "the bad view case changed nothing"; exit 1; }
+
+# Each pair of case views as the timer takes them
+$(CASES)/arcs_%/timed_func_slow.tsv: $(CASES)/arcs_%/redbox_func_slow.lib scripts/time_views.tcl
+	ARCS=tests/cases/arcs_case.tsv VIEW_MAX=$< VIEW_MIN=$(dir $<)redbox_func_slow_min.lib WORK=$(dir $<) TIMED_OUT=$@ \
+	  $(CHECK_STA) -no_init -exit scripts/time_views.tcl > $(dir $<)timed.log 2>&1 || { tail -5 $(dir $<)timed.log; exit 1; }
+
+VIEW_CASE_INPUTS := $(CASES)/no_bond_pad.def $(CASES)/cut_chain.def $(CASES)/no_supply_pin.def \
+                    $(CASES)/abstract.lef $(CASES)/keepout.lef \
+                    $(CASES)/arcs_good/timed_func_slow.tsv $(CASES)/arcs_bad/timed_func_slow.tsv
+
+check-cases: $(CASE_INPUTS) $(VIEW_CASE_DEF) $(VIEW_CASE_INPUTS)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_slow.log)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=fast $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,$(CASES)/clock_tree_fast.log)
 	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/gate_coverage.tcl,$(CASES)/gate_coverage.log)
@@ -150,6 +185,8 @@ check-cases: $(CASE_INPUTS) $(VIEW_CASE_DEF)
 	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py tests/cases/scan_case_good.v --chains tests/cases/scan_case.chains --work $(CASES)/scan_good,$(CASES)/scan_shift.log)
 	$(call run_check,DEF=$(VIEW_CASE_DEF) PADS_OUT=$(CASES)/pads.txt $(CHECK_OPENROAD) -exit -no_init scripts/pad_order.tcl,$(CASES)/pad_order.log)
 	$(call run_check,DEF=$(VIEW_CASE_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(CASES)/scan_chains.txt $(CHECK_OPENROAD) -exit -no_init scripts/scan_chains.tcl,$(CASES)/scan_chains.log)
+	$(call run_check,$(CHECK_PYTHON) scripts/check_lef.py $(CASES)/keepout.lef $(VIEW_CASE_DEF),$(CASES)/check_lef.log)
+	$(call run_check,$(CHECK_PYTHON) scripts/compare_arcs.py --views $(CASES)/arcs_good --timed $(CASES)/arcs_good --out $(CASES)/arcs_good/arcs.txt tests/cases/arcs_case.tsv,$(CASES)/compare_arcs.log)
 
 check-faults: $(CASE_INPUTS) $(VIEW_CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_tree_fault.log)
@@ -162,3 +199,6 @@ check-faults: $(CASE_INPUTS) $(VIEW_CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/missing.def $(CHECK_OPENROAD) -exit -no_init scripts/hold_buffers.tcl,hold_buffers,$(CASES)/missing_input_fault.log)
 	$(call expect_fail,DEF=$(CASES)/no_bond_pad.def PADS_OUT=$(CASES)/no_bond_pad.txt $(CHECK_OPENROAD) -exit -no_init scripts/pad_order.tcl,pad_order,$(CASES)/pad_order_fault.log)
 	$(call expect_fail,DEF=$(CASES)/cut_chain.def SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(CASES)/cut_chain.txt $(CHECK_OPENROAD) -exit -no_init scripts/scan_chains.tcl,scan_chains,$(CASES)/scan_chains_fault.log)
+	$(call expect_fail,DEF=$(CASES)/no_supply_pin.def PADS_OUT=$(CASES)/no_supply_pin.txt $(CHECK_OPENROAD) -exit -no_init scripts/pad_order.tcl,pad_order,$(CASES)/pad_order_supply_fault.log)
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_lef.py $(CASES)/abstract.lef $(VIEW_CASE_DEF),check_lef,$(CASES)/check_lef_fault.log)
+	$(call expect_fail,$(CHECK_PYTHON) scripts/compare_arcs.py --views $(CASES)/arcs_bad --timed $(CASES)/arcs_bad --out $(CASES)/arcs_bad/arcs.txt tests/cases/arcs_case.tsv,compare_arcs,$(CASES)/compare_arcs_fault.log)

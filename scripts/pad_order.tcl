@@ -132,11 +132,17 @@ try {
 
     # A signal port has its pin on the Metal5 shape of its pad cell's pad pin,
     # along the edge where the bond pad meets the cell. A supply port has a
-    # pin on one of its bond pads only, so its pads are matched by net alone.
+    # pin on each of its bond pads: a TopMetal2 shape that covers the bond pad.
     set port ""
     foreach bterm [$net getBTerms] {
       if { [$net getSigType] in {POWER GROUND} } {
-        set port [$bterm getName]
+        foreach bpin [$bterm getBPins] {
+          foreach shape [$bpin getBoxes] {
+            if { [[$shape getTechLayer] getName] == "TopMetal2" && [covers $shape $bond_box] } {
+              set port [$bterm getName]
+            }
+          }
+        }
         continue
       }
       foreach bpin [$bterm getBPins] {
@@ -149,7 +155,11 @@ try {
       }
     }
     if { $port == "" } {
-      lappend failures "no port of net [$net getName] has its pin on the pad pin beside bond pad [$bond getName]"
+      if { [$net getSigType] in {POWER GROUND} } {
+        lappend failures "no port of supply net [$net getName] has a pin on bond pad [$bond getName]"
+      } else {
+        lappend failures "no port of net [$net getName] has its pin on the pad pin beside bond pad [$bond getName]"
+      }
       continue
     }
 

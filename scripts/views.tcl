@@ -1,10 +1,13 @@
 # ------------------------------------------------------------------------------
-# views.tcl  Abstract, supply netlist and timing views for hand-off
+# views.tcl  Abstract and supply netlist for hand-off
 # ------------------------------------------------------------------------------
 
-# One corner and one mode a session: with several corners loaded, a timing
-# model can take one corner's clock-to-output delays into another's view.
-set with_timing [info exists ::env(LIBERTY_OUT)]
+# The Liberty views are written from flat timing (port_arcs.tcl and
+# write_liberty.py), not by write_timing_model, which leaves out the OCV
+# derates of the constraints, counts the board driver's delay before the
+# clock port into every clock-to-output arc, and gives no earliest
+# clock-to-output delay. The abstract's obstruction is opened over the
+# keep-out by lef_keepout.py.
 
 try {
   source [file join [file dirname [info script]] read_design.tcl]
@@ -33,12 +36,6 @@ try {
     puts "wrote $::env(SUPPLY_NETLIST_OUT) without [join $empty_masters {, }]"
   }
 
-  # Liberty model
-  if { $with_timing } {
-    set mode [file rootname [file tail $sdc_file]]
-    write_timing_model -library_name redbox_${mode}_$corner -cell_name redbox $::env(LIBERTY_OUT)
-    puts "wrote $::env(LIBERTY_OUT) for mode $mode at the $corner corner"
-  }
 } on error message {
   puts "views: $message"
   exit 1

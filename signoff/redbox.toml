@@ -177,6 +177,10 @@ reason = "the 10 pF board load lies above the output pad's Liberty limit of abou
 
 # Small views committed in handoff/ by make handoff, compared with make views
 [[rebuilt]]
+committed = "handoff/redbox.lef"
+built     = "build/views/redbox.lef"
+
+[[rebuilt]]
 committed = "handoff/redbox_pads.txt"
 built     = "build/views/redbox_pads.txt"
 

@@ -2,7 +2,7 @@
 # views_bad_input.tcl  Bad placed DEFs for the view cases
 # ------------------------------------------------------------------------------
 
-# Usage: tclsh views_bad_input.tcl bond|chain PLACED.def BAD.def
+# Usage: tclsh views_bad_input.tcl bond|chain|supply PLACED.def BAD.def
 lassign $argv fault good_file bad_file
 
 set input [open $good_file]
@@ -30,8 +30,21 @@ switch -- $fault {
       error "no lockup latch data pin found in $good_file"
     }
   }
+  supply {
+    # IOVDD loses its first terminal, which lies on one of its bond pads.
+    if { ![regexp -indices {\n\s*- IOVDD \+ NET IOVDD [^;]*;} $text statement] } {
+      error "no pin IOVDD in $good_file"
+    }
+    lassign $statement first last
+    set pin [string range $text $first $last]
+    set port {\n\s*\+ PORT\s*\n\s*\+ LAYER TopMetal2 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s*\n\s*\+ FIXED \( -?\d+ -?\d+ \) N}
+    if { [regsub $port $pin {} pin] != 1 || ![regexp {\+ PORT} $pin] } {
+      error "IOVDD in $good_file has no two terminals on bond pads"
+    }
+    set text [string replace $text $first $last $pin]
+  }
   default {
-    error "unknown fault $fault (bond or chain)"
+    error "unknown fault $fault (bond, chain or supply)"
   }
 }
 
