@@ -183,4 +183,8 @@ for name, (drawn, filler) in (("Activ", ((1, 0), activ_filler)), ("GatPoly", ((5
                                *((name, values[:2]) for name, values in metals.items())):
     print(f"finish_fill.py: {name} density {100 * density(drawn, filler):.1f} %")
 
-layout.write(gds_file)
+# Without the write times that GDS records by default, a rebuild of the same
+# layout gives the same file and checksum.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
