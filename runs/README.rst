@@ -25,6 +25,8 @@ fourth-full-pass_           dabb46e    GDS, whole sign-off  +0.571   0.00     +0
 closing-pass_ (1)           7f61ba8    GDS, whole sign-off  +0.758   0.00     +0.042    0         0       707,808
 closing-pass_ (2)           4f611f1    GDS, whole sign-off  +0.466   0.00     +0.044    0         0       704,303
 release-1.0_                4f611f1    release bars         +0.466   0.00     +0.044    0         0       704,303
+release-1.0.1_ (D)          bd2bed4    GDS, whole sign-off  +0.466   0.00     +0.044    0         0       704,303
+release-1.0.1_              bd2bed4    release bars         +0.466   0.00     +0.044    0         0       704,303
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -39,9 +41,13 @@ rules and ended in SIGNOFF OPEN, as did the fourth, whose timing repair
 kept a setup margin. The first closing run failed on one pin 1.1 fF over its
 capacitance limit, and the second, from a clean checkout of the release
 commit, ended in SIGNOFF PASS, as did the release run on the same checkout.
+Release 1.0.1 (run D) keeps that layout: its routed DEF differs from 1.0's
+only in the supply terminals and the keep-out's blockages, so its timing and
+area are the same; it ended in SIGNOFF PASS, and its release run in
+SIGNOFF PASS.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of the second closing run, against
-which later runs are compared.
+(``--record``), and it holds the figures of run D, the same to the digit as
+those of the second closing run, against which later runs are compared.
 
 .. _first-placement: first-placement.rst
 .. _first-full-pass: first-full-pass.rst
@@ -50,3 +56,4 @@ which later runs are compared.
 .. _fourth-full-pass: fourth-full-pass.rst
 .. _closing-pass: closing-pass.rst
 .. _release-1.0: release-1.0.rst
+.. _release-1.0.1: release-1.0.1.rst
