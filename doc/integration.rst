@@ -8,9 +8,13 @@ to 1.32 V, a pad supply of 3.0 to 3.6 V and -40 to 125 C. Its pins and registers
 the RedBox Interface and its function in the RedBox Specification.
 
 Every measured figure stands in a table with the run that made it. Run C is the closing pass to
-GDS and its whole sign-off run, laid out and signed off at commit ``7f61ba8`` (run record
+GDS and its whole sign-off run, laid out and signed off at commit ``4f611f1`` (run record
 "Closing pass to GDS and a whole sign-off run"), together with the project's own reports on that
-run's layout and extracted parasitics. Run C is the layout of release 1.0.
+run's layout and extracted parasitics. Run C is the layout of release 1.0. Run D is the closing
+run of release 1.0.1 (run record "Release run of version 1.0.1"). Its cells, their places and
+its signal wiring are those of run C; only the supply terminals and the keep-out's routing
+blockages in the routed DEF differ, and its extracted parasitics are the same files. Figures
+that run D changed (the static IR drop, the views) are marked D.
 
 ================
 1 Hand-off views
@@ -28,10 +32,14 @@ Netlist                     ``redbox.v``                    Routed netlist with 
                                                             cells, without supply pins.
 Netlist with supply pins    ``redbox_supply.v``             The same with supply pins, and with the antenna diodes, pad
                                                             fillers and corners that LVS compares.
-LEF                         ``redbox.lef``                  Abstract of the die with its port terminals and an obstruction
-                                                            over the die on every routing layer.
-Liberty                     ``redbox_MODE_CORNER.lib``      Timing model of the pins, MODE ``func`` or ``shift`` and CORNER
-                                                            ``slow`` or ``fast``, each written in a session of its own.
+LEF                         ``redbox.lef``                  Abstract of the die with its port terminals (each supply pad's
+                                                            bond pad among them) and an obstruction over the die on every
+                                                            layer, open over the keep-out on Metal1 to Metal5 and Via1 to
+                                                            Via4 (section 8).
+Liberty, late               ``redbox_MODE_CORNER.lib``      Timing model of the pins with the latest clock-to-output
+                                                            delays, MODE ``func`` or ``shift`` and CORNER ``slow`` or
+                                                            ``fast`` (section 5.4).
+Liberty, early              ``redbox_MODE_CORNER_min.lib``  The same with the earliest clock-to-output delays.
 SPEF                        ``redbox_CORNER.spef``          Parasitics at the slow and fast corners, from the extraction run
                                                             of sign-off, without the extraction date.
 SDC                         ``func.sdc``, ``shift.sdc``     Constraints of the two modes, as signed off.
@@ -41,14 +49,15 @@ Gate arrivals               ``gate_arrivals.txt``           CORE_CLK arrival at 
                                                             both corners, after extraction (section 5.3).
 Scan chains                 ``redbox_scan_chains.txt``      For each chain its scan_in and scan_out, its length, its runs of
                                                             flops by clock and clock tree, and its lockup latches.
-Arc comparison              ``redbox_arcs.txt``             MII input setup and MII and RMII clock-to-output of each Liberty
-                                                            view against flat timing of the layout.
-Checksums                   ``SHA256SUMS``                  SHA-256 of the twelve released views.
+Arc comparison              ``redbox_arcs.txt``             Every arc of the eight Liberty views, as read and as timed,
+                                                            against flat timing of the layout.
+Checksums                   ``SHA256SUMS``                  SHA-256 of the sixteen released views.
 ==========================  ==============================  ================================================================
 
-The small views (pad order, gate arrivals, scan chains and arc comparison) are kept in
-``handoff/``, and sign-off compares them with each build. The Liberty views are up to 0.2 ns
-optimistic against flat timing of the layout, most on the RMII clock-to-output (section 9).
+The small views (LEF, pad order, gate arrivals, scan chains and arc comparison) are kept in
+``handoff/``, and sign-off compares them with each build. The routed DEF, which sign-off reads,
+is ``build/layout/results/ihp-sg13g2/redbox/base/6_final.def``; it carries the keep-out's
+blockages and a terminal on each supply pad's bond pad.
 
 The figures in these notes are those of the views' run. Targets against measured figures and the
 verdict of every sign-off run stand in the RedBox Release Notes.
@@ -107,9 +116,10 @@ North  18    x = 386.00      129 um      iovss_n, vss_n0, scan_in0 to scan_in3, 
 
 Pad instances are named ``pad_`` followed by the name in the table. The positions are those of
 run C. The terminal of each signal port is the Metal5 shape of its pad cell's ``pad`` pin, the
-70 x 3 um strip along the cell's outer edge, and that of each supply port is one of its bond
-pads. Bonding is on the bond pads' TopMetal2 in every case, at the centres that the pad order
-view gives.
+70 x 3 um strip along the cell's outer edge. Each supply port has a terminal on every one of its
+bond pads, 24 in all, as a TopMetal2 square with its label in the GDS, a pin in the routed DEF
+and a port in the LEF (run D). Bonding is on the bond pads' TopMetal2 in every case, at the
+centres that the pad order view gives, which lists the supply pads as it does the signal pads.
 
 ==========
 4 Supplies
@@ -127,17 +137,21 @@ IOVSS       sg13g2_IOPadIOVss    1         4               pad ring ground
 ==========  ===================  ========  ==============  =======================
 
 The whole static IR drop limit of 3% per rail is taken inside the chip, from the supply pads
-inward, so drops in the package and on the board come on top. The measured supply figures are
-given in the following table. Power and IR drop are taken at the typical corner (1.2 V, 25 C)
-with the activity of the workload test.
+inward, so drops in the package and on the board come on top. Each supply pad's bond pad is a
+terminal of its net, and sign-off feeds each net from all of them (run D); in run C each net was
+fed from one bond pad, which gave the larger drops below. The measured supply figures are given
+in the following table. Power and IR drop are taken at the typical corner (1.2 V, 25 C) with the
+activity of the workload test.
 
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop, VDD                          1.11% (13.3 mV)                           C
-Static IR drop, VSS                          1.00% (12.0 mV)                           C
+Static IR drop, VDD, from all 8 VDD pads     0.26% (3.09 mV)                           D
+Static IR drop, VSS, from all 8 VSS pads     0.25% (2.98 mV)                           D
+Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
 Power                                        40.53 mW, of which 8.04 mW in the pads    C
-DC current density, worst grid segment       92.0% of the technology LEF's limit       C
+DC current density, worst grid segment       37.6% of the technology LEF's limit       D
+                                             (Metal1, VDD); 92.0% from one pad in C
 ===========================================  ========================================  =====
 
 =======================
@@ -223,6 +237,41 @@ Gate                                  Slow ns       Fast ns       Run
 ``u_core.u_clocks.u_gate_config``     0.979         0.413         C
 Spread                                0.035         0.024         C
 ====================================  ============  ============  =====
+
+5.4 Liberty views
+-----------------
+
+The Liberty views are written from flat timing of the layout (``scripts/port_arcs.tcl``), one
+session for each mode and corner, with the extracted parasitics and the 5% OCV derates of the
+constraints. Each arc runs from pin to pin. The board driver's delay before an input or clock
+pin is left out and its slew, that of ``sg13g2_buf_4`` into the pad, is kept; the clock
+uncertainty is left out. The arcs are the following.
+
+- Each clock pin: the earliest and latest arrival at the clock pins of its registers and SRAMs
+  (``min_clock_tree_path``, ``max_clock_tree_path``).
+- Each data input: setup and hold against the clock that captures it, as scalars, the worst over
+  the registers that it reaches.
+- Each output: clock-to-output delay and transition as tables over the output load, 1 to 15 pF
+  with 10 pF as a point of its own. ``redbox_MODE_CORNER.lib`` holds the latest delays and
+  ``redbox_MODE_CORNER_min.lib`` the earliest.
+
+OpenSTA ignores a second clock-to-output arc marked ``min_delay_flag``, so the earliest delays
+stand in a view of their own. A top-level timer reads the two views of a corner as its late and
+early library (``read_liberty -max redbox_func_slow.lib``, ``read_liberty -min
+redbox_func_slow_min.lib``) and times with propagated clocks: with ideal clocks OpenSTA takes
+the views' clock tree arcs out of every clock-to-output delay. The derates are already in the
+figures, so the top must not derate the ``redbox`` cell again, and it adds its own clock
+uncertainty and board delays. Pins that the constraints bound only with ``set_max_delay
+-ignore_clock_latency`` have no arc: ``rst_n`` in both modes, and ``scan_in`` and ``scan_out``
+in ``func``. The constraint files bound them.
+
+``make views`` reads every view back with the timer, times each pair of views in a harness that
+brings every pin of ``redbox`` out (``scripts/time_views.tcl``), and compares every arc, as read
+and as timed, with its flat figure (``redbox_arcs.txt``). No figure may be more than 10 ps
+optimistic or 3% pessimistic. In run D all 960 arcs of the eight views equal their flat figures
+to the five decimals in ns that both carry, since the views are written from them; the
+comparison checks that they are written, read and timed as meant, and is not a second
+calculation of the flat figures.
 
 ====================
 6 Reset and power-up
@@ -328,10 +377,13 @@ Whatever is placed there must keep to the following rules:
 - The merged GDS is checked again with the DRC deck, density included, and with LVS against a
   netlist that holds the monitor.
 
-The hand-off views do not mark the square. The LEF abstract puts an obstruction over the whole
-die on every routing layer, and the routed DEF of run C no longer carries the Metal1 to Metal5
-routing blockages over the square, which the layout held up to the filled routing stage. The
-monitor must therefore be placed against the GDS and the coordinates above.
+The hand-off views mark the square (run D). The routed DEF carries its placement blockage and
+its routing blockages on Metal1 to Metal5. The LEF abstract obstructs the die on every layer
+except over the square on Metal1 to Metal5 and Via1 to Via4, where it leaves four rectangles
+around the square; on TopVia1, TopMetal1, TopVia2 and TopMetal2 the whole die stays obstructed,
+the stripes that cross the square included, so a monitor that takes its supply from them needs
+TopVia1 there, which the abstract does not offer. ``scripts/check_lef.py`` checks the abstract
+against the routed DEF in every build.
 
 =============================
 9 Known limits and open items
@@ -355,11 +407,10 @@ Fast-corner SRAM models                    The kit characterizes the SRAMs fast 
 Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
 Capture                                    Not constrained as a mode. It must be clocked no faster
                                            than the shift.
-Liberty views                              Up to 0.2 ns optimistic against flat timing of the layout on    C
-                                           the arcs compared, most on the RMII clock-to-output
-                                           (``redbox_arcs.txt``). Flat timing with the netlist and SPEF
-                                           is the reference.
-Keep-out in the views                      Not marked in the LEF or the routed DEF (section 8).            C
+Liberty views                              Written from flat timing, so they cannot be more exact than     D
+                                           it: scalar setup and hold at the board driver's slew only,
+                                           and no arcs for rst_n, or for scan_in and scan_out in
+                                           ``func``, which the constraint files bound (section 5.4).
 Placement                                  Ports B and C and the configuration unit are not in their       C
                                            planned regions, since port C and the configuration unit
                                            need more area than the middle column holds. Port B's

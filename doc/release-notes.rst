@@ -2,14 +2,16 @@
 RedBox Release Notes
 ####################
 
-Release 1.0 delivers the RedBox chip, ``redbox``, as a filled GDS with its pad ring and seal
-ring, together with the netlists, constraints and timing views that an integrator needs. Its
-function is specified in the RedBox Specification, its pins in the RedBox Interface, and its use
-on a board and in test in the RedBox Integration Notes.
+These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
+seal ring, together with the netlists, constraints and timing views that an integrator needs.
+Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
+use on a board and in test in the RedBox Integration Notes. Version 1.0.1 is the current
+release; section 6 gives it, and sections 1 to 5 give version 1.0 as it was released.
 
-Every measured figure below comes from run C, the closing pass to GDS and its whole sign-off
-run, made from a clean checkout of the release commit (run record "Closing pass to GDS and a
-whole sign-off run"), or from the release run on the same checkout.
+Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
+sign-off run, made from a clean checkout of its release commit (run record "Closing pass to GDS
+and a whole sign-off run"), or from the release run on the same checkout. Those of version 1.0.1
+come from run D and its release run (run record "Release run of version 1.0.1").
 
 =========
 1 Release
@@ -50,6 +52,8 @@ Closing pass, 1     7f61ba8    GDS, whole sign-off  SIGNOFF FAIL, one pin 1.1 fF
                                                     capacitance limit
 Closing pass, 2     4f611f1    GDS, whole sign-off  SIGNOFF PASS
 Release run         4f611f1    release bars         SIGNOFF PASS
+Run D (1.0.1)       bd2bed4    GDS, whole sign-off  SIGNOFF PASS
+Release run 1.0.1   bd2bed4    release bars         SIGNOFF PASS
 ==================  =========  ===================  =================================================
 
 ==============================
@@ -149,4 +153,90 @@ Flow timing report on the pads         The flow's own final report reads 1.6 to 
 Liberty views                          Up to 0.2 ns optimistic against flat timing on the arcs compared, most
                                        on the RMII clock-to-output, whose cause is not found.
 GDS checksum                           Changes with each build because of the write times it records.
+=====================================  ========================================================================
+
+=================
+6 Version 1.0.1
+=================
+
+Version 1.0.1 keeps the RTL, the constraints and the placement and routing of version 1.0, and
+corrects three faults of the hand-off views that the integration notes of 1.0 listed. Its
+release is identified by the items in the following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            1.0.1
+Release commit                     ``bd2bed4``
+Sign-off verdict, closing run      SIGNOFF PASS (run D)
+Sign-off verdict, release run      SIGNOFF PASS
+=================================  ==============================================================
+
+The changes are the following.
+
+- Keep-out in the views. The routed DEF carries the keep-out's placement blockage and its
+  routing blockages on Metal1 to Metal5, which the flow's final report script had deleted. The
+  LEF abstract obstructs the die except over the keep-out on Metal1 to Metal5 and Via1 to Via4,
+  and is committed in ``handoff/`` and compared with each build.
+- Supply pads. Each of the 24 supply pads' bond pads is a terminal of its net, with its label in
+  the GDS, its pin in the routed DEF and its port in the LEF. LVS passes with every label. The
+  static IR drop, now fed from every pad, is 0.26% on VDD and 0.25% on VSS (1.11% and 1.00%
+  from one pad in version 1.0), and the worst DC current density 37.6% of the limit (92.0%).
+- Liberty views. The views are written from flat timing of the layout with the extracted
+  parasitics and the OCV derates, a late view and an early one (``_min``) for each mode and
+  corner. The views of 1.0 left the derates out, counted the board driver's delay into the
+  clock-to-output, and had no earliest clock-to-output. All 960 arcs of the eight views equal
+  their flat figures.
+- GDS checksum. The GDS is written without write times, so its checksum repeats on a rebuild.
+
+The cells, their places and the signal wiring equal those of version 1.0: the routed DEFs differ
+only in the supply pins and the keep-out's blockages (run record "Release run of version 1.0.1",
+section 2), and the timing figures of section 3 hold for 1.0.1 unchanged.
+
+The views of version 1.0.1 are given in the following table with the checksums from
+``SHA256SUMS`` of run D.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  aff55cafa0e5a505aa5ba1c7884f5c7609c4ab698ff15fbb79fb1a174d380396
+Netlist                        ``redbox.v``                    f8e5c83d4a56c1dbf366018435e4e8ceb5d929a2765e144c61d59cab6227e0dd
+Netlist with supply pins       ``redbox_supply.v``             7d34afc742ac39e0d331c8bc781176b116e8e306c792f5ac8b503905242a6648
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        222b49a204596d9196110e0003614f6d04034872f9396a27eccf97a017a0862e
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    582dd004d23d467e8304af30ec6345e44cf96a03d8893115953ba5b63825fd5b
+Liberty, func, fast            ``redbox_func_fast.lib``        a4000db39efa31b996e0a80916e4bb7986b5083d25158c6dfc965e445cb03b4c
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    5b37ca0d95e3bfc344cc45ff2cea3441829f7cdb2b6719c3415e9c5c91b091f6
+Liberty, shift, slow           ``redbox_shift_slow.lib``       e10e5f3207c309ecb511a103bb028dec4145b5c1d5a31d3cbff9fca39e81b5d2
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   41f6ee0650a6297890c379ef72da931326ec82658e0cc5bf49f4b69677584887
+Liberty, shift, fast           ``redbox_shift_fast.lib``       b167ec5587591aa688e3286c6a273f75f6019dc237159b8751adfd1f69e0f294
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   6aa2caae6d20311c9930430aae64d8a288ea0369744abeda7591cfdb16f88bae
+SPEF, slow                     ``redbox_slow.spef``            2ef3a5f002d771b861b9e29cb70803fa5c9b1ce253362ac7bed7e7a4a88095a5
+SPEF, fast                     ``redbox_fast.spef``            f42634e12061055806c8bd4d268d82350a01ec779c2d88f76fd09222b14fbc57
+SDC, func                      ``func.sdc``                    3c383a19871452199fc2ff4c44cdfc933103bc39d8cefe5fbd505f6c507431ce
+SDC, shift                     ``shift.sdc``                   fb836be9daffce5c9856699d97d7d3dc8c9e90118719a317faee838051c499ef
+=============================  ==============================  ================================================================
+
+Every view, the GDS included, repeats its checksum when it is rebuilt from a clean checkout of
+the release commit. The hand-off is rebuilt with ``make signoff views`` and checked with
+``signoff run signoff/redbox.toml --release --out build/signoff/release``.
+
+Release 1.0 is rebuilt from its own commit in the same way: ``git checkout 4f611f1``, then
+``make signoff views`` with an empty build folder, at four threads. Its views then repeat the
+checksums of section 4, except the GDS, which 1.0 wrote with write times.
+
+The items still open for version 1.0.1 are given in the following table. None of them fails a
+sign-off check or a target.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Unit placement                         As in version 1.0 (section 5).
+Flow timing report on the pads         As in version 1.0 (section 5).
+Liberty views                          Scalar setup and hold at the board driver's slew only; no arcs for
+                                       inputs and outputs that the constraints bound with set_max_delay alone
+                                       (rst_n, and scan_in and scan_out in func).
+TopVia1 over the keep-out              Obstructed in the LEF abstract, which opens Metal1 to Metal5 and Via1
+                                       to Via4 only, though the monitor may take its supply from the
+                                       TopMetal1 stripes through TopVia1 (Integration Notes, section 8).
 =====================================  ========================================================================

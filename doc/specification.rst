@@ -781,8 +781,11 @@ Total                            48           72    102
 Bonding is on the bond pads, 70 by 70 um of TopMetal2 just outside each pad cell, and the pad
 order of the hand-off gives each bond pad's centre. A signal port's terminal is the Metal5 shape
 of its pad cell's ``pad`` pin, the 70 by 3 um strip along the cell's outer edge that the pin
-carries from Metal2 to TopMetal2, so that no signal pin lies above Metal5. A supply port's
-terminal is its bond pad.
+carries from Metal2 to TopMetal2, so that no signal pin lies above Metal5. A supply port has a
+terminal on each of its bond pads, six supply pads a side and 24 in all, so that bonding, LVS
+and the drop analysis see every one. The routed DEF carries the keep-out's placement and routing
+blockages, and the LEF abstract leaves the keep-out open on Metal1 to Metal5 and the vias between
+them.
 
 10.4 Power grid
 ---------------
