@@ -217,4 +217,6 @@ clock-to-output arc fails ``compare_arcs`` as optimistic.
   the chip itself.
 - A monitor in the keep-out was not placed and checked against the opened abstract.
 - The release run's DRC reports 591 KLayout rules run where run D's reports 863, as in release
-  1.0's two runs. Both passed, and the difference was not looked into.
+  1.0's two runs. The sign-off command leaves the kit's extra rules out of a ``--release`` run
+  of over 10,000 cells (``signoff help decks``), and its DRC folder holds no extra-rule part;
+  the extra rules were run, and passed, in run D.
