@@ -165,12 +165,7 @@ if {[llength $scan_data]} {
     # check here. The equivalence proof with scan_en held at 0 shows that no
     # output depends on them, and the shift mode checks their hold.
     set_false_path -hold -to $scan_data
-
-    # scan_out shows the last flop of its chain, which nothing samples in this
-    # mode. It is held to a crossing bound, since a chain may end in a PHY
-    # clock domain.
-    set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
-
-    # Nothing samples scan_out in this mode, so it has no hold check.
-    set_false_path -hold -to [get_ports {scan_out[*]}]
 }
+
+# Each scan_out leaves its chain through an AND gate with scan_en, so it is
+# held low in this mode and has no timing.

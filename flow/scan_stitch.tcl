@@ -215,6 +215,9 @@ proc add_lockup { from to } {
   return [list $latch $tie]
 }
 
+set out_gate_master [$db findMaster sg13g2_and2_1]
+set scan_en_net [pin_net [$block findInst pad_scan_en] p2c]
+
 set hand_made {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_pad  [$block findInst pad_scan_in$chain]
@@ -232,11 +235,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set previous $inst
   }
 
-  # scan_out is tied low in the RTL. The tie cell goes once it drives nothing.
+  # scan_out is tied low in the RTL. The chain end reaches its pad through an
+  # AND gate with scan_en, so that the pad stays low in functional mode instead
+  # of driving its 10 pF board load with the last flop's data. The tie cell
+  # goes once it drives nothing.
+  set gate     [odb::dbInst_create $block $out_gate_master "scan_out_gate$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate${chain}_x"]
+  [$gate findITerm A] connect [pin_net $previous Q]
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm X] connect $gate_net
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend hand_made $gate
+
   set out_pin [$out_pad findITerm c2p]
   set old_net [$out_pin getNet]
   $out_pin disconnect
-  $out_pin connect [pin_net $previous Q]
+  $out_pin connect $gate_net
   if { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 } {
     set tie [[lindex [$old_net getITerms] 0] getInst]
     if { [string match sg13g2_tie* [[$tie getMaster] getName]] } {

@@ -487,7 +487,7 @@ proc scan_loads { net } {
     if { ($pin == "SCD" && [is_scan_flop $inst]) || ($pin == "D" && $master == "sg13g2_dllrq_1")
          || ($pin == "c2p" && [string match pad_scan_out* [$inst getName]]) } {
       lappend found [list $iterm $iterm]
-    } elseif { [regexp $path_masters $master] } {
+    } elseif { [regexp $path_masters $master] || ($pin == "A" && [string match scan_out_gate* [$inst getName]]) } {
       foreach pair [scan_loads [output_net $inst]] {
         lappend found [list $iterm [lindex $pair 1]]
       }

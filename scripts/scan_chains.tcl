@@ -85,6 +85,8 @@ try {
         lappend found [list pad $inst $inversions]
       } elseif { [output_net $inst] == "NULL" } {
         continue
+      } elseif { $pin == "A" && [string match scan_out_gate* [$inst getName]] } {
+        lappend found {*}[stops [output_net $inst] $inversions]
       } elseif { [lib_cell_property $inst is_buffer] } {
         lappend found {*}[stops [output_net $inst] $inversions]
       } elseif { [lib_cell_property $inst is_inverter] } {

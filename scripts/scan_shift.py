@@ -79,7 +79,7 @@ def scan_steps(loads, net, visited):
         if (SCAN_FLOP.match(cell) and pin == "SCD") or (cell == "sg13g2_dllrq_1" and pin == "D") \
                 or (cell.startswith("sg13g2_IOPadOut") and pin == "c2p"):
             found.append((cell, name, pin, pins))
-        elif PATH_CELL.match(cell) and pin == "A" and name not in visited:
+        elif (PATH_CELL.match(cell) or name.startswith("scan_out_gate")) and pin == "A" and name not in visited:
             visited.add(name)
             found += scan_steps(loads, pins.get("X") or pins.get("Y"), visited)
     return found
