@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------------
+# repair_compare.mk  Repair estimates of each stage against sign-off
+# ------------------------------------------------------------------------------
+
+BUILD          ?= build
+THREADS        ?= 4
+CHECK_OPENROAD ?= openroad
+CHECK_PYTHON   ?= python3
+LAYOUT_RESULTS ?= $(BUILD)/layout/results/ihp-sg13g2/redbox/base
+PARASITICS_RUN ?= $(BUILD)/signoff/parasitics
+SPEF_slow      ?= $(PARASITICS_RUN)/parasitics/slow_1p08V_125C.spef
+SPEF_fast      ?= $(PARASITICS_RUN)/parasitics/fast_1p32V_m40C.spef
+
+REPAIR_WORK    ?= $(BUILD)/repair_compare
+REPAIR_TABLE   ?= $(REPAIR_WORK)/repair_margins.txt
+REPAIR_SESSION  = $(CHECK_OPENROAD) -exit -no_init -threads 1 scripts/stage_timing.tcl
+
+.PHONY: repair-compare repair-cells
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+# Each stage is timed as its repair saw it. Placement has ideal clocks, and
+# routing is timed with the flow's own extraction.
+STAGE_DEF_place   = $(LAYOUT_RESULTS)/3_5_place_dp.def
+STAGE_DEF_cts     = $(LAYOUT_RESULTS)/4_1_cts.def
+STAGE_DEF_grt     = $(LAYOUT_RESULTS)/5_1_grt.def
+STAGE_DEF_route   = $(LAYOUT_RESULTS)/6_final.def
+STAGE_DEF_signoff = $(LAYOUT_RESULTS)/6_final.def
+
+STAGE_RC_place    = PARASITICS=placement CLOCKS=ideal
+STAGE_RC_cts      = PARASITICS=placement CLOCKS=propagated
+STAGE_RC_grt      = PARASITICS=global_route CLOCKS=propagated
+STAGE_RC_route    = PARASITICS=extracted CLOCKS=propagated SPEF=$(LAYOUT_RESULTS)/6_final.spef
+STAGE_RC_signoff  = PARASITICS=extracted CLOCKS=propagated SPEF=$(SPEF_$(call stage_word,3,$*))
+
+REPAIR_STEPS    := place cts grt route signoff
+REPAIR_SESSIONS := $(foreach step,$(REPAIR_STEPS),$(foreach mode,func shift,$(foreach corner,slow fast,$(step)_$(mode)_$(corner))))
+REPAIR_INPUTS   := $(sort $(foreach step,$(REPAIR_STEPS),$(STAGE_DEF_$(step)))) $(LAYOUT_RESULTS)/6_final.spef \
+                   $(SPEF_slow) $(SPEF_fast) constraints/func.sdc constraints/shift.sdc \
+                   $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PARASITICS_RUN)/timing/$(mode)/$(corner)/sta.tsv))
+
+# ==============================================================================
+# Sessions and table
+# ==============================================================================
+
+# One session a step, mode and corner, four at a time with one thread each.
+# Sign-off's parasitics are those of the session's corner.
+stage_word = $(word $(1),$(subst _, ,$(2)))
+
+$(REPAIR_WORK)/%.tsv:
+	@mkdir -p $(REPAIR_WORK)
+	@env $(STAGE_RC_$(call stage_word,1,$*)) \
+	  DEF=$(STAGE_DEF_$(call stage_word,1,$*)) SDC=constraints/$(call stage_word,2,$*).sdc \
+	  CORNER=$(call stage_word,3,$*) TIMING_OUT=$@.part \
+	  $(REPAIR_SESSION) > $(REPAIR_WORK)/$*.log 2>&1 \
+	  || { tail -5 $(REPAIR_WORK)/$*.log; echo "repair-compare: session $* failed"; exit 1; }
+	@mv $@.part $@ && echo "timed $*"
+
+repair-compare:
+	@missing=0; for file in $(REPAIR_INPUTS); do \
+	  test -s $$file || { echo "repair-compare: missing $$file"; missing=1; }; \
+	done; test $$missing -eq 0
+	rm -rf $(REPAIR_WORK) && mkdir -p $(REPAIR_WORK)
+	$(MAKE) --no-print-directory -j $(THREADS) $(addprefix $(REPAIR_WORK)/,$(addsuffix .tsv,$(REPAIR_SESSIONS)))
+	$(CHECK_PYTHON) scripts/repair_compare.py --work $(REPAIR_WORK) --signoff-timing $(PARASITICS_RUN)/timing \
+	  --layout $(LAYOUT_RESULTS) --out $(REPAIR_TABLE)
+
+# Repair buffers and hold cells of the routed layout
+repair-cells:
+	@mkdir -p $(REPAIR_WORK)
+	@test -s $(LAYOUT_RESULTS)/6_final.def || { echo "repair-cells: missing $(LAYOUT_RESULTS)/6_final.def"; exit 1; }
+	DEF=$(LAYOUT_RESULTS)/6_final.def $(CHECK_OPENROAD) -exit -no_init scripts/repair_cells.tcl \
+	  > $(REPAIR_WORK)/repair_cells.log 2>&1 || { tail -5 $(REPAIR_WORK)/repair_cells.log; exit 1; }
+	@sed -n '/^repair cells/,/^PASS/p' $(REPAIR_WORK)/repair_cells.log
