@@ -964,6 +964,78 @@ that ``link_in`` has no room for.
 At 446.4 inserts per ms the table's 2,048 entries span about 4.6 ms, far more than the time
 between two copies of a frame.
 
+11.6 Repair margins
+-------------------
+
+Timing repair after the clock tree and on global routes, and load repair at placement and on
+global routes, judge the layout by their own estimates: placement or global-route parasitics at
+nominal RC, where sign-off's slow extraction takes 1.12 times the nominal wire capacitance. Each
+repair therefore keeps a margin in hand. The margins are set from the differences between every
+repair step's estimate and sign-off's timing of the final layout, on the same endpoints and nets,
+as ``make repair-compare`` measures them. Endpoints are matched by name and nets by name, driver
+and load pins, so cells added by a later step are left out of the earlier steps' figures.
+
+The differences on the layout of release 1.0.1 (run D) are given in the following table, as
+estimate minus sign-off, so that a positive difference is optimistic. The setup and hold figures
+are the largest over the 100 endpoints worst at sign-off, in both modes and at both corners, and
+the load figure is the lowest ratio of estimate to sign-off on nets that the estimate puts at half
+their limit or more.
+
+===========================================  ============  ==============  ===============
+Difference                                   Clock tree    Global routes   Flow extraction
+===========================================  ============  ==============  ===============
+Setup, 100 worst endpoints, largest          +0.697 ns     +0.679 ns       +0.501 ns
+Setup, worst endpoint (func, slow)           +0.528 ns     +0.519 ns       +0.342 ns
+Hold, 100 worst endpoints, largest           +0.299 ns     +0.519 ns       +0.050 ns
+Load ratio, nets loaded in the estimate      0.581         0.751           0.876
+===========================================  ============  ==============  ===============
+
+The margins follow from the largest optimism of the steps that take them, plus a guard, as
+given in the following table. The setup margin is taken at the clock tree and global-route
+repairs. The load margin is taken on global routes alone, because loads that placement misjudges
+are repaired again there.
+
+==============  =================  ========  =======  ================================================
+Margin          Largest optimism   Guard     Value    Reason for the guard
+==============  =================  ========  =======  ================================================
+Setup slack     +0.697 ns          0.05 ns   0.75 ns  the router's own estimate read the clock tree
+                                                      stage's worst setup slack 0.03 ns above the
+                                                      comparison's (+0.725 against +0.694 ns)
+Capacitance     24.9% of a limit   5 points  30%      the comparison routes the global-route stage
+                                                      again with the open router, whose routes are
+                                                      not the flow's
+Hold slack      not set from it    none      0.1 ns   needed by the SRAM inputs at the fast corner
+==============  =================  ========  =======  ================================================
+
+Note that the difference scatters widely from endpoint to endpoint and from net to net. Over the
+100 worst endpoints at the slow corner its mean is only +0.02 to +0.09 ns, and release 1.0.1 met
+setup at +0.466 ns with a margin of 0.5 ns because the endpoints with the largest optimism had
+estimates far above the margin. Nets that sign-off loads to half their limit or more were read
+down to 0.35 of their sign-off load on global routes, which no margin covers at a tolerable cost.
+The hold optimism of up to +0.52 ns is larger than the hold margin as well, and hold was met
+at +0.044 ns at sign-off.
+
+The repair cells of release 1.0.1 (run D, ``make repair-cells``) are given in the following
+table, against 688,148 um2 of standard cells without taps, fill and antenna diodes. Most of the
+rebuffer cells date from before the clock tree: 1,066 after the floorplan's repair and 5,289
+after placement, of which the clock tree repair left 4,988.
+
+============================  =====  ==========  ==============
+Cells                         Count  Area um2    Share of area
+============================  =====  ==========  ==============
+Rebuffer                      4,988  34,743.9    5.05%
+Fanout                        487    3,692.3     0.54%
+Slew                          255    3,129.8     0.45%
+Capacitance                   20     156.0       0.02%
+All repair buffers            5,750  41,722.1    6.06%
+Hold cells                    577    6,646.1     0.97%
+============================  =====  ==========  ==============
+
+The repair can weigh power only against a simulated test of the ports or against random inputs
+(redbox tools, section 5). It takes no table of pin activities such as sign-off's workload activity,
+and its power recovery gives slack to area and power without activity, so power is not priced
+from the workload in the repair steps.
+
 =========================
 12 Figures to be measured
 =========================

@@ -32,17 +32,16 @@ export CTS_BUF_DISTANCE = 500
 # Timing repair
 # ==============================================================================
 
-# SRAM inputs need the hold margin at the fast corner. Without a setup margin
-# the repair stopped at +0.014 ns after extraction, on an engine path whose
-# one-size inverters drove long wires, and with 0.3 ns an engine path of the
-# same kind ended at +0.137 ns, so extraction takes up to 0.17 ns of it.
+# Margins against the repair's own estimates, set from the differences to
+# sign-off measured on release 1.0.1 (RedBox Specification, section 11.6).
+# SRAM inputs need the hold margin at the fast corner.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.5
+export SETUP_SLACK_MARGIN = 0.75
 
-# The repair estimates wire capacitance at nominal RC, while sign-off takes
-# 1.12 times it at the slow corner, which left a buffer at 301 fF against its
-# 300 fF limit. Loads are kept 15% under the limit.
-export CAP_MARGIN = 15
+# Loads are kept 30% under their limit, because the estimate on global
+# routes read up to a quarter less than sign-off's slow extraction on the
+# nets that it found loaded.
+export CAP_MARGIN = 30
 
 # ==============================================================================
 # Routing
