@@ -1007,6 +1007,10 @@ Capacitance     24.9% of a limit   5 points  30%      the comparison routes the 
 Hold slack      not set from it    none      0.1 ns   needed by the SRAM inputs at the fast corner
 ==============  =================  ========  =======  ================================================
 
+A trial layout with these margins (run record "Repair margins measured on release 1.0.1 and
+tried") met setup at +0.812 ns and hold at +0.049 ns at sign-off, with 6,418 repair buffers in
+place of 5,750 and its highest load at 93.9% of its limit.
+
 Note that the difference scatters widely from endpoint to endpoint and from net to net. Over the
 100 worst endpoints at the slow corner its mean is only +0.02 to +0.09 ns, and release 1.0.1 met
 setup at +0.466 ns with a margin of 0.5 ns because the endpoints with the largest optimism had

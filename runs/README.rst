@@ -27,6 +27,7 @@ closing-pass_ (2)           4f611f1    GDS, whole sign-off  +0.466   0.00     +0
 release-1.0_                4f611f1    release bars         +0.466   0.00     +0.044    0         0       704,303
 release-1.0.1_ (D)          bd2bed4    GDS, whole sign-off  +0.466   0.00     +0.044    0         0       704,303
 release-1.0.1_              bd2bed4    release bars         +0.466   0.00     +0.044    0         0       704,303
+repair-margins_ (trial)     295270f    slack, electrical    +0.812   0.00     +0.049    n/a       n/a     n/a
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -45,6 +46,8 @@ Release 1.0.1 (run D) keeps that layout: its routed DEF differs from 1.0's
 only in the supply terminals and the keep-out's blockages, so its timing and
 area are the same; it ended in SIGNOFF PASS, and its release run in
 SIGNOFF PASS.
+The repair margins trial laid the chip out with the margins measured on release
+1.0.1 and was checked for slack and electrical limits only.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
 (``--record``), and it holds the figures of run D, the same to the digit as
 those of the second closing run, against which later runs are compared.
@@ -57,3 +60,4 @@ those of the second closing run, against which later runs are compared.
 .. _closing-pass: closing-pass.rst
 .. _release-1.0: release-1.0.rst
 .. _release-1.0.1: release-1.0.1.rst
+.. _repair-margins: repair-margins.rst
