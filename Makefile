@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth: $(RTL) constraints/func.sdc constraints/shift.sdc tools/synth.tcl FORCE
+$(BUILD)/stamps/synth: $(RTL) constraints/func.sdc constraints/shift.sdc constraints/synthesis.sdc tools/synth.tcl FORCE
 	$(call stamp)
 
 FORCE:
@@ -275,10 +275,10 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 equivalence: $(BUILD)/synth/redbox.v
-	$(RUN_EQUIVALENCE) $(BUILD)/synth/redbox.v $(BUILD)/equivalence/synth $(BUILD)/synth/stages
+	$(RUN_EQUIVALENCE) $(BUILD)/synth/redbox.v $(BUILD)/equivalence/synth $(BUILD)/synth/hints
 
 equivalence-place: $(PLACED_DEF)
-	$(RUN_EQUIVALENCE) $(LAYOUT_RESULTS)/3_5_place_dp.v $(BUILD)/equivalence/place $(BUILD)/synth/stages
+	$(RUN_EQUIVALENCE) $(LAYOUT_RESULTS)/3_5_place_dp.v $(BUILD)/equivalence/place $(BUILD)/synth/hints
 
 # ------------------------------------------------------------------------------
 # Continuous integration
