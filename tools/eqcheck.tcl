@@ -138,6 +138,15 @@ puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
 if {$stages ne ""} {
     puts $job {hints: ['in/stages']}
+    # Hints of a gated synthesis name the keys that their job needs in their
+    # head, such as clock_gates: as_enables.
+    set hints_file [open $stages/hints.lec r]
+    foreach line [split [read $hints_file] \n] {
+        if {[regexp {^# the job needs (\w+): (\S+)} $line -> key value]} {
+            puts $job "$key: $value"
+        }
+    }
+    close $hints_file
 }
 puts $job "threads: 4"
 puts $job "budget_wall_s: 3600"

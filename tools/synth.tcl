@@ -49,6 +49,34 @@ set_design_rules -same_polarity
 set_keep_hierarchy {redbox_core redbox_clocks engine ring_port port_c config_unit}
 
 # ------------------------------------------------------------------------------
+# Clock gating
+# ------------------------------------------------------------------------------
+
+# Register banks that load under an enable get a clock gate of the kit's own,
+# with test enable, below their regional gate. The layout ties its test enable
+# to scan_en.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_bits 8
+
+# Kept on load enables: SRAM read-data and address registers, so that the SRAM
+# clock lead holds, and the engine's compare keys and tie pointer, which end
+# the worst setup path.
+set ungated {
+    u_core/*.read_data*
+    u_core/u_engine/address*
+    u_core/u_engine/tie_pointer*
+    u_core/u_engine/u_request_?.key*
+    u_core/u_port_?/u_manager.ring_write_address*
+    u_core/u_port_?/u_read_arbiter.ring_read_address*
+    u_core/u_port_c/u_copy.copy_read_address*
+    u_core/u_port_c/u_copy.link_out_write_address*
+    u_core/u_port_c/u_link_in.link_in_read_address*
+    u_core/u_port_c/u_link_in.link_in_write_address*
+    u_core/u_port_c/u_reader.link_out_read_address*
+}
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_bits -except $ungated
+
+# ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
 
@@ -67,6 +95,7 @@ if {[llength $own_files]} {
 set_dont_touch [get_cells pad_*]
 
 read_sdc constraints/func.sdc
+read_sdc constraints/synthesis.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -75,6 +104,9 @@ read_sdc constraints/func.sdc
 synthesize -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/redbox.v
+
+# The equivalence proof needs the hints on gated registers beside the stages.
+write_hints $out_dir/hints
 
 # ------------------------------------------------------------------------------
 # Reports
