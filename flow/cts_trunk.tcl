@@ -605,6 +605,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Bank gates below the regional gates get trees of their own. The tree builder
+# leaves a net behind a gate without a tree unless it is listed.
+set bank_gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == $gate_master
+       && ![regexp {u_clocks\.u_gate_[a-z_]+\.} [$inst getName]] } {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if { $gated_net != "NULL" } {
+      lappend leaf_nets [$gated_net getName]
+      incr bank_gates
+    }
+  }
+}
+utl::info FLW 859 "$bank_gates bank clock gates below the regional gates get trees of their own."
+
 set ::env(CTS_ARGS) [list \
   -clk_nets $leaf_nets \
   -sink_clustering_enable \

@@ -48,8 +48,15 @@ proc loads { net } {
   return $result
 }
 
-# Clock pins of registers and SRAMs below a net, through the tree's buffers.
-proc tree_sinks { net } {
+# Gates that synthesis put in front of register banks, below the regional ones
+proc is_bank_gate { inst } {
+  return [expr { [[$inst getMaster] getName] == "sg13g2_slgcp_1"
+                 && ![regexp {u_clocks\.u_gate_[a-z_]+\.} [$inst getName]] }]
+}
+
+# Clock pins of registers and SRAMs below a net, through the tree's buffers
+# and, unless told otherwise, through the bank gates.
+proc tree_sinks { net { through_gates 1 } } {
   set sinks {}
   set nets [list $net]
   while { [llength $nets] } {
@@ -58,6 +65,10 @@ proc tree_sinks { net } {
       set inst [$iterm getInst]
       if { [is_buffer $inst] } {
         lappend nets [output_net $inst]
+      } elseif { [is_bank_gate $inst] } {
+        if { $through_gates && [[$iterm getMTerm] getName] == "CLK" } {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
       } else {
         lappend sinks $iterm
       }
@@ -225,6 +236,130 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 detailed_placement
+
+# ==============================================================================
+# Bank gates
+# ==============================================================================
+
+# A bank gate hangs at the leaves of its regional tree, so its registers come
+# a gate delay and a small tree later than their neighbours. Each gate whose
+# registers lag the region's other registers by more than the limit is hung
+# one buffer, or one pair of inverters, higher. A move that leaves the lag
+# larger either way is taken back.
+set bank_lag_max 0.10                       ;# ns
+
+proc bank_gates_of { net } {
+  set gates {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    foreach iterm [loads $current] {
+      set inst [$iterm getInst]
+      if { [is_buffer $inst] } {
+        lappend nets [output_net $inst]
+      } elseif { [is_bank_gate $inst] } {
+        lappend gates $inst
+      }
+    }
+  }
+  return $gates
+}
+
+proc bank_lag { inst reference } {
+  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+  if { ![llength $sinks] } {
+    return 0.0
+  }
+  return [expr { [lindex [spread $sinks] 2] - $reference }]
+}
+
+# The net one buffer, or one pair of inverters, above a clock pin, if that net
+# has room for one more load
+proc net_above { iterm max_fanout } {
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+    return {}
+  }
+  set first [$driver getInst]
+  set upper [[$first findITerm A] getNet]
+  if { [string match *_inv_* [[$first getMaster] getName]] } {
+    set driver [$upper getFirstOutput]
+    if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
+      return {}
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+  }
+  if { [llength [loads $upper]] >= $max_fanout } {
+    return {}
+  }
+  return $upper
+}
+
+set moved_gates 0
+set left_nets {}
+foreach region $regions {
+  set plain {}
+  foreach iterm [tree_sinks $root($region) 0] {
+    if { ![[$iterm getInst] isBlock] } {
+      lappend plain $iterm
+    }
+  }
+  set gates [bank_gates_of $root($region)]
+  if { ![llength $gates] || ![llength $plain] } {
+    continue
+  }
+  for { set round 0 } { $round < 4 } { incr round } {
+    estimate_parasitics -placement
+    set reference [lindex [spread $plain] 2]
+    set trial {}
+    foreach inst $gates {
+      set lag [bank_lag $inst $reference]
+      if { $lag <= $bank_lag_max } {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set upper [net_above $clock_pin $max_fanout]
+      if { $upper == {} } {
+        continue
+      }
+      lappend trial [list $inst [$clock_pin getNet] $lag]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+    }
+    if { ![llength $trial] } {
+      break
+    }
+    estimate_parasitics -placement
+    set reference [lindex [spread $plain] 2]
+    foreach entry $trial {
+      lassign $entry inst old_net old_lag
+      if { abs([bank_lag $inst $reference]) >= abs($old_lag) } {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $old_net
+      } else {
+        incr moved_gates
+        lappend left_nets [$old_net getName]
+      }
+    }
+  }
+}
+
+# Tree cells that a move left without loads go.
+foreach name [lsort -unique $left_nets] {
+  set net [$block findNet $name]
+  while { $net != "NULL" && [llength [loads $net]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+      break
+    }
+    set cell [$driver getInst]
+    set upper [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+utl::info FLW 869 "$moved_gates moves of bank clock gates up their regional trees."
 
 # ==============================================================================
 # Balance helpers

@@ -62,3 +62,33 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 822 "Swapped $swapped flops for scan flops."
+
+# ==============================================================================
+# Bank clock gates
+# ==============================================================================
+
+# Synthesis ties the test enable of the gates it adds low. Each is moved to
+# scan_en, so that scan shift runs with every gate open, and a tie cell left
+# without loads goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sg13g2_slgcp_1" } {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set old_net  [$test_pin getNet]
+  if { $old_net == $scan_en_net } {
+    continue
+  }
+  $test_pin connect $scan_en_net
+  incr opened
+  if { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 } {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    if { [string match sg13g2_tie* [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+utl::info FLW 823 "Tied the test enable of $opened bank clock gates to scan_en."
