@@ -23,10 +23,16 @@ try {
   # ============================================================================
 
   set gates {}
+  set bank_gates {}
   foreach inst [$block getInsts] {
-    if { [string match *u_gate_* [$inst getName]] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+    if { ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [string match *u_gate_* [$inst getName]] } {
       lappend gates $inst
       set gate_net([[$inst findITerm GCLK] getNet]) [$inst getName]
+    } else {
+      lappend bank_gates $inst
     }
   }
   if { [llength $gates] != $gate_count } {
@@ -38,7 +44,8 @@ try {
   # ============================================================================
 
   # A clock net is behind a gate when it is the gate's output or is reached
-  # from it through single-input cells (buffers, inverters, delay cells).
+  # from it through single-input cells (buffers, inverters, delay cells) and
+  # through the clock pins of bank gates.
   proc region_of { net } {
     upvar #0 gate_net gate_net region_cache region_cache
     if { [info exists region_cache($net)] } {
@@ -54,9 +61,14 @@ try {
           continue
         }
         set inputs {}
-        foreach pin [[$iterm getInst] getITerms] {
-          if { [$pin isInputSignal] } {
-            lappend inputs $pin
+        set driver [$iterm getInst]
+        if { [string match sg13g2_*lgcp_* [[$driver getMaster] getName]] } {
+          set inputs [list [$driver findITerm CLK]]
+        } else {
+          foreach pin [$driver getITerms] {
+            if { [$pin isInputSignal] } {
+              lappend inputs $pin
+            }
           }
         }
         if { [llength $inputs] == 1 && [[lindex $inputs 0] getNet] != "NULL" } {
@@ -109,7 +121,9 @@ try {
 
   # An enable must be timed by the gate's own check, against the next clock
   # edge for setup and the same edge for hold, with no exception on the path.
-  foreach gate $gates {
+  # Bank gates are held to the same, and summed up by unit.
+  foreach gate [concat $gates $bank_gates] {
+    set bank [expr { [lsearch -exact $bank_gates $gate] >= 0 }]
     set pin [get_pins "[$gate getName]/GATE"]
     foreach {min_max role} {max setup min hold} {
       set ends [find_timing_paths -to $pin -path_delay $min_max]
@@ -140,14 +154,29 @@ try {
                                 || ($role == "hold" && ($cycle > 0.01 || $cycle <= -$period))) } {
         set kind "cycle exception"
       }
-      puts [format "enable    %-40s %-5s slack %7.3f ns   capture after %6.3f ns   %s" \
-        [$gate getName] $role $slack $cycle $kind]
+      if { $bank } {
+        regexp {^(u_core\.[a-z_]+)\.} [$gate getName] -> unit
+        lappend bank_slack($unit,$role) $slack
+      } else {
+        puts [format "enable    %-40s %-5s slack %7.3f ns   capture after %6.3f ns   %s" \
+          [$gate getName] $role $slack $cycle $kind]
+      }
       if { $kind != "check" } {
         lappend failures "[$gate getName] enable $role has a $kind"
       } elseif { $slack < 0.0 } {
         lappend failures [format "%s enable %s slack %.3f ns" [$gate getName] $role $slack]
       }
     }
+  }
+
+  foreach key [lsort [array names bank_slack *,setup]] {
+    set unit [lindex [split $key ,] 0]
+    if { ![info exists bank_slack($unit,hold)] } {
+      continue
+    }
+    puts [format "bank      %-40s %4d gates   setup slack from %7.3f ns   hold slack from %7.3f ns" \
+      $unit [llength $bank_slack($unit,setup)] [tcl::mathfunc::min {*}$bank_slack($unit,setup)] \
+      [tcl::mathfunc::min {*}$bank_slack($unit,hold)]]
   }
 
   verdict gate_coverage $failures
