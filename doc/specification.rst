@@ -853,7 +853,7 @@ Interlink port C       link_in descriptors, copy engine, link_out reader      77
 Engine                 request buckets and operations, masks, aging           61     10     0.13
 Configuration          statistics counters, command entries, registers        1,344  193    0.22
 Clock tree buffers     fewer toggling behind closed gates                     none   none   1.67
-Total                                                                         3,110  451    8.78
+Total                                                                         3,110  451    8.75
 =====================  =====================================================  =====  =====  ========
 
 Run CG1 takes 23.72 mW without pads, against 32.49 mW in run D. It does not yet meet the
