@@ -84,7 +84,10 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Each logic unit is held in its region from global to detailed placement.
+export PRE_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/regions_release.tcl
 
 # ==============================================================================
 # Routing
