@@ -88,7 +88,7 @@ LAYOUT_FLOW  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
                WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/redbox.v \
                NUM_CORES=$(THREADS)
 
-$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(LAYOUT_TCL) flow/config.mk constraints/func.sdc FORCE
+$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(LAYOUT_TCL) flow/config.mk flow/regions.txt constraints/func.sdc FORCE
 	$(call stamp)
 
 floorplan: $(BUILD)/synth/redbox.v
@@ -105,6 +105,7 @@ groute: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) placement-regions REGIONS_DEF=$(PLACED_DEF)
 
 check-floorplan-fault: $(PLACED_DEF)
 	tclsh tests/floorplan_bad_input.tcl $(PLACED_DEF) $(LAYOUT_WORK)/bad_floorplan.def

@@ -77,11 +77,15 @@ current-check:
 scan-check:
 	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_REPORT) --work $(CHECK_BUILD)/scan_shift,$(CHECK_BUILD)/scan_shift.log)
 
-# Unit centroids, spread and reach against the planned regions. It reports and
-# fails only when a unit, an SRAM or a placed cell is missing.
+# Unit cells inside their placement regions, with centroids, fill and reach.
+# It fails when a unit has less than 85% of its cells inside its region.
+# check-floorplan runs it on the placed layout.
+REGIONS_TABLE  ?= flow/regions.txt
+REGIONS_DEF    ?= $(ROUTED_DEF)
+
 .PHONY: placement-regions
 placement-regions:
-	$(call run_check,DEF=$(ROUTED_DEF) CORE_AREA="$(FLOW_CORE_AREA)" $(CHECK_OPENROAD) -exit -no_init scripts/placement_regions.tcl,$(CHECK_BUILD)/placement_regions.log)
+	$(call run_check,DEF=$(REGIONS_DEF) REGIONS=$(REGIONS_TABLE) CORE_AREA="$(FLOW_CORE_AREA)" $(CHECK_OPENROAD) -exit -no_init scripts/placement_regions.tcl,$(CHECK_BUILD)/placement_regions_$(notdir $(basename $(REGIONS_DEF))).log)
 
 # ------------------------------------------------------------------------------
 # Own cases
@@ -171,7 +175,12 @@ $(CASES)/arcs_%/timed_func_slow.tsv: $(CASES)/arcs_%/redbox_func_slow.lib script
 	ARCS=tests/cases/arcs_case.tsv VIEW_MAX=$< VIEW_MIN=$(dir $<)redbox_func_slow_min.lib WORK=$(dir $<) TIMED_OUT=$@ \
 	  $(CHECK_STA) -no_init -exit scripts/time_views.tcl > $(dir $<)timed.log 2>&1 || { tail -5 $(dir $<)timed.log; exit 1; }
 
-VIEW_CASE_INPUTS := $(CASES)/no_bond_pad.def $(CASES)/cut_chain.def $(CASES)/no_supply_pin.def \
+# Port B's cells moved 1,200 um west of its region
+$(CASES)/regions_moved.def: $(VIEW_CASE_DEF) tests/cases/regions_bad_input.tcl
+	@mkdir -p $(CASES)
+	tclsh tests/cases/regions_bad_input.tcl $< $@
+
+VIEW_CASE_INPUTS := $(CASES)/regions_moved.def $(CASES)/no_bond_pad.def $(CASES)/cut_chain.def $(CASES)/no_supply_pin.def \
                     $(CASES)/abstract.lef $(CASES)/keepout.lef \
                     $(CASES)/arcs_good/timed_func_slow.tsv $(CASES)/arcs_bad/timed_func_slow.tsv
 
@@ -201,4 +210,5 @@ check-faults: $(CASE_INPUTS) $(VIEW_CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/cut_chain.def SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(CASES)/cut_chain.txt $(CHECK_OPENROAD) -exit -no_init scripts/scan_chains.tcl,scan_chains,$(CASES)/scan_chains_fault.log)
 	$(call expect_fail,DEF=$(CASES)/no_supply_pin.def PADS_OUT=$(CASES)/no_supply_pin.txt $(CHECK_OPENROAD) -exit -no_init scripts/pad_order.tcl,pad_order,$(CASES)/pad_order_supply_fault.log)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_lef.py $(CASES)/abstract.lef $(VIEW_CASE_DEF),check_lef,$(CASES)/check_lef_fault.log)
+	$(call expect_fail,DEF=$(CASES)/regions_moved.def REGIONS=$(REGIONS_TABLE) CORE_AREA="$(FLOW_CORE_AREA)" $(CHECK_OPENROAD) -exit -no_init scripts/placement_regions.tcl,placement_regions,$(CASES)/placement_regions_fault.log)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/compare_arcs.py --views $(CASES)/arcs_bad --timed $(CASES)/arcs_bad --out $(CASES)/arcs_bad/arcs.txt tests/cases/arcs_case.tsv,compare_arcs,$(CASES)/compare_arcs_fault.log)

@@ -100,38 +100,84 @@ try {
   }
 
   # ============================================================================
-  # Planned regions
+  # Regions
   # ============================================================================
 
-  # Regions follow the macro placement plan: the engine channel between the
-  # two SRAM rows, port C's channel between link_in and link_out, the
-  # configuration unit between link_out and the engine, and ports A and B on
-  # either side of that middle column.
-  lassign $macro(ring_a)   - - - ring_a_top
-  lassign $macro(ring_b)   - - - ring_b_top
-  lassign $macro(link_in)  link_left - link_right link_in_top
-  lassign $macro(link_out) - link_out_bottom - link_out_top
-  lassign $macro(way2)     way2_left lower_bottom - lower_top
-  lassign $macro(way0)     way0_left upper_bottom
-  lassign $macro(state)    - - state_right
-
+  # The flow drops the regions after detailed placement, so a later layout
+  # is measured against the table that the flow hook reads. Where the design
+  # still holds regions, they must equal the table.
+  set minimum_inside 85.0
   set logic_units {u_core.u_port_a u_core.u_port_b u_core.u_port_c u_core.u_engine u_core.u_config u_core.u_clocks}
   set units [concat $logic_units {
     u_core.way0 u_core.way1 u_core.way2 u_core.way3 u_core.state
     u_core.ring_a u_core.ring_b u_core.link_in u_core.link_out
   }]
 
-  set region(u_core.u_port_a) [list $core_left $ring_a_top $link_left $lower_bottom]
-  set plan(u_core.u_port_a)   "west, ring_a to engine"
-  set region(u_core.u_port_b) [list $link_right $ring_b_top $core_right $lower_bottom]
-  set plan(u_core.u_port_b)   "east, ring_b to engine"
-  set region(u_core.u_port_c) [list $link_left $link_in_top $link_right $link_out_bottom]
-  set plan(u_core.u_port_c)   "link_in to link_out"
-  set region(u_core.u_engine) [list [expr { min($way0_left, $way2_left) }] $lower_top $state_right $upper_bottom]
-  set plan(u_core.u_engine)   "engine channel"
-  set region(u_core.u_config) [list $link_left $link_out_top $link_right $lower_bottom]
-  set plan(u_core.u_config)   "link_out to engine"
-  set plan(u_core.u_clocks)   "none"
+  set table_file [input_file REGIONS]
+  set input [open $table_file]
+  foreach line [split [read $input] "\n"] {
+    set line [string trim $line]
+    if { $line == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    if { [llength $line] != 5 || [lindex $line 0] ni $logic_units } {
+      error "unreadable line in $table_file: $line"
+    }
+    lappend table([lindex $line 0]) [lmap value [lrange $line 1 4] { format %.2f $value }]
+  }
+  close $input
+  if { [array size table] == 0 } {
+    error "no regions in $table_file"
+  }
+
+  foreach design_region [$block getRegions] {
+    set unit u_core.[$design_region getName]
+    foreach box [$design_region getBoundaries] {
+      lappend design_boxes($unit) [lmap value [box_um $box] { format %.2f $value }]
+    }
+  }
+  if { [array size design_boxes] > 0 } {
+    set source "the design, equal to $table_file"
+    foreach unit [lsort -unique [concat [array names table] [array names design_boxes]]] {
+      set wanted [expr { [info exists table($unit)] ? [lsort $table($unit)] : {} }]
+      set found  [expr { [info exists design_boxes($unit)] ? [lsort $design_boxes($unit)] : {} }]
+      if { $wanted != $found } {
+        error "region of $unit is {$found} in the design and {$wanted} in $table_file"
+      }
+    }
+  } else {
+    set source "$table_file (the design holds none)"
+  }
+  array set region [array get table]
+
+  proc inside_region { x y boxes } {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc region_area { boxes } {
+    set sum 0.0
+    foreach box $boxes {
+      set sum [expr { $sum + [free_area $box] }]
+    }
+    return $sum
+  }
+
+  proc region_distance { x y boxes } {
+    set nearest ""
+    foreach box $boxes {
+      set distance [distance_to_box $x $y $box]
+      if { $nearest == "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    return $nearest
+  }
 
   # A wrapper's read-data flops and ties belong beside its SRAM's pins: a band
   # two halos deep, since the first halo takes no cells.
@@ -139,11 +185,9 @@ try {
   foreach sram $srams {
     lassign $macro($sram) x1 y1 x2 y2
     if { [$macro_inst($sram) getOrient] in {MX R180} } {
-      set region(u_core.$sram) [list $x1 $y2 $x2 [expr { $y2 + $band }]]
-      set plan(u_core.$sram) "$sram pins, above"
+      set pin_band(u_core.$sram) [list [list $x1 $y2 $x2 [expr { $y2 + $band }]]]
     } else {
-      set region(u_core.$sram) [list $x1 [expr { $y1 - $band }] $x2 $y1]
-      set plan(u_core.$sram) "$sram pins, below"
+      set pin_band(u_core.$sram) [list [list $x1 [expr { $y1 - $band }] $x2 $y1]]
     }
   }
 
@@ -243,70 +287,177 @@ try {
       [percentile $sorted_x 0.05] [percentile $sorted_x 0.95] [percentile $sorted_y 0.05] [percentile $sorted_y 0.95]]
   }
 
+  # ============================================================================
+  # Buffers by unit
+  # ============================================================================
+
+  # A cell outside every unit, such as a repair or clock buffer, counts for
+  # the unit that has the most cells among its nearest unit neighbours on
+  # signal and clock nets, looked for through other such cells.
+  proc nearest_unit { inst } {
+    global unit_of
+    set seen [dict create $inst 1]
+    set frontier [list $inst]
+    set votes [dict create]
+    for { set depth 0 } { $depth < 8 && [dict size $votes] == 0 && [llength $frontier] > 0 } { incr depth } {
+      set next {}
+      foreach cell $frontier {
+        foreach iterm [$cell getITerms] {
+          set net [$iterm getNet]
+          if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if { [dict exists $seen $neighbour] || ![info exists unit_of($neighbour)] } {
+              continue
+            }
+            dict set seen $neighbour 1
+            if { $unit_of($neighbour) != "" } {
+              dict incr votes $unit_of($neighbour)
+            } else {
+              lappend next $neighbour
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    set best ""
+    set most 0
+    dict for {unit count} $votes {
+      if { $count > $most } {
+        set best $unit
+        set most $count
+      }
+    }
+    return $best
+  }
+
+  foreach unit $units {
+    set buffer_area($unit) 0.0
+  }
+  foreach inst [array names unit_of] {
+    if { $unit_of($inst) != "" } {
+      continue
+    }
+    set unit [nearest_unit $inst]
+    if { $unit != "" } {
+      set master [$inst getMaster]
+      set buffer_area($unit) [expr { $buffer_area($unit) + [$master getWidth] * [$master getHeight] / 1e6 }]
+    }
+  }
+
+  # ============================================================================
+  # Report
+  # ============================================================================
+
   puts [format "core %.2f %.2f %.2f %.2f um, %d pads, keep-out %.2f %.2f %.2f %.2f um" {*}$core $pad_count {*}$keepout]
   puts "design $def_file"
+  puts "regions from $source"
 
-  # Plan
+  # Regions
   puts ""
-  puts "Planned regions (um, keep-out taken off the area)"
+  puts "Regions (um; area less the keep-out, others is the area of cells of no unit or of another unit)"
   puts ""
-  set header [format "%-10s %-24s %-29s %10s" unit plan region "area um2"]
+  set header [format "%-10s %-35s %10s %10s %10s %6s" unit box "area um2" "unit um2" "others um2" fill]
   puts $header
   puts [string repeat - [string length $header]]
-  foreach unit $units {
-    if { [info exists region($unit)] } {
-      lassign $region($unit) x1 y1 x2 y2
-      puts [format "%-10s %-24s %4.0f..%-4.0f x %4.0f..%-4.0f %10.0f" [string range $unit 7 end] $plan($unit) \
-        $x1 $x2 $y1 $y2 [free_area $region($unit)]]
-    } else {
-      puts [format "%-10s %-24s %-29s %10s" [string range $unit 7 end] $plan($unit) - -]
+  foreach unit $logic_units {
+    if { ![info exists region($unit)] } {
+      continue
+    }
+    set own 0.0
+    set others 0.0
+    foreach inst [array names unit_of] {
+      lassign [centre [$inst getBBox]] x y
+      if { ![inside_region $x $y $region($unit)] } {
+        continue
+      }
+      set master [$inst getMaster]
+      set cell_area [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
+      if { $unit_of($inst) == $unit } {
+        set own [expr { $own + $cell_area }]
+      } else {
+        set others [expr { $others + $cell_area }]
+      }
+    }
+    set total [region_area $region($unit)]
+    set first 1
+    foreach box $region($unit) {
+      lassign $box x1 y1 x2 y2
+      set box_text [format "%7.2f..%-7.2f x %7.2f..%-7.2f" $x1 $x2 $y1 $y2]
+      if { $first } {
+        puts [format "%-10s %-35s %10.0f %10.0f %10.0f %6.2f" [string range $unit 7 end] $box_text $total $own $others \
+          [expr { ($own + $others) / $total }]]
+      } else {
+        puts [format "%-10s %-35s" "" $box_text]
+      }
+      set first 0
     }
   }
 
   # The south gaps should hold the RMII pads' flops.
-  lassign $macro(ring_a) - - ring_a_right
-  lassign $macro(ring_b) ring_b_left
+  lassign $macro(ring_a)  - - ring_a_right
+  lassign $macro(ring_b)  ring_b_left
+  lassign $macro(link_in) link_left - link_right
   puts ""
   puts [format "south gaps %.2f um (ring_a to link_in) and %.2f um (link_in to ring_b), SRAM halo %.2f um" \
     [expr { $link_left - $ring_a_right }] [expr { $ring_b_left - $link_right }] $halo]
 
-  # Placement
+  # Units
   puts ""
-  puts "Placed cells (um; x90 and y90 hold the central 90%, fill is cell area over region area)"
+  puts "Placed cells (um; x and y give the centroid, x90 and y90 the central 90%, buffers the area of cells of"
+  puts "no unit counted for the unit, fill the unit's cell area over its region's area, off the centroid's"
+  puts "distance from the region; an SRAM wrapper is held to its pin band)"
   puts ""
-  set header [format "%-16s %6s %9s %8s %8s %6s %6s %11s %11s %7s %6s %6s" \
-    unit cells "area um2" x y sd_x sd_y x90 y90 in_plan fill off]
+  set header [format "%-16s %6s %9s %9s %8s %8s %11s %11s %7s %6s %6s" \
+    unit cells "area um2" "buffers" x y x90 y90 inside fill off]
   puts $header
   puts [string repeat - [string length $header]]
+  set failures {}
   foreach unit $units {
     lassign [spread $xs($unit) $ys($unit)] count mean_x mean_y sd_x sd_y x5 x95 y5 y95
+    set boxes {}
     if { [info exists region($unit)] } {
-      lassign $region($unit) x1 y1 x2 y2
+      set boxes $region($unit)
+    } elseif { [info exists pin_band($unit)] } {
+      set boxes $pin_band($unit)
+    }
+    if { [llength $boxes] > 0 } {
       set inside 0
       foreach x $xs($unit) y $ys($unit) {
-        if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
-          incr inside
-        }
+        incr inside [inside_region $x $y $boxes]
       }
-      set in_plan [format "%.1f%%" [expr { 100.0 * $inside / $count }]]
-      set fill [format "%.2f" [expr { $area($unit) / [free_area $region($unit)] }]]
-      set off [format "%.0f" [distance_to_box $mean_x $mean_y $region($unit)]]
+      set share [expr { 100.0 * $inside / $count }]
+      set in_text [format "%.1f%%" $share]
+      set fill [format "%.2f" [expr { $area($unit) / [region_area $boxes] }]]
+      set off [format "%.0f" [region_distance $mean_x $mean_y $boxes]]
+      if { [info exists region($unit)] && $share < $minimum_inside } {
+        lappend failures [format "%s has %.1f%% of its cells inside its region, %.0f%% needed" \
+          [string range $unit 7 end] $share $minimum_inside]
+      }
     } else {
-      set in_plan -
+      set in_text -
       set fill -
       set off -
     }
-    puts [format "%-16s %6d %9.0f %8.1f %8.1f %6.1f %6.1f %11s %11s %7s %6s %6s" \
-      [string range $unit 7 end] $count $area($unit) $mean_x $mean_y $sd_x $sd_y \
-      [format "%.0f..%.0f" $x5 $x95] [format "%.0f..%.0f" $y5 $y95] $in_plan $fill $off]
+    puts [format "%-16s %6d %9.0f %9.0f %8.1f %8.1f %11s %11s %7s %6s %6s" \
+      [string range $unit 7 end] $count $area($unit) $buffer_area($unit) $mean_x $mean_y \
+      [format "%.0f..%.0f" $x5 $x95] [format "%.0f..%.0f" $y5 $y95] $in_text $fill $off]
+  }
+  foreach unit [array names region] {
+    if { $unit ni $logic_units || ![info exists xs($unit)] } {
+      lappend failures "region of $unit names no logic unit"
+    }
   }
   foreach group {glue loose} {
     if { [llength $xs($group)] == 0 } {
       continue
     }
     lassign [spread $xs($group) $ys($group)] count mean_x mean_y sd_x sd_y x5 x95 y5 y95
-    puts [format "%-16s %6d %9.0f %8.1f %8.1f %6.1f %6.1f %11s %11s %7s %6s %6s" \
-      $label($group) $count $area($group) $mean_x $mean_y $sd_x $sd_y \
+    puts [format "%-16s %6d %9.0f %9s %8.1f %8.1f %11s %11s %7s %6s %6s" \
+      $label($group) $count $area($group) - $mean_x $mean_y \
       [format "%.0f..%.0f" $x5 $x95] [format "%.0f..%.0f" $y5 $y95] - - -]
   }
 
@@ -445,7 +596,7 @@ try {
     }
   }
 
-  verdict placement_regions {}
+  verdict placement_regions $failures
 } on error message {
   puts "FAIL placement_regions: $message"
   exit 1
