@@ -117,7 +117,7 @@ check-floorplan-fault: $(PLACED_DEF)
 	grep '^FAIL  routing_layers ' $(LAYOUT_WORK)/bad_config.log
 
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$(LAYOUT_WORK)/layout.png openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) REGIONS=$(REGIONS_TABLE) PICTURE=$(LAYOUT_WORK)/layout.png openroad -no_init -exit scripts/layout_picture.tcl
 	cp $(LAYOUT_WORK)/layout.png doc/layout.png
 
 # Clock trees, repair, routing, GDS, seal ring and density fill

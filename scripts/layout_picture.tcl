@@ -25,6 +25,30 @@ foreach lef $lefs {
 read_def $::env(DEF)
 
 # ==============================================================================
+# Unit regions
+# ==============================================================================
+
+# The flow drops its regions after placement, so they are drawn from the
+# table that it reads, unless the design still holds them.
+set block [ord::get_db_block]
+if { [info exists ::env(REGIONS)] && [llength [$block getRegions]] == 0 } {
+  set input [open $::env(REGIONS)]
+  foreach line [split [read $input] "\n"] {
+    set line [string trim $line]
+    if { $line == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    set name [string map {u_core. {}} [lindex $line 0]]
+    set region [$block findRegion $name]
+    if { $region == "NULL" } {
+      set region [odb::dbRegion_create $block $name]
+    }
+    odb::dbBox_create $region {*}[lmap value [lrange $line 1 4] { ord::microns_to_dbu $value }]
+  }
+  close $input
+}
+
+# ==============================================================================
 # Picture
 # ==============================================================================
 
@@ -36,5 +60,6 @@ save_image -width $width \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Misc/Regions true} \
   -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE)
