@@ -750,9 +750,9 @@ row's top at about 1,170 um.
 
 The south edge carries ``ring_a`` in the west, ``link_in`` in the middle and ``ring_b`` in the
 east, pins facing up. Their 2,056 um leave gaps of 74.35 and 74.83 um, which the 40 um halos
-cover, so the RMII pads' flops stand in the rows just above the south SRAMs. ``link_out`` sits above ``link_in`` with pins facing down, and the channel between them
-holds port C's logic. Port A's logic fills the west between ``ring_a`` and the engine, port B's
-the east, and the configuration unit the middle between ``link_out`` and the engine.
+cover, so the RMII pads' flops stand in the rows just above the south SRAMs. ``link_out`` sits
+above ``link_in`` with pins facing down, and the channel between them holds the read-data flops
+of both. The logic units are placed round these SRAMs as given in section 10.6.
 
 SRAMs keep orientations N, FS, FN or S only, because their supply pins are vertical Metal4
 strips that the horizontal Metal5 stripes must cross. Macros keep a halo of at least 40 um, and
@@ -827,6 +827,54 @@ REFCLK_C                                 1.0 to 1.8 ns at the slow corner  0.5 n
 =======================================  ================================  ===============
 
 Hold buffers must stay below 8% of the cell area.
+
+10.6 Placement regions
+----------------------
+
+Each logic unit is held in a placement region next to the pads and SRAMs that its data flows
+through, from global placement to the end of detailed placement. Port A lies by the west pads
+and ``ring_a``, port B by the east pads and ``ring_b``, port C west of ``link_out`` above the east
+half of ``ring_a`` and beside the west ends of ``link_in`` and ``link_out``, the configuration unit
+in the middle between ``link_out`` and the engine, and the engine in the channel of its five
+SRAMs. The clock unit and the SRAM wrappers have no region. The boxes are kept in one table that
+the flow and the regions check both read (``flow/regions.txt``).
+
+A region is sized for its unit's cell area as routed in release 1.0.1, taken from the regions
+check on the routed layout of the run record "Release run of version 1.0.1", with 5% more for
+the cells that clock gating adds, at the placement density of 0.60. The regions are derived in
+the following table, with coordinates in um.
+
+===========  =============  ===========  ===========  ===================================  =====
+Unit         Cell area um2  Needed um2   Region um2   Box, x and y                         Fill
+===========  =============  ===========  ===========  ===================================  =====
+``u_port_a``       113,033      197,808      197,815  360.00-659.04, 657.72-1319.22        0.57
+``u_port_b``       112,754      197,320      197,815  2306.88-2605.92, 657.72-1319.22      0.57
+``u_port_c``       138,381      242,167      243,357  659.04-1100.00, 657.72-1209.60       0.57
+``u_config``       148,168      259,294      259,346  1100.00-1968.48, 1020.60-1319.22     0.57
+``u_engine``        40,387       70,677      140,289  450.24-2305.92, 1614.06-1689.66      0.29
+===========  =============  ===========  ===========  ===================================  =====
+
+Needed area is the cell area times 1.05 over 0.60, and fill is the cell area over the region's
+area. Boxes lie on the site and row grid. The engine's region spans its channel and so holds the
+unit at a lower fill. Five rows (18.9 um) beyond the halo of each SRAM's pin edge stay outside
+every region, for the wrappers' read-data flops.
+
+Port C's region is one box, because a region that wrapped round ``link_out`` spread port C's leaf
+clock tree over 1,650 um and raised the CORE_CLK skew to 0.780 ns at the slow corner (run record
+"Placement regions pass", section 2).
+
+The router keeps every cell outside a region's group off that region's rows, whatever the type
+of the region, so the regions act as fences both ways. The glue, the SRAM wrappers, the clock
+cells and the buffers of global placement therefore stand outside them. The regions are dropped
+after detailed placement, so that clock tree and repair buffers, which join no group, can stand
+among the cells they serve. Each unit must keep at least 85% of its cells inside its region,
+both after placement and in the routed layout.
+
+The SRAMs keep the places of section 10.2. Port A writes ``ring_b`` and port B writes
+``ring_a``, the copy engine in port C reads both ring buffers and both egresses read
+``link_in``, so these links cross the core whatever the place of ``link_out``, and a move of
+``link_out`` would not shorten them. A link that crosses the core is a buffered wire routed
+mostly on Metal4 and Metal5 (run record "Placement regions pass", section 3).
 
 ======================
 11 Budgets and margins

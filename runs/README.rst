@@ -27,6 +27,7 @@ closing-pass_ (2)           4f611f1    GDS, whole sign-off  +0.466   0.00     +0
 release-1.0_                4f611f1    release bars         +0.466   0.00     +0.044    0         0       704,303
 release-1.0.1_ (D)          bd2bed4    GDS, whole sign-off  +0.466   0.00     +0.044    0         0       704,303
 release-1.0.1_              bd2bed4    release bars         +0.466   0.00     +0.044    0         0       704,303
+placement-regions_ (R2)     74fc60c    GDS, partial checks  +0.543   0.00     +0.053    2         0       715,287
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -45,6 +46,9 @@ Release 1.0.1 (run D) keeps that layout: its routed DEF differs from 1.0's
 only in the supply terminals and the keep-out's blockages, so its timing and
 area are the same; it ended in SIGNOFF PASS, and its release run in
 SIGNOFF PASS.
+The placement regions pass (run R2) holds each logic unit in its region and
+was timed with sign-off's slack, electrical, clocks and power checks alone,
+without a whole sign-off run.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
 (``--record``), and it holds the figures of run D, the same to the digit as
 those of the second closing run, against which later runs are compared.
@@ -57,3 +61,4 @@ those of the second closing run, against which later runs are compared.
 .. _closing-pass: closing-pass.rst
 .. _release-1.0: release-1.0.rst
 .. _release-1.0.1: release-1.0.1.rst
+.. _placement-regions: placement-regions.rst
