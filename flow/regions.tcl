@@ -27,9 +27,9 @@ close $input
 # Regions and groups
 # ==============================================================================
 
-# Regions are inclusive: a unit's cells stay inside its boxes, while the
-# SRAM wrappers' flops, the glue, the clock cells and every buffer that the
-# flow adds later stay free to use the same rows.
+# The regions are inclusive, but the router keeps every cell outside a group
+# off a region's rows whatever its type. The boxes therefore leave the SRAM
+# pin bands free for the wrappers' read-data flops.
 foreach box $boxes {
   lassign $box unit x1 y1 x2 y2
   set name [string map {u_core. {}} $unit]

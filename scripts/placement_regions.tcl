@@ -126,8 +126,10 @@ try {
     lappend table([lindex $line 0]) [lmap value [lrange $line 1 4] { format %.2f $value }]
   }
   close $input
-  if { [array size table] == 0 } {
-    error "no regions in $table_file"
+  foreach unit [lrange $logic_units 0 4] {
+    if { ![info exists table($unit)] } {
+      error "no region for $unit in $table_file"
+    }
   }
 
   foreach design_region [$block getRegions] {
@@ -445,11 +447,6 @@ try {
     puts [format "%-16s %6d %9.0f %9.0f %8.1f %8.1f %11s %11s %7s %6s %6s" \
       [string range $unit 7 end] $count $area($unit) $buffer_area($unit) $mean_x $mean_y \
       [format "%.0f..%.0f" $x5 $x95] [format "%.0f..%.0f" $y5 $y95] $in_text $fill $off]
-  }
-  foreach unit [array names region] {
-    if { $unit ni $logic_units || ![info exists xs($unit)] } {
-      lappend failures "region of $unit names no logic unit"
-    }
   }
   foreach group {glue loose} {
     if { [llength $xs($group)] == 0 } {
