@@ -89,7 +89,7 @@ LAYOUT_FLOW  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
                WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/redbox.v \
                NUM_CORES=$(THREADS)
 
-$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(LAYOUT_TCL) flow/config.mk constraints/func.sdc FORCE
+$(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(LAYOUT_TCL) flow/config.mk flow/regions.txt constraints/func.sdc FORCE
 	$(call stamp)
 
 floorplan: $(BUILD)/synth/redbox.v
@@ -106,6 +106,7 @@ groute: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) placement-regions REGIONS_DEF=$(PLACED_DEF)
 
 check-floorplan-fault: $(PLACED_DEF)
 	tclsh tests/floorplan_bad_input.tcl $(PLACED_DEF) $(LAYOUT_WORK)/bad_floorplan.def
@@ -117,7 +118,7 @@ check-floorplan-fault: $(PLACED_DEF)
 	grep '^FAIL  routing_layers ' $(LAYOUT_WORK)/bad_config.log
 
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$(LAYOUT_WORK)/layout.png openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) REGIONS=$(REGIONS_TABLE) PICTURE=$(LAYOUT_WORK)/layout.png openroad -no_init -exit scripts/layout_picture.tcl
 	cp $(LAYOUT_WORK)/layout.png doc/layout.png
 
 # Clock trees, repair, routing, GDS, seal ring and density fill
