@@ -52,20 +52,22 @@ set_keep_hierarchy {redbox_core redbox_clocks engine ring_port port_c config_uni
 # Clock gating
 # ------------------------------------------------------------------------------
 
-# Register banks that load under an enable get a clock gate of the kit's own,
-# with test enable, below their regional gate. The layout ties its test enable
-# to scan_en.
+# Register banks of the three ports that load under an enable get a clock
+# gate of the kit's own, with test enable, below their regional gate. The
+# layout ties its test enable to scan_en. A gate drives at most eight flops,
+# the fanout limit, so it needs no tree of its own and takes the place of a
+# leaf buffer in its regional tree.
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_bits 8
 
 # Kept on load enables: SRAM read-data and address registers, so that the SRAM
-# clock lead holds, and the engine's compare keys and tie pointer, which end
-# the worst setup path.
+# clock lead holds, and the engine and configuration unit, whose regional
+# gates already hold their registers still most of the time (0.70 and 0.29 mW
+# for 283 and 1,411 enable flops in release 1.0.1).
 set ungated {
     u_core/*.read_data*
-    u_core/u_engine/address*
-    u_core/u_engine/tie_pointer*
-    u_core/u_engine/u_request_?.key*
+    u_core/u_engine/*
+    u_core/u_config/*
     u_core/u_port_?/u_manager.ring_write_address*
     u_core/u_port_?/u_read_arbiter.ring_read_address*
     u_core/u_port_c/u_copy.copy_read_address*
@@ -74,7 +76,7 @@ set ungated {
     u_core/u_port_c/u_link_in.link_in_write_address*
     u_core/u_port_c/u_reader.link_out_read_address*
 }
-set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_bits -except $ungated
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_bits -max_bits $clock_gate_bits -except $ungated
 
 # ------------------------------------------------------------------------------
 # Design
