@@ -605,23 +605,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bank gates below the regional gates get trees of their own. The tree builder
-# leaves a net behind a gate without a tree unless it is listed.
+# Bank gates below the regional gates drive their eight flops or fewer
+# directly. Their nets are left off the list, so the tree builder treats each
+# gate as a leaf of its regional tree and builds nothing below it.
 set bank_gates 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == $gate_master
        && ![regexp {u_clocks\.u_gate_[a-z_]+\.} [$inst getName]] } {
-    set gated_net [[$inst findITerm GCLK] getNet]
-    if { $gated_net != "NULL" } {
-      lappend leaf_nets [$gated_net getName]
-      incr bank_gates
-    }
+    incr bank_gates
   }
 }
-utl::info FLW 859 "$bank_gates bank clock gates below the regional gates get trees of their own."
+utl::info FLW 859 "$bank_gates bank clock gates hang as leaves of the regional trees."
+
+# Unbounded, the tree builder spends skew on timing and balances the delay
+# behind the bank gates only loosely. Each regional tree is held to 0.15 ns,
+# which leaves the rest of the 0.6 ns limit for the SRAM clock lead of up to
+# 0.35 ns, the balance between regions and the difference that extraction
+# makes.
+set tree_skew_max 0.15                    ;# ns
 
 set ::env(CTS_ARGS) [list \
   -clk_nets $leaf_nets \
+  -max_skew $tree_skew_max \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

@@ -455,6 +455,117 @@ foreach { name value } [tree_means] {
 balance $roots $latest tree_means pad_tree
 
 # ==============================================================================
+# Early bank gates
+# ==============================================================================
+
+# The tree builder allows for the delay behind each bank gate and hangs some
+# gates so high that their registers come up to 0.4 ns ahead of the rest of
+# their region. Such a gate gets buffers before its clock pin, one a round,
+# until its registers' mean is within the limit of the region's other
+# registers.
+set bank_delay_master sg13g2_buf_1
+set bank_delays 0
+foreach region $regions {
+  set plain {}
+  foreach iterm [tree_sinks $root($region) 0] {
+    if { ![[$iterm getInst] isBlock] } {
+      lappend plain $iterm
+    }
+  }
+  set gates [bank_gates_of $root($region)]
+  if { ![llength $gates] || ![llength $plain] } {
+    continue
+  }
+  set index 0
+  foreach inst $gates {
+    set gate_index($inst) [incr index]
+  }
+  for { set round 0 } { $round < 6 } { incr round } {
+    estimate_parasitics -placement
+    set reference [lindex [spread $plain] 2]
+    set added 0
+    foreach inst $gates {
+      if { [bank_lag $inst $reference] >= -$bank_lag_max } {
+        continue
+      }
+      set name clock_bank_${region}_$gate_index($inst)_$round
+      buffer_before [$inst findITerm CLK] $name $bank_delay_master
+      incr added
+      incr bank_delays
+    }
+    if { !$added } {
+      break
+    }
+    detailed_placement
+  }
+}
+utl::info FLW 870 "$bank_delays buffers delay early bank clock gates."
+
+# ==============================================================================
+# Late leaves
+# ==============================================================================
+
+# A few leaf buffers come out small for a long wire (a buf_2 into 156 fF with
+# a 0.5 ns slew towards ring_a's read-data registers), so their registers
+# arrive up to 0.25 ns after the rest of the region. Each leaf whose latest
+# register is later than the limit after its region's mean is resized to the
+# size of its kind that brings that register nearest the mean.
+set leaf_lag_max 0.10                       ;# ns
+
+proc leaf_lag { leaf reference } {
+  set sinks {}
+  foreach iterm [loads [output_net $leaf]] {
+    if { ![is_buffer [$iterm getInst]] && ![is_bank_gate [$iterm getInst]] } {
+      lappend sinks $iterm
+    }
+  }
+  if { ![llength $sinks] } {
+    return 0.0
+  }
+  return [expr { [lindex [spread $sinks] 1] - $reference }]
+}
+
+set resized_leaves 0
+estimate_parasitics -placement
+foreach region [concat $regions free] {
+  set plain {}
+  foreach iterm [tree_sinks $root($region) 0] {
+    if { ![[$iterm getInst] isBlock] } {
+      lappend plain $iterm
+    }
+  }
+  if { ![llength $plain] } {
+    continue
+  }
+  set reference [lindex [spread $plain] 2]
+  foreach leaf [lsort -unique [leaf_buffers $root($region)]] {
+    set lag [leaf_lag $leaf $reference]
+    if { $lag <= $leaf_lag_max } {
+      continue
+    }
+    set master [[$leaf getMaster] getName]
+    regexp {^(sg13g2_(?:buf|inv))_[0-9]+$} $master -> kind
+    set best_master $master
+    set best_lag    $lag
+    foreach size {2 4 8 16} {
+      $leaf swapMaster [[ord::get_db] findMaster ${kind}_$size]
+      estimate_parasitics -placement
+      set trial [leaf_lag $leaf $reference]
+      if { abs($trial) < abs($best_lag) } {
+        set best_master ${kind}_$size
+        set best_lag    $trial
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best_master]
+    if { $best_master != $master } {
+      incr resized_leaves
+    }
+  }
+}
+detailed_placement
+utl::info FLW 872 "$resized_leaves late leaf buffers resized."
+
+# ==============================================================================
 # Test clock balance
 # ==============================================================================
 
@@ -628,10 +739,43 @@ proc hang_higher { entry max_fanout lead_max } {
   return 1
 }
 
+# A write-only port has no read registers to lead, and its pin hung one or
+# two stages ahead of the registers beside it only adds to the CORE_CLK skew.
+# It gets buffers before its pin, one at a time, until it comes within the
+# limit of its region's mean.
+set ::write_clock_early 0.10                ;# ns
+
+proc delay_write_clock { entry index } {
+  global block write_clock_early
+  lassign $entry inst_name pin_name gate_name
+  set iterm    [[$block findInst $inst_name] findITerm $pin_name]
+  set root_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
+  set plain {}
+  foreach sink [tree_sinks $root_net 0] {
+    if { ![[$sink getInst] isBlock] } {
+      lappend plain $sink
+    }
+  }
+  set reference [lindex [spread $plain] 2]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set added 0
+  while { $added < 3 && [arrival $iterm] < $reference - $write_clock_early } {
+    set buffer [buffer_before $iterm clock_write_${index}_$added sg13g2_buf_4]
+    $buffer setLocation $pin_x $pin_y
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+  }
+  return $added
+}
+
+set write_index 0
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
   set lead [lead_at $entry]
   if { $lead > 1e6 } {
+    set added [delay_write_clock $entry [incr write_index]]
+    utl::info FLW 871 "SRAM [lindex $entry 0]/[lindex $entry 1] has no read registers, $added buffers delay it."
     continue
   }
   while { $lead < $sram_lead && [hang_higher $entry $max_fanout $sram_lead_max] } {

@@ -28,18 +28,24 @@ proc driver_of { net } {
 }
 
 # A clock tree is named by the net found when the clock pin is traced back
-# through plain buffers to the gate, mux or pad that starts it.
+# through plain buffers to the regional gate, mux or pad that starts it. Bank
+# gates are passed through, since they are open in scan shift and their
+# registers are balanced against the rest of their region.
 proc clock_root { net } {
   while { $net != "NULL" } {
     set driver [driver_of $net]
     if { $driver == "NULL" } {
       break
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if { ![regexp {^sg13g2_buf_[0-9]+$} $master] } {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_buf_[0-9]+$} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { $master == "sg13g2_slgcp_1" && ![string match *u_gate_* [$inst getName]] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
   return [$net getName]
 }

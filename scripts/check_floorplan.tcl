@@ -462,10 +462,18 @@ proc clock_root { net } {
         set driver $iterm
       }
     }
-    if { $driver == "NULL" || ![regexp $path_masters [[[$driver getInst] getMaster] getName]] } {
+    if { $driver == "NULL" } {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp $path_masters $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { $master == "sg13g2_slgcp_1" && ![string match *u_gate_* [$inst getName]] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
   }
   set root_of($start) [$net getName]
   return $root_of($start)

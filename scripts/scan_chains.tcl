@@ -101,7 +101,8 @@ try {
   # ============================================================================
 
   # A clock tree is named after the first cell above the flop's clock pin that
-  # is neither a buffer nor an inverter: a regional gate, a clock mux or a pad.
+  # is neither a buffer, an inverter nor a bank gate: a regional gate, a clock
+  # mux or a pad.
   proc tree_of { net } {
     set key [$net getName]
     if { [info exists ::tree($key)] } {
@@ -121,6 +122,8 @@ try {
             set source [tree_of [$iterm getNet]]
           }
         }
+      } elseif { [[$driver getMaster] getName] == "sg13g2_slgcp_1" && ![string match *u_gate_* [$driver getName]] } {
+        set source [tree_of [[$driver findITerm CLK] getNet]]
       } else {
         set source [$driver getName]
       }
