@@ -689,7 +689,12 @@ The flops are stitched into four chains of balanced length, from ``scan_in[3:0]`
 ``scan_out[3:0]``. A chain that passes from one clock tree to another gets a lockup latch. No
 chain ends on the first stage of a synchronizer, to keep the long wire and the pad off a node
 that can go metastable in function. ``scan_out`` is tied low in the RTL and driven by the
-stitching in layout.
+stitching in layout, each chain's last flop through an AND gate with ``scan_en``. The pads so
+stay low in functional mode instead of following the last flop into their 10 pF board loads,
+which took 2.97 mW on ``scan_out[1]`` in release 1.0.1 (run record "Release 1.1", section 1).
+The bank clock gates of section 10.6 open on ``scan_en`` as well, so scan shift clocks every
+flop. Bank gates do not start a clock tree of their own for the lockup latches, since their
+registers are balanced against the rest of their region.
 
 =========================
 10 Floorplan and clocking

@@ -195,3 +195,15 @@ built     = "build/views/gate_arrivals.txt"
 [[rebuilt]]
 committed = "handoff/redbox_arcs.txt"
 built     = "build/views/redbox_arcs.txt"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Power of the chip without its pads, at the typical corner on the workload:
+# 15% below the 32.49 mW of release 1.0.1. The pads' power is set by the
+# 10 pF board loads and the workload, and is reported beside it.
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 27.6
