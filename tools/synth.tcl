@@ -54,11 +54,11 @@ set_keep_hierarchy {redbox_core redbox_clocks engine ring_port port_c config_uni
 
 # Register banks of the three ports that load under an enable get a clock
 # gate of the kit's own, with test enable, below their regional gate. The
-# layout ties its test enable to scan_en. A gate drives at most eight flops,
-# the fanout limit, so it needs no tree of its own and takes the place of a
-# leaf buffer in its regional tree.
+# layout ties its test enable to scan_en. A gate drives at most four flops,
+# so it needs no tree of its own, takes the place of a leaf buffer in its
+# regional tree and keeps the clock slew at its flops within the limit.
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gate_bits 8
+set clock_gate_bits 4
 
 # Kept on load enables: SRAM read-data and address registers, so that the SRAM
 # clock lead holds, and the engine and configuration unit, whose regional
