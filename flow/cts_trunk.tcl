@@ -605,7 +605,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bank gates below the regional gates drive their eight flops or fewer
+# Bank gates below the regional gates drive their four flops or fewer
 # directly. Their nets are left off the list, so the tree builder treats each
 # gate as a leaf of its regional tree and builds nothing below it.
 set bank_gates 0

@@ -563,7 +563,7 @@ foreach region [concat $regions free] {
   }
 }
 detailed_placement
-utl::info FLW 872 "$resized_leaves late leaf buffers resized."
+utl::info FLW 878 "$resized_leaves late leaf buffers resized."
 
 # ==============================================================================
 # Test clock balance
@@ -775,7 +775,7 @@ foreach entry $::sram_clock_pins {
   set lead [lead_at $entry]
   if { $lead > 1e6 } {
     set added [delay_write_clock $entry [incr write_index]]
-    utl::info FLW 871 "SRAM [lindex $entry 0]/[lindex $entry 1] has no read registers, $added buffers delay it."
+    utl::info FLW 877 "SRAM [lindex $entry 0]/[lindex $entry 1] has no read registers, $added buffers delay it."
     continue
   }
   while { $lead < $sram_lead && [hang_higher $entry $max_fanout $sram_lead_max] } {

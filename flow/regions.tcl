@@ -17,7 +17,7 @@ foreach line [split [read $input] "\n"] {
     continue
   }
   if { [llength $line] != 5 } {
-    utl::error FLW 821 "Unreadable line in $table: $line"
+    utl::error FLW 841 "Unreadable line in $table: $line"
   }
   lappend boxes $line
 }
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 
 foreach unit [lsort [array names group]] {
   if { ![dict exists $count $unit] } {
-    utl::error FLW 822 "No instance of $unit for its placement region."
+    utl::error FLW 842 "No instance of $unit for its placement region."
   }
-  utl::info FLW 823 "[dict get $count $unit] instances of $unit in region [string map {u_core. {}} $unit]."
+  utl::info FLW 843 "[dict get $count $unit] instances of $unit in region [string map {u_core. {}} $unit]."
 }

@@ -194,6 +194,21 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # Stitch
 # ==============================================================================
 
+# A lockup latch takes the launching flop's clock. Behind a bank gate it
+# takes the clock above the gate, which is open in scan shift and a gate
+# delay earlier, so that the gate keeps its eight loads.
+proc launch_clock { flop } {
+  set net    [pin_net $flop CLK]
+  set driver [driver_of $net]
+  if { $driver != "NULL" } {
+    set inst [$driver getInst]
+    if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" && ![string match *u_gate_* [$inst getName]] } {
+      return [pin_net $inst CLK]
+    }
+  }
+  return $net
+}
+
 # A chain that moves to another clock tree passes through a lockup latch,
 # open while the launching clock is low, so the capture edge of the next
 # tree never races the launch.
@@ -209,7 +224,7 @@ proc add_lockup { from to } {
   [$tie   findITerm L_HI]    connect $reset_net
   [$latch findITerm RESET_B] connect $reset_net
   [$latch findITerm D]       connect [pin_net $from Q]
-  [$latch findITerm GATE_N]  connect [pin_net $from CLK]
+  [$latch findITerm GATE_N]  connect [launch_clock $from]
   [$latch findITerm Q]       connect $out_net
   [$to    findITerm SCD]     connect $out_net
   lassign [$from getLocation] x y
