@@ -841,9 +841,8 @@ under an enable is clocked through a bank gate of its own, an ``sg13g2_slgcp_1``
 puts in place of the bank's load multiplexers. A gate drives at most four flops with no tree of
 its own, because the gate's output into eight flops gave a clock slew of 214 ps against the limit
 of 150 ps at the typical corner (layout E8). A bank keeps its multiplexers where its enable would
-not meet the gate's
-clock-gating check. The SRAM read-data and address registers keep their load enables, so that the
-SRAM clock lead of section 11.1 keeps its budget, and so do the engine and the configuration unit.
+not meet the gate's clock-gating check. The SRAM read-data and address registers keep their load
+enables, so that the SRAM clock lead of section 11.1 keeps its budget, and so do the engine and the configuration unit.
 Their regional gates already hold their flops still most of the time (0.70 and 0.29 mW for 283
 and 1,411 enable flops in release 1.0.1), and the engine's compare path keeps its budget.
 
@@ -858,7 +857,22 @@ run of version 1.1 against run D of release 1.0.1. Both figures come from the si
 check at the typical corner on the workload, and the unit power includes the unit's share of the
 clock tree (``scripts/power_table.py``).
 
-BANK_TABLE
+=================  ===================================================  =====  =====  =======  =======
+Unit               Gated banks                                          Flops  Gates  1.0.1    1.1
+                                                                                      mW       mW
+=================  ===================================================  =====  =====  =======  =======
+Ring port A        parser key, node and trailer shifts, ring buffer       489    130    6.824    4.781
+                   slots and words, egress buffer and addresses, FIFO
+                   pointers
+Ring port B        as port A                                              489    130    6.853    4.831
+Interlink port C   link_in descriptors and words, copy engine buffers     763    203    9.318    6.439
+                   and counters, link_out reader
+Total                                                                   1,741    463   23.000   16.051
+=================  ===================================================  =====  =====  =======  =======
+
+Note that the unit figures also hold the effect of the placement regions of section 10.7 on each
+unit's wires and leaf trees. The flops of the whole chip take 10.25 mW in 1.1 against 17.58 mW,
+and the bank gates themselves 0.91 mW.
 
 10.7 Placement regions
 ----------------------
@@ -876,15 +890,15 @@ check on the routed layout of the run record "Release run of version 1.0.1", wit
 the cells that clock gating adds, at the placement density of 0.60. The regions are derived in
 the following table, with coordinates in um.
 
-===========  =============  ===========  ===========  ===================================  =====
-Unit         Cell area um2  Needed um2   Region um2   Box, x and y                         Fill
-===========  =============  ===========  ===========  ===================================  =====
-``u_port_a``       113,033      197,808      197,815  360.00-659.04, 657.72-1319.22        0.57
-``u_port_b``       112,754      197,320      197,815  2306.88-2605.92, 657.72-1319.22      0.57
-``u_port_c``       138,381      242,167      243,357  659.04-1100.00, 657.72-1209.60       0.57
-``u_config``       148,168      259,294      259,346  1100.00-1968.48, 1020.60-1319.22     0.57
-``u_engine``        40,387       70,677      140,289  450.24-2305.92, 1614.06-1689.66      0.29
-===========  =============  ===========  ===========  ===================================  =====
+============  =============  ===========  ===========  ===================================  =====
+Unit          Cell area um2  Needed um2   Region um2   Box, x and y                         Fill
+============  =============  ===========  ===========  ===================================  =====
+``u_port_a``       113,033      197,808      197,815   360.00-659.04, 657.72-1319.22        0.57
+``u_port_b``       112,754      197,320      197,815   2306.88-2605.92, 657.72-1319.22      0.57
+``u_port_c``       138,381      242,167      243,357   659.04-1100.00, 657.72-1209.60       0.57
+``u_config``       148,168      259,294      259,346   1100.00-1968.48, 1020.60-1319.22     0.57
+``u_engine``        40,387       70,677      140,289   450.24-2305.92, 1614.06-1689.66      0.29
+============  =============  ===========  ===========  ===================================  =====
 
 Needed area is the cell area times 1.05 over 0.60, and fill is the cell area over the region's
 area. Boxes lie on the site and row grid. The engine's region spans its channel and so holds the

@@ -31,20 +31,20 @@ placed layout (``make check-floorplan``). The routed layouts are compared in the
 measured with ``make placement-regions`` against run R2's boxes, which the 1.0.1 layout is
 measured against as well. Centroids are in um.
 
-============  ======  ========  ===============================  ======  ====  ================
-Unit          Cells   Area um2  Box (run R2)                     Inside  Fill  Centroid
-============  ======  ========  ===============================  ======  ====  ================
-port A, R2     5,377   113,186  360.00-659.04, 657.72-1319.22    99.7%   0.57  508.4, 989.6
-port A, 1.0.1  5,355   113,033                                   33.1%   0.57  858.9, 990.4
-port B, R2     5,344   112,885  2306.88-2605.92, 657.72-1319.22  99.7%   0.57  2449.7, 984.4
-port B, 1.0.1  5,321   112,754                                   15.7%   0.57  1326.7, 983.8
-port C, R2     6,334   138,767  659.04-1100.00, 657.72-1209.60   100.0%  0.57  878.7, 930.9
-port C, 1.0.1  6,292   138,381                                   33.8%   0.57  1243.7, 982.8
-config, R2     7,679   148,206  1100.00-1968.48, 1020.60-1319.22  99.9%  0.57  1551.5, 1166.5
-config, 1.0.1  7,680   148,168                                   26.5%   0.57  2080.0, 1088.1
-engine, R2     2,286    41,038  450.24-2305.92, 1614.06-1689.66  100.0%  0.29  1369.7, 1642.5
-engine, 1.0.1  2,234    40,387                                   88.3%   0.29  1381.0, 1644.7
-============  ======  ========  ===============================  ======  ====  ================
+=============  =====  ========  ================================  ======  ====  ==============
+Unit           Cells  Area um2  Box (run R2)                      Inside  Fill  Centroid
+=============  =====  ========  ================================  ======  ====  ==============
+port A, R2     5,377   113,186  360.00-659.04, 657.72-1319.22     99.7%   0.57  508.4, 989.6
+port A, 1.0.1  5,355   113,033                                    33.1%   0.57  858.9, 990.4
+port B, R2     5,344   112,885  2306.88-2605.92, 657.72-1319.22   99.7%   0.57  2449.7, 984.4
+port B, 1.0.1  5,321   112,754                                    15.7%   0.57  1326.7, 983.8
+port C, R2     6,334   138,767  659.04-1100.00, 657.72-1209.60    100.0%  0.57  878.7, 930.9
+port C, 1.0.1  6,292   138,381                                    33.8%   0.57  1243.7, 982.8
+config, R2     7,679   148,206  1100.00-1968.48, 1020.60-1319.22  99.9%   0.57  1551.5, 1166.5
+config, 1.0.1  7,680   148,168                                    26.5%   0.57  2080.0, 1088.1
+engine, R2     2,286    41,038  450.24-2305.92, 1614.06-1689.66   100.0%  0.29  1369.7, 1642.5
+engine, 1.0.1  2,234    40,387                                    88.3%   0.29  1381.0, 1644.7
+=============  =====  ========  ================================  ======  ====  ==============
 
 On the placed DEF of release 1.0.1 with the same boxes the check fails as it should::
 
