@@ -8,7 +8,8 @@ across boundaries and corners, the clock and power plans, and the design's own h
 recomputed its budgets and reported only faults that it could show with a failing case. The
 first review gave findings R1 to R12, which were adopted, and B2 and O lesser, which were not. A
 second review of the fixed design gave S1 to S5. The closure of the layout gave C1 to C7, each
-found by a failing check, a mutant or a trial layout.
+found by a failing check, a mutant or a trial layout. A review of the plan for release 1.1 gave P1
+to P5, all adopted.
 
 ==========
 1 Findings
@@ -176,11 +177,39 @@ C6        The pad order gave each pad cell's    Medium    The pad order is writt
           centre, 125 um inside the bond pad              routed layout with each bond pad's    order fault case
           that is bonded.                                 centre, and a pad without its bond
                                                           pad or port pin fails it.
-C7        Port B's egress and read arbiter      Low       Not fixed. Port C needs 1.25 times    placement regions
-          were placed about 1.2 mm west of                its planned channel and the           report in the closing
-          ring_b, and port C and the                      configuration unit 0.57 of its        run record
-          configuration unit outside their                column, so the placer spread them.
-          planned regions.                                Paths into port B's egress have 1.5
-                                                          ns or more of setup slack. The south
-                                                          gaps are 74 um, not 100 (10.2).
+C7        Port B's egress and read arbiter      Low       Not fixed in release 1.0, where port  regions check in make
+          were placed about 1.2 mm west of                C needed 1.25 times its planned       check-floorplan and
+          ring_b, and port C and the                      channel. Release 1.1 holds every      make signoff, with its
+          configuration unit outside their                logic unit in a placement region      fault case
+          planned regions.                                sized from its cell area, with at
+                                                          least 85% of its cells inside
+                                                          (10.7).
+P1        With port B held at the east pads, a  High      No registered stage is added and the  bench latency
+          registered stage at each end of its             RTL is unchanged. Links across the    assertions, engine
+          request link gave 8 and 9 cycles                core are buffered wires, mostly on    unit bench, sign-off
+          from the sequence number, so odd-               Metal4 and Metal5 (10.7).             rtl and equiv
+          slot requests missed the limit of 8.
+P2        Margins taken from the routed         High      Each repair step's estimate is        repair comparison
+          difference alone would be near zero,            compared with sign-off on the same    table (make repair-
+          while the repair works from its                 endpoints and nets, and the margins   compare), sign-off
+          placement and global-route                      are the largest optimism of the       slack and electrical
+          estimates, which extraction moved by            steps that take them plus a guard
+          up to 0.17 ns and 1.12 times the                (11.6). The hold margin stays 0.1
+          wire load.                                      ns.
+P3        About 7,000 um2 of tied-off spare     High      No spare cells are added.             sign-off structure and
+          cells would serve no function, and a                                                  constrained
+          spare flop with a tied clock is an
+          unclocked register.
+P4        A bank gate balanced for skew sits a  Medium    Only the ports' banks are gated.      gating check, clock
+          gate delay ahead of its flops, so a             SRAM address and read-data            tree script (skew and
+          late enable fails the gating check.             registers, the engine and the         SRAM lead at both
+          Hung at the leaves with a tree of               configuration unit keep load          corners)
+          its own, it put its flops up to 1 ns            enables. A gate drives four flops or
+          late (skew 1.665 ns).                           fewer with no tree of its own, as a
+                                                          leaf of its regional tree (10.6).
+P5        A 15% cut of the whole chip's power   Medium    The target is 27.6 mW or less for     sign-off goal
+          counted the pads' 8.04 mW, which the            the chip without its pads, with the   core_power_mw, power
+          board loads and the workload set, so            pads' power reported beside it.       by group in the
+          the rest would have had to fall by                                                    release record
+          18.9%.
 ========  ====================================  ========  ====================================  ======================
