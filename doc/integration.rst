@@ -16,6 +16,15 @@ its signal wiring are those of run C; only the supply terminals and the keep-out
 blockages in the routed DEF differ, and its extracted parasitics are the same files. Figures
 that run D changed (the static IR drop, the views) are marked D.
 
+Run E is the closing run of release 1.1 (run record "Release 1.1"), laid out and signed off from a
+clean checkout of commit ``1fe390e`` as layout E10. It adds register clock gating below the
+regional gates of the three ports, a placement region for each of the five logic units, new repair
+margins (0.75 ns of setup slack and 30% of capacitance), an AND gate at the end of each scan chain
+that holds ``scan_out`` low in functional mode, and new balance steps in the clock trees. Its
+figures are marked E. The pins, the outline, the pad ring, the keep-out, the supply terminals and
+the LEF abstract are those of run D, and the LEF and the pad order view are byte for byte those of
+run D, so the figures of those keep the letter of the run that measured them.
+
 ================
 1 Hand-off views
 ================
@@ -82,7 +91,7 @@ Pad cell centres            x = 230.00 west, 2,735.00 east,            C
 Bond pads                   70 x 70 um, one outside each pad cell      C
 Bond pad centres            x = 105.00 west, 2,860.00 east,            C
                             y = 105.00 south, 2,215.00 north
-Standard cells              30,850 from synthesis, 704,303 um2         C
+Standard cells              27,757 from synthesis, 697,553 um2         E
                             placed and routed
 ==========================  =========================================  =====
 
@@ -146,13 +155,17 @@ activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop, VDD, from all 8 VDD pads     0.26% (3.09 mV)                           D
-Static IR drop, VSS, from all 8 VSS pads     0.25% (2.98 mV)                           D
+Static IR drop, VDD, from all 8 VDD pads     0.19% (2.24 mV)                           E
+Static IR drop, VSS, from all 8 VSS pads     0.19% (2.26 mV)                           E
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
-Power                                        40.53 mW, of which 8.04 mW in the pads    C
+Power                                        30.64 mW, of which 5.02 mW in the pads    E
 DC current density, worst grid segment       37.6% of the technology LEF's limit       D
                                              (Metal1, VDD); 92.0% from one pad in C
 ===========================================  ========================================  =====
+
+The power and the drops of run E come from sign-off's power and IR checks on its layout. The
+current density check has not been run on run E, so its figure is still that of run D, on the
+layout of release 1.0.1, and the release run of version 1.1 renews it.
 
 =======================
 5 Clocks and pin timing
@@ -162,25 +175,29 @@ DC current density, worst grid segment       37.6% of the technology LEF's limit
 ----------
 
 The board must drive the clock pins given in the following table. The clocks are asynchronous to
-each other, and no clock is divided inside the chip. CORE_CLK passes the regional gates, and in
-test mode it replaces every port clock (section 7). The insertion delay is
-measured from the clock's pad pin to its flops and SRAM clock pins, without the OCV derates.
+each other, and no clock is divided inside the chip. CORE_CLK passes the regional gates and, in
+the three ports, the 463 bank gates below them (RedBox Specification, section 10.6). In test mode
+it replaces every port clock (section 7). The insertion delay is measured by the project's clock
+check from the clock's pad pin to its flops and SRAM clock pins, without the OCV derates, on the
+routed layout and extracted parasitics of the run.
 
 ==============  ========  ========  ==============================  ==============  ==============  =====
 Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
 ==============  ========  ========  ==============================  ==============  ==============  =====
-core_clk        CORE_CLK  120 MHz   board oscillator                1.801 to 2.252  0.777 to 1.013  C
-mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.780 to 0.793  0.330 to 0.342  C
-mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.829 to 0.842  0.345 to 0.354  C
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.845 to 0.853  0.362 to 0.370  C
-mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           1.071 to 1.088  0.443 to 0.460  C
-rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.211 to 1.273  0.551 to 0.574  C
+core_clk        CORE_CLK  120 MHz   board oscillator                2.004 to 2.462  0.860 to 1.042  E
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.754 to 0.777  0.322 to 0.344  E
+mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           1.005 to 1.012  0.432 to 0.441  E
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.909 to 0.917  0.383 to 0.397  E
+mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.961 to 0.976  0.408 to 0.432  E
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.075 to 1.090  0.478 to 0.492  E
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
-Insertion delays are in ns. CORE_CLK must run for any function. A stopped port clock is
-tolerated. Its port goes down after 160 core cycles of work without progress and comes back once
-the clock has been seen running again, while the other ports go on.
+Insertion delays are in ns. The CORE_CLK skew of run E is 0.458 ns at the slow corner and 0.182 ns
+at the fast corner, and no port clock is skewed by more than 0.024 ns. CORE_CLK must run for any
+function. A stopped port clock is tolerated. Its port goes down after 160 core cycles of work
+without progress and comes back once the clock has been seen running again, while the other ports
+go on.
 
 5.2 Data pins
 -------------
@@ -194,14 +211,14 @@ parasitics of the run.
 ==============  ========  ================================================  ========  =======  =====
 Pins            Clock     The board must meet                               Setup ns  Hold ns  Run
 ==============  ========  ================================================  ========  =======  =====
-mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.944     10.068   C
+mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.904     10.213   E
                           edge
-mii_b inputs    RXCLK_B   as mii_a inputs                                   7.065     10.056   C
-mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.248    1.988    C
+mii_b inputs    RXCLK_B   as mii_a inputs                                   6.987     10.140   E
+mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.091    2.059    E
                           next edge (outputs change 0 to 25 ns after it)
-mii_b outputs   TXCLK_B   as mii_a outputs                                  16.885    2.092    C
-rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      4.243     1.806    C
-rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.645     1.214    C
+mii_b outputs   TXCLK_B   as mii_a outputs                                  17.108    2.042    E
+rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.736     1.958    E
+rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.504     1.208    E
                           after the next (outputs change 2 to 12 ns after
                           it)
 ==============  ========  ================================================  ========  =======  =====
@@ -209,9 +226,9 @@ rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.64
 Input budgets are constrained as input delays of 10 to 30 ns on MII and 2 to 14 ns on RMII, and
 output budgets as output delays of 0 to 15 ns on MII and -2 to 8 ns on RMII. Both are applied at
 the port, on the board side of the pad cell, so each pad cell's own delay is spent inside the
-budget. In run C at the slow corner the input pad takes 0.86 ns from ``pad`` to ``p2c`` on
-``mii_a_rxd[0]`` and 0.84 ns on ``rmii_c_crs_dv``, and the output pad takes 4.74 ns from ``c2p``
-to ``pad`` into 10 pF on ``mii_a_tx_er`` and 4.83 ns on ``rmii_c_tx_en``. Every input is also
+budget. In run E at the slow corner the input pad takes 0.87 ns from ``pad`` to ``p2c`` on
+``mii_a_rx_dv`` and 0.85 ns on ``rmii_c_crs_dv``, and the output pad takes 4.73 ns from ``c2p``
+to ``pad`` into 10 pF on ``mii_a_tx_er`` and 4.87 ns on ``rmii_c_txd[1]``. Every input is also
 driven by a board driver modelled as ``sg13g2_buf_4``, whose 0.25 ns into the pad comes on top of
 the budget. The output pads drive the 10 pF beyond their Liberty capacitance limit of 2.1 pF, but
 inside their delay tables.
@@ -230,19 +247,19 @@ following table. The trunk must reach every gate within 1.6 ns and within 0.15 n
 ====================================  ============  ============  =====
 Gate                                  Slow ns       Fast ns       Run
 ====================================  ============  ============  =====
-``u_core.u_clocks.u_gate_port_a``     0.986         0.415         C
-``u_core.u_clocks.u_gate_port_b``     0.966         0.404         C
-``u_core.u_clocks.u_gate_port_c``     0.963         0.404         C
-``u_core.u_clocks.u_gate_engine``     0.998         0.428         C
-``u_core.u_clocks.u_gate_config``     0.979         0.413         C
-Spread                                0.035         0.024         C
+``u_core.u_clocks.u_gate_port_a``     1.019         0.440         E
+``u_core.u_clocks.u_gate_port_b``     0.968         0.404         E
+``u_core.u_clocks.u_gate_port_c``     0.998         0.419         E
+``u_core.u_clocks.u_gate_engine``     0.980         0.422         E
+``u_core.u_clocks.u_gate_config``     0.974         0.408         E
+Spread                                0.051         0.035         E
 ====================================  ============  ============  =====
 
 5.4 Liberty views
 -----------------
 
 The Liberty views are written from flat timing of the layout (``scripts/port_arcs.tcl``), one
-session for each mode and corner, with the extracted parasitics and the 5% OCV derates of the
+timer run for each mode and corner, with the extracted parasitics and the 5% OCV derates of the
 constraints. Each arc runs from pin to pin. The board driver's delay before an input or clock
 pin is left out and its slew, that of ``sg13g2_buf_4`` into the pad, is kept; the clock
 uncertainty is left out. The arcs are the following.
@@ -262,13 +279,17 @@ redbox_func_slow_min.lib``) and times with propagated clocks: with ideal clocks 
 the views' clock tree arcs out of every clock-to-output delay. The derates are already in the
 figures, so the top must not derate the ``redbox`` cell again, and it adds its own clock
 uncertainty and board delays. Pins that the constraints bound only with ``set_max_delay
--ignore_clock_latency`` have no arc: ``rst_n`` in both modes, and ``scan_in`` and ``scan_out``
-in ``func``. The constraint files bound them.
+-ignore_clock_latency`` have no arc: ``rst_n`` in both modes and ``scan_in`` in ``func``. The
+constraint files bound them. ``scan_out`` has no arc in ``func`` for another reason. It is held
+low there by its gate with ``scan_en`` (section 7), so no timing path reaches it, and the
+functional constraints no longer bound it. In run E the functional views hold 118 arcs, none of
+them on ``scan_out``, and flat timing of the layout at the slow corner finds no path to any
+``scan_out`` in ``func``, constrained or not.
 
 ``make views`` reads every view back with the timer, times each pair of views in a harness that
 brings every pin of ``redbox`` out (``scripts/time_views.tcl``), and compares every arc, as read
 and as timed, with its flat figure (``redbox_arcs.txt``). No figure may be more than 10 ps
-optimistic or 3% pessimistic. In run D all 960 arcs of the eight views equal their flat figures
+optimistic or 3% pessimistic. In run E all 960 arcs of the eight views equal their flat figures
 to the five decimals in ns that both carry, since the views are written from them; the
 comparison checks that they are written, read and timed as meant, and is not a second
 calculation of the flat figures.
@@ -308,21 +329,24 @@ value through them.
 7 Test mode and scan
 ====================
 
-The chip has four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``. A chain that passes
-from one clock tree to another does so through a lockup latch. The chains are given in the
+The chip has four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``. A chain that passes from
+one clock tree to another does so through a lockup latch. Each chain ends in an AND gate with
+``scan_en`` in front of its ``scan_out`` pad, so ``scan_out`` is held low while ``scan_en`` is low
+and shows the chain's last flop only while ``scan_en`` is high. The chains are given in the
 following table.
 
 ======  ===========  ============  =====  =====
 Chain   From         To            Flops  Run
 ======  ===========  ============  =====  =====
-0       scan_in[0]   scan_out[0]   1,518  C
-1       scan_in[1]   scan_out[1]   1,518  C
-2       scan_in[2]   scan_out[2]   1,517  C
-3       scan_in[3]   scan_out[3]   1,518  C
+0       scan_in[0]   scan_out[0]   1,518  E
+1       scan_in[1]   scan_out[1]   1,518  E
+2       scan_in[2]   scan_out[2]   1,517  E
+3       scan_in[3]   scan_out[3]   1,518  E
 ======  ===========  ============  =====  =====
 
-The 6,071 flops are joined by 10 lockup latches in run C. The pin settings of each phase of a
-scan test are given in the following table.
+The 6,071 flops are joined by 10 lockup latches in run E. The scan chains view gives each chain's
+runs of flops by clock tree and the place of every latch. The pin settings of each phase of a scan
+test are given in the following table.
 
 =========  ===========  =========  ========  ================================================
 Phase      test_mode    scan_en    rst_n     core_clk
@@ -334,34 +358,39 @@ Function   0            0          as used   120 MHz
 
 In test mode a mux in front of each port clock tree selects ``core_clk``, so every domain runs
 from that pad, and every internal reset follows ``rst_n`` directly, which must therefore stay
-high while shifting. ``scan_en`` holds the five regional gates open. During capture the gates
+high while shifting. ``scan_en`` holds the five regional gates open, and it is also the test
+enable of every bank gate below them, so scan shift clocks every flop. During capture the gates
 follow their units' enables again. Capture is not constrained as a mode of its own. In shift the
 tester drives ``scan_in`` and the port data inputs 2 to 20 ns after the ``core_clk`` edge at its
 pin, and samples ``scan_out`` and the port data outputs in the last 20 ns before the next edge.
-In function ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board, and ``scan_out``
-carries no function.
+Because ``scan_out`` is low during capture, the first bit of a chain after a capture can be
+sampled only once ``scan_en`` is high again. In function ``test_mode``, ``scan_en`` and
+``scan_in`` are tied low on the board, and the board sees every ``scan_out`` low.
 
 The measured shift figures are given in the following table.
 
 ===========================================  =====================================  =====
 Figure                                       Measured                               Run
 ===========================================  =====================================  =====
-Worst setup slack in shift, slow corner      +1.343 ns                              C
-Worst hold slack in shift, fast corner       +0.044 ns                              C
-Shift simulation through the four chains     256 of 256 bits in each chain          C
+Worst setup slack in shift, slow corner      +2.401 ns                              E
+Worst hold slack in shift, fast corner       +0.039 ns                              E
+Shift simulation through the four chains     256 of 256 bits in each chain          E
 ===========================================  =====================================  =====
+
+The slacks of run E come from sign-off's slack check and the shift simulation from the project's
+scan shift check, both on the routed layout of run E.
 
 ==================================
 8 Keep-out for the process monitor
 ==================================
 
-The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82),
-is left for the process monitor and its ESD clamp. In run C it holds no cells, no signal wires
-and no supply shapes below TopMetal1. The rows stop at its edge, so the Metal1 rails do not
+The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82), is
+left for the process monitor and its ESD clamp. In run E, as in run C, it holds no cells, no signal
+wires and no supply shapes below TopMetal1. The rows stop at its edge, so the Metal1 rails do not
 enter it. The density fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while
-TopMetal1 and TopMetal2 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes,
-3.6 um wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north and east
-edges outside the core.
+TopMetal1 and TopMetal2 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes, 3.6 um
+wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north
+and east edges outside the core.
 
 Whatever is placed there must keep to the following rules:
 
@@ -394,27 +423,32 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF PASS in the closing run and the release run.            C
-RMII outputs                               The smallest pin margins, setup 1.645 ns at the slow corner     C
-                                           and hold 1.214 ns at the fast corner. About 2.9 ns of delay
+Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C, D
+                                           releases 1.0 and 1.0.1. The verdicts of run E stand in the
+                                           RedBox Release Notes.
+RMII outputs                               The smallest pin margins, setup 1.504 ns at the slow corner     E
+                                           and hold 1.208 ns at the fast corner. About 2.9 ns of delay
                                            cells sit between each output flop and its pad, to hold
                                            the outputs 2 ns after REF_CLK at the fast corner.
-SRAM read                                  The SRAM clocks lead their read-data flops by 0.158 ns or       C
-                                           more at the slow corner and 0.067 ns or more at the fast
+SRAM read                                  The SRAM clocks lead their read-data flops by 0.155 ns or       E
+                                           more at the slow corner and 0.068 ns or more at the fast
                                            corner.
 Fast-corner SRAM models                    The kit characterizes the SRAMs fast at -55 C, so the fast
                                            corner times them slightly faster than the cells at -40 C.
 Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
 Capture                                    Not constrained as a mode. It must be clocked no faster
                                            than the shift.
-Liberty views                              Written from flat timing, so they cannot be more exact than     D
-                                           it: scalar setup and hold at the board driver's slew only,
-                                           and no arcs for rst_n, or for scan_in and scan_out in
-                                           ``func``, which the constraint files bound (section 5.4).
-Placement                                  Ports B and C and the configuration unit are not in their       C
-                                           planned regions, since port C and the configuration unit
-                                           need more area than the middle column holds. Port B's
-                                           egress and read arbiter sit about 1.2 mm west of
-                                           ``ring_b``, which they read. Timing is met on those paths.
+Liberty views                              Written from flat timing, so they cannot be more exact than     E
+                                           it. Setup and hold are scalars at the board driver's slew
+                                           only, and rst_n, and scan_in in ``func``, have no arcs,
+                                           since the constraint files bound them. scan_out has no arc
+                                           in ``func`` because it is held low there and no timing path
+                                           reaches it (section 5.4).
+Placement                                  Each logic unit is held in its placement region (RedBox         E
+                                           Specification, section 10.7), with 99.8% or more of its
+                                           cells inside in the routed layout. Port A writes
+                                           ``ring_b``, port B writes ``ring_a`` and port C reads both,
+                                           so these links cross the core as buffered wires. Timing is
+                                           met on those paths.
 Statistics counters                        ``STAT_COUNTERS`` = 9, so counters 9 to 15 read 0.
 =========================================  ==============================================================  =====
