@@ -33,13 +33,15 @@ def um(value):
 
 # Drawn and filler layers, with the fill sizes, the space between fill shapes
 # and their space to other metal, in microns. Small squares take the gaps that
-# the larger shapes leave between the routes.
+# the larger shapes leave between the routes. Fill shapes stand 0.6 um apart
+# (the rule asks 0.42), since at 1.0 um the window over ring_a and port C's
+# region held only 24.2% of Metal2 against the 25% of M2Fil.h.
 metals = {
-    "Metal1":    ((8, 0),   (8, 22),   ((5.0, 2.0), (2.0, 2.0)),  1.0, 0.5),
-    "Metal2":    ((10, 0),  (10, 22),  ((2.0, 5.0), (2.0, 2.0)),  1.0, 0.5),
-    "Metal3":    ((30, 0),  (30, 22),  ((5.0, 2.0), (2.0, 2.0)),  1.0, 0.5),
-    "Metal4":    ((50, 0),  (50, 22),  ((2.0, 5.0), (2.0, 2.0)),  1.0, 0.5),
-    "Metal5":    ((67, 0),  (67, 22),  ((5.0, 2.0), (2.0, 2.0)),  1.0, 0.5),
+    "Metal1":    ((8, 0),   (8, 22),   ((5.0, 2.0), (2.0, 2.0)),  0.6, 0.5),
+    "Metal2":    ((10, 0),  (10, 22),  ((2.0, 5.0), (2.0, 2.0)),  0.6, 0.5),
+    "Metal3":    ((30, 0),  (30, 22),  ((5.0, 2.0), (2.0, 2.0)),  0.6, 0.5),
+    "Metal4":    ((50, 0),  (50, 22),  ((2.0, 5.0), (2.0, 2.0)),  0.6, 0.5),
+    "Metal5":    ((67, 0),  (67, 22),  ((5.0, 2.0), (2.0, 2.0)),  0.6, 0.5),
     "TopMetal1": ((126, 0), (126, 22), ((5.0, 10.0),),            3.0, 3.0),
     "TopMetal2": ((134, 0), (134, 22), ((5.0, 10.0),),            3.0, 3.0),
 }
