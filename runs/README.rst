@@ -29,6 +29,10 @@ release-1.0.1_ (D)          bd2bed4    GDS, whole sign-off  +0.466   0.00     +0
 release-1.0.1_              bd2bed4    release bars         +0.466   0.00     +0.044    0         0       704,303
 repair-margins_ (trial)     295270f    slack, electrical    +0.812   0.00     +0.049    n/a       n/a     n/a
 placement-regions_ (R2)     74fc60c    GDS, partial checks  +0.543   0.00     +0.053    2         0       715,287
+release-1.1_ (E10)          2319590    GDS, partial checks  +0.653   0.00     +0.039    4         n/a     697,553
+release-1.1_ (first)        1fe390e    GDS, whole sign-off  +0.653   0.00     +0.039    4         1       697,553
+release-1.1_ (E)            5f6a964    GDS, whole sign-off  +0.653   0.00     +0.039    4         0       697,553
+release-1.1_                5f6a964    release bars         +0.653   0.00     +0.039    4         0       697,553
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -52,9 +56,13 @@ The repair margins trial laid the chip out with the margins measured on release
 The placement regions pass (run R2) holds each logic unit in its region and
 was timed with sign-off's slack, electrical, clocks and power checks alone,
 without a whole sign-off run.
+Release 1.1 was laid out as layout E10 and checked with sign-off's checks run
+alone; its first closing run failed one DRC density item (M2Fil.h), and the
+second (run E), with a denser metal fill and the same placement and routing,
+ended in SIGNOFF PASS, as did its release run.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of run D, the same to the digit as
-those of the second closing run, against which later runs are compared.
+(``--record``), and it holds the figures of run E of release 1.1, against
+which later runs are compared.
 
 .. _first-placement: first-placement.rst
 .. _first-full-pass: first-full-pass.rst
@@ -66,3 +74,4 @@ those of the second closing run, against which later runs are compared.
 .. _release-1.0.1: release-1.0.1.rst
 .. _repair-margins: repair-margins.rst
 .. _placement-regions: placement-regions.rst
+.. _release-1.1: release-1.1.rst
