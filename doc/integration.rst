@@ -17,7 +17,8 @@ blockages in the routed DEF differ, and its extracted parasitics are the same fi
 that run D changed (the static IR drop, the views) are marked D.
 
 Run E is the closing run of release 1.1 (run record "Release 1.1"), laid out and signed off from a
-clean checkout of commit ``1fe390e`` as layout E10. It adds register clock gating below the
+clean checkout of commit ``5f6a964``. Its layout is layout E10 of that record, with a denser metal
+fill in the GDS. It adds register clock gating below the
 regional gates of the three ports, a placement region for each of the five logic units, new repair
 margins (0.75 ns of setup slack and 30% of capacitance), an AND gate at the end of each scan chain
 that holds ``scan_out`` low in functional mode, and new balance steps in the clock trees. Its
@@ -159,13 +160,13 @@ Static IR drop, VDD, from all 8 VDD pads     0.19% (2.24 mV)                    
 Static IR drop, VSS, from all 8 VSS pads     0.19% (2.26 mV)                           E
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
 Power                                        30.64 mW, of which 5.02 mW in the pads    E
-DC current density, worst grid segment       37.6% of the technology LEF's limit       D
-                                             (Metal1, VDD); 92.0% from one pad in C
+DC current density, worst grid segment       25.7% of the technology LEF's limit       E
+                                             (Metal3 and Metal5, VSS); 37.6% in D,
+                                             92.0% from one pad in C
 ===========================================  ========================================  =====
 
-The power and the drops of run E come from sign-off's power and IR checks on its layout. The
-current density check has not been run on run E, so its figure is still that of run D, on the
-layout of release 1.0.1, and the release run of version 1.1 renews it.
+The power and the drops of run E come from sign-off's power and IR checks on its layout, and the
+current density from the project's check on the currents of that IR analysis.
 
 =======================
 5 Clocks and pin timing
@@ -423,9 +424,8 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C, D
-                                           releases 1.0 and 1.0.1. The verdicts of run E stand in the
-                                           RedBox Release Notes.
+Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C, D, E
+                                           releases 1.0, 1.0.1 and 1.1 (RedBox Release Notes).
 RMII outputs                               The smallest pin margins, setup 1.504 ns at the slow corner     E
                                            and hold 1.208 ns at the fast corner. About 2.9 ns of delay
                                            cells sit between each output flop and its pad, to hold

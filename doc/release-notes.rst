@@ -5,13 +5,15 @@ RedBox Release Notes
 These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
 seal ring, together with the netlists, constraints and timing views that an integrator needs.
 Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
-use on a board and in test in the RedBox Integration Notes. Version 1.0.1 is the current
-release; section 6 gives it, and sections 1 to 5 give version 1.0 as it was released.
+use on a board and in test in the RedBox Integration Notes. Version 1.1 is the current release;
+section 7 gives it, section 6 gives version 1.0.1, and sections 1 to 5 give version 1.0 as it was
+released.
 
 Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
 sign-off run, made from a clean checkout of its release commit (run record "Closing pass to GDS
 and a whole sign-off run"), or from the release run on the same checkout. Those of version 1.0.1
-come from run D and its release run (run record "Release run of version 1.0.1").
+come from run D and its release run (run record "Release run of version 1.0.1"), and those of
+version 1.1 from run E and its release run (run record "Release 1.1").
 
 =========
 1 Release
@@ -54,6 +56,10 @@ Closing pass, 2     4f611f1    GDS, whole sign-off  SIGNOFF PASS
 Release run         4f611f1    release bars         SIGNOFF PASS
 Run D (1.0.1)       bd2bed4    GDS, whole sign-off  SIGNOFF PASS
 Release run 1.0.1   bd2bed4    release bars         SIGNOFF PASS
+Closing run 1.1, 1  1fe390e    GDS, whole sign-off  SIGNOFF FAIL, Metal2 at 24.2% in one 800 um
+                                                    window against 25% (M2Fil.h)
+Run E (1.1)         5f6a964    GDS, whole sign-off  SIGNOFF PASS
+Release run 1.1     5f6a964    release bars         SIGNOFF PASS
 ==================  =========  ===================  =================================================
 
 ==============================
@@ -239,4 +245,107 @@ Liberty views                          Scalar setup and hold at the board driver
 TopVia1 over the keep-out              Obstructed in the LEF abstract, which opens Metal1 to Metal5 and Via1
                                        to Via4 only, though the monitor may take its supply from the
                                        TopMetal1 stripes through TopVia1 (Integration Notes, section 8).
+=====================================  ========================================================================
+
+===============
+7 Version 1.1
+===============
+
+Version 1.1 keeps the function, the RTL, the testbench, the pins, the nine SRAMs, the frozen
+outline, the pad ring, the clocks and both modes of version 1.0.1, and lowers the chip's power.
+Its release is identified by the items in the following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            1.1
+Release commit                     ``5f6a964``
+Sign-off verdict, closing run      SIGNOFF PASS (run E)
+Sign-off verdict, release run      SIGNOFF PASS
+=================================  ==============================================================
+
+The changes are the following.
+
+- Scan outputs. Each chain reaches its ``scan_out`` pad through an AND gate with ``scan_en``, so
+  the pads stay low in functional mode. In version 1.0.1 ``scan_out[1]`` followed its chain's
+  last flop at 48 toggles per microsecond into its 10 pF board load and took 2.97 mW, which was
+  the whole rise of pad power from 6.0 to 8.0 mW between the fourth full pass and release 1.0.
+- Register clock gating. Synthesis puts 463 bank clock gates (``sg13g2_slgcp_1``, at most four
+  flops each) below the regional gates of ports A, B and C, in place of the load multiplexers of
+  1,741 flops. Their test enable is ``scan_en``, so scan shift clocks every flop. The engine and
+  the configuration unit keep their load enables (Specification, section 10.6).
+- Placement regions. Each logic unit is held in a region next to its pads and SRAMs, sized from
+  its cell area at the placement density, with 99.8% to 100.0% of its cells inside
+  (Specification, section 10.7).
+- Repair margins. The setup and capacitance margins of the repair are set from a comparison of
+  each repair step's estimate with sign-off on the same endpoints and nets, 0.75 ns and 30%
+  (Specification, section 11.6).
+
+The figures that changed are given in the following table, from run D and run E.
+
+=====================================  ========================  ========================
+Figure                                 Version 1.0.1             Version 1.1
+=====================================  ========================  ========================
+Power, typical corner, workload        40.53 mW                  30.64 mW
+Power without the pads                 32.49 mW                  25.62 mW
+Pads                                   8.04 mW                   5.02 mW
+Worst setup, worst hold                +0.466 ns, +0.044 ns      +0.653 ns, +0.039 ns
+CORE_CLK insertion, slow               1.80 to 2.25 ns           2.00 to 2.46 ns
+CORE_CLK skew, slow and fast           0.451 and 0.236 ns        0.458 and 0.182 ns
+Standard cells from synthesis          30,850                    27,757
+Static IR drop, VDD and VSS            0.26% and 0.25%           0.19% and 0.19%
+DC current density, worst segment      37.6% of the limit        25.7% of the limit
+Signal wire length                     2.460 m                   2.947 m
+=====================================  ========================  ========================
+
+The views of version 1.1 are given in the following table with the checksums from
+``SHA256SUMS`` of run E. The LEF is that of version 1.0.1, byte for byte.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  6b4986afb2ccebb2b527e91beb47df87bd6aa377a84894cbf4086c4af69fbacb
+Netlist                        ``redbox.v``                    1417cefc3f016f2cc8dabe8e5132648957ce7944948a648d35121048ca8773b7
+Netlist with supply pins       ``redbox_supply.v``             5de7074651368d660a60856c14713beb5ac24c39524f36b0b4895a1dcb5c7964
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        6b7a36e440a5f1ead583e84e1c5a431d61c235794161d99c1d76d1f0091ec4e7
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    4b21d05888bbbac878a888e0777329ed6d8662337580b5552bce3a2ca8a5037a
+Liberty, func, fast            ``redbox_func_fast.lib``        543eda2c11abb879450cd7266ee5fbcfdb575ac228d1b62ca46adc6e79782ae1
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    69b8880c97cfea1053535b7ec45ca8ea96547620b02709747be097c9adcb7e35
+Liberty, shift, slow           ``redbox_shift_slow.lib``       154ff7e012069ed596405daa94d83a7668d2fd8446e8a3f8fb4f8b2ba99f4636
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   b2832e7c11a3bc764afbded2386df59b7929d8cee1f418541f1d8709f2f91d48
+Liberty, shift, fast           ``redbox_shift_fast.lib``       560507041eea7025ded6a722b4539d736cc6e3548e3eaf662bcd9a877b3effb4
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   08797aca8cb309d3ff435e4c12271b5855072718eae5a5365fa1f130c8b63a38
+SPEF, slow                     ``redbox_slow.spef``            22946dc020fb2c2e2c6d49ea8043344f0e53af93ce92df5f83b53a954ac32a61
+SPEF, fast                     ``redbox_fast.spef``            294a59474f8a601a6655354e3e6922fe204a999821bee950b98f2696e9aad8f3
+SDC, func                      ``func.sdc``                    8139d1fb3a2a58b82e84c23b96f25a4e7d8906a5583e1d40182c40f3511b756b
+SDC, shift                     ``shift.sdc``                   fb836be9daffce5c9856699d97d7d3dc8c9e90118719a317faee838051c499ef
+=============================  ==============================  ================================================================
+
+Every view, the GDS included, repeats its checksum when it is rebuilt from a clean checkout of
+the release commit. The hand-off is rebuilt with ``make signoff views`` and checked with
+``signoff run signoff/redbox.toml --release --out build/signoff/release``.
+
+Release 1.0.1 is rebuilt from its own commit in the same way: ``git checkout bd2bed4``, then
+``make signoff views`` with an empty build folder, at four threads. Its views then repeat the
+checksums of section 6.
+
+The items still open for version 1.1 are given in the following table. None of them fails a
+sign-off check or a target.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Setup margin of the repair             Set at 0.75 ns from release 1.0.1. The release layout shows up to
+                                       +0.898 ns of optimism at the clock tree step over the 100 worst
+                                       endpoints, which would ask for 0.95 ns (Specification, section 11.6).
+Power in the repair                    The repair does not price power from the workload's activity, which
+                                       the router cannot read.
+Standard cell count                    27,757 against about 31,000, since clock gating folds the load
+                                       multiplexers of 1,741 flops into 463 gates.
+Flow timing report on the pads         As in version 1.0 (section 5).
+Liberty views                          Scalar setup and hold at the board driver's slew only; no arcs for
+                                       inputs and outputs that the constraints bound with set_max_delay alone
+                                       (rst_n, and scan_in in func).
+TopVia1 over the keep-out              As in version 1.0.1 (section 6).
 =====================================  ========================================================================

@@ -836,15 +836,16 @@ Hold buffers must stay below 8% of the cell area.
 10.6 Bank clock gates
 ---------------------
 
-Below the regional gates of ports A, B and C, every register bank of 8 bits or more that loads
-under an enable is clocked through a bank gate of its own, an ``sg13g2_slgcp_1`` that synthesis
-puts in place of the bank's load multiplexers. A gate drives at most four flops with no tree of
-its own, because the gate's output into eight flops gave a clock slew of 214 ps against the limit
-of 150 ps at the typical corner (layout E8). A bank keeps its multiplexers where its enable would
-not meet the gate's clock-gating check. The SRAM read-data and address registers keep their load
-enables, so that the SRAM clock lead of section 11.1 keeps its budget, and so do the engine and the configuration unit.
-Their regional gates already hold their flops still most of the time (0.70 and 0.29 mW for 283
-and 1,411 enable flops in release 1.0.1), and the engine's compare path keeps its budget.
+Below the regional gates of ports A, B and C, every register bank of 4 bits or more that loads under
+an enable is clocked through a bank gate of its own, an ``sg13g2_slgcp_1`` that synthesis puts in
+place of the bank's load multiplexers. A gate drives at most four flops with no tree of its own,
+because the gate's output into eight flops gave a clock slew of 214 ps against the limit of 150 ps
+at the typical corner (layout E8, run record "Release 1.1"). A bank keeps its multiplexers where its
+enable would not meet the gate's clock-gating check. The SRAM read-data and address registers keep
+their load enables, so that the SRAM clock lead of section 11.1 keeps its budget, and so do the
+engine and the configuration unit. Their regional gates already hold their flops still most of the
+time (0.70 and 0.29 mW for 283 and 1,411 enable flops in release 1.0.1), and the engine's compare
+path keeps its budget.
 
 The test enable of every bank gate is tied to ``scan_en``, so all gates are open in scan shift.
 Flops behind a bank gate count as behind their regional gate, and bank gate enables must meet the
@@ -852,8 +853,8 @@ clock-gating check at both corners without exception. Each gate is a leaf of its
 which the tree builder balances for the delay behind it. After the tree, an early gate gets delay
 buffers and a late leaf buffer is resized, as the clock targets of section 10.5 require.
 
-The gated banks are given in the following table, with the power of each port in the release
-run of version 1.1 against run D of release 1.0.1. Both figures come from the sign-off power
+The gated banks are given in the following table, with the power of each port in run E of
+release 1.1 against run D of release 1.0.1 (run record "Release 1.1"). Both figures come from the sign-off power
 check at the typical corner on the workload, and the unit power includes the unit's share of the
 clock tree (``scripts/power_table.py``).
 
