@@ -868,7 +868,7 @@ Ring port A        parser key, node and trailer shifts, ring buffer       489   
 Ring port B        as port A                                              489    130    6.853    4.831
 Interlink port C   link_in descriptors and words, copy engine buffers     763    203    9.318    6.439
                    and counters, link_out reader
-Total                                                                   1,741    463   23.000   16.051
+Total                                                                   1,741    463   22.995   16.051
 =================  ===================================================  =====  =====  =======  =======
 
 Note that the unit figures also hold the effect of the placement regions of section 10.7 on each
