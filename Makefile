@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/reset_xcheck.mk
 include scripts/checks.mk
 include scripts/repair_compare.mk
+include eco/eco.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
         check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views handoff clean \
