@@ -9,7 +9,12 @@ recomputed its budgets and reported only faults that it could show with a failin
 first review gave findings R1 to R12, which were adopted, and B2 and O lesser, which were not. A
 second review of the fixed design gave S1 to S5. The closure of the layout gave C1 to C7, each
 found by a failing check, a mutant or a trial layout. A review of the plan for release 1.1 gave P1
-to P5, all adopted.
+to P5, all adopted. A single review of the plan for release 1.2, the functional ECO for tagged
+frames, gave E1 and E2, both adopted. It worked through the buffer words, the cut-through lead, the
+counter widths, the independence of the frame limits from the mode and the ECO rule and found them
+sound. The buffer figures were then derived again from the RTL (RedBox Specification, section 8),
+which corrected two of the plan's: the FCS of a frame from C never enters link_in, and a PRP frame
+without a valid trailer reaches link_out with up to 1,524 bytes.
 
 ==========
 1 Findings
@@ -212,4 +217,22 @@ P5        A 15% cut of the whole chip's power   Medium    The target is 27.6 mW 
           board loads and the workload set, so            pads' power reported beside it.       by group in the
           the rest would have had to fall by                                                    release record
           18.9%.
+E1        The ECO removes the old comparator    High      The except list is written from the   frozen check of
+          and ID read gates (1,518 to 1,522               ECO's diff before the layout: each    sign-off on
+          changes bits 4 to 2, 1,524 to 1,528             dead logic gate by instance and the   redbox-eco1, and the
+          bits 3 and 2, the ID bit 0), each a             fill cells that give way, each with   removed gates listed
+          start cell. The frozen placement                its reason. No flop and no clock      in the run record
+          check allows no start cell to be                tree cell is in it (12.2).            "Release 1.2"
+          removed, and its except list held
+          only fill cells, so every run of
+          redbox-eco1 would fail.
+E2        A goal on sign-off's cells added and  Medium    The ECO's own targets count logic     ECO count check in
+          removed counts fill. 12 new gates               cells only, without fill, decap and   make signoff (make
+          displace at least 12 fill cells and             antenna cells, by the project's own   eco-count), with its
+          their gaps are refilled, so 10                  check. Sign-off's cells_added,        fault case (a diff
+          removed and 12 added gates read as              cells_removed and nets_rerouted are   over its target), and
+          22 removed and 34 or more added                 reported beside them (12.2).          the run record
+          against goals of 20 and 24. A                                                         "Release 1.2"
+          database without fill would read
+          thousands.
 ========  ====================================  ========  ====================================  ======================

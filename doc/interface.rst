@@ -104,7 +104,7 @@ ignored.
 ========  ============  ==================  ========================
 Address   Name          Access              Reset value
 ========  ============  ==================  ========================
-0x00      ID            RO                  0x52420100
+0x00      ID            RO                  0x52420101
 0x01      CONTROL       RW                  0x00000000
 0x02      NODE_ADDR_HI  RW                  0x00000200
 0x03      NODE_ADDR_LO  RW                  0x00000001
@@ -122,6 +122,17 @@ Counter n exists for n below ``STAT_COUNTERS`` (9 as built, so 0x19 to 0x1F, 0x2
 
 2.2 Bit fields
 --------------
+
+The fields of the ID register are given in the following table. Release 1.2 reads 0x52420101
+and release 1.1 0x52420100.
+
+=====  ========  ===============================================
+Bits   Field     Value
+=====  ========  ===============================================
+31:16  device    0x5242, "RB" in ASCII
+15:8   version   0x01
+7:0    revision  0x00 up to release 1.1, 0x01 from release 1.2
+=====  ========  ===============================================
 
 The fields of the registers other than ID and the counters are given in the following table.
 
@@ -165,7 +176,7 @@ n   Ring port A or B                                Port C
 0   Frame received, counted when its end is read    Frame received, configuration frames included.
     from the receive FIFO.
 1   Frame with a CRC error, rx_er or a length       Frame with a CRC error, rx_er or a length
-    outside 64 to 1,524 bytes.                      outside 64 to 1,518 bytes.
+    outside 64 to 1,528 bytes.                      outside 64 to 1,522 bytes.
 2   Response to its LOOKUP or PROBE (decided        Response to its INSERT_C (decided frame).
     frame).
 3   LOOKUP answered first, SA not the node          Frame numbered and queued to the ring.
@@ -241,7 +252,7 @@ up to 59            zeros
 ==================  ================================================================
 
 For example, a request whose first command is 01 00 00 00 00 00 gets a reply whose bytes 14 to
-19 are 81 00 52 42 01 00.
+19 are 81 00 52 42 01 01 in release 1.2.
 
 The configuration unit serves one frame at a time. A configuration frame that starts while the
 commands of the previous one are being executed, or before its reply has been taken whole by
@@ -322,3 +333,31 @@ C         Frames from C already queued    As A.                           A fram
 
 A soft reset of C written by a configuration frame starts after the reply to that frame has been
 sent whole.
+
+=============
+6 Limitations
+=============
+
+The behaviour given in this section is known and specified as it stands in release 1.2.
+
+6.1 HSR tag and 802.1Q tag
+--------------------------
+
+In HSR mode a ring port looks for the HSR EtherType 0x892F in bytes 12 and 13 only, and its egress
+inserts the HSR tag directly after SA. A frame from a node that places its HSR tag behind an
+802.1Q tag is therefore discarded as untagged and counted in counter 10 of the ring port ("Frame
+without HSR tag discarded"). A VLAN-tagged frame from C leaves on A and B with the HSR tag ahead of
+its 802.1Q tag. PRP mode is not affected, because the trailer follows the payload.
+
+Placing the HSR tag behind an 802.1Q tag would change the ring parser's key extraction, the copy
+engine's strip and the egress insertion. That is a change of the pipeline with new state, and it
+is not made in release 1.2. The bench run review_cases has a case that shows the behaviour given
+here.
+
+6.2 Long frames without a PRP trailer
+-------------------------------------
+
+A ring port applies its limit of 1,528 bytes in both modes. In PRP mode a frame without a valid
+trailer is delivered to C as it came, with a new FCS (RedBox Specification, section 3.2), so port
+C can send a frame of 1,523 to 1,528 bytes, longer than the 1,522 bytes that it accepts itself. In
+HSR mode every frame for C has lost its 6-byte tag, so none is longer than 1,522 bytes.

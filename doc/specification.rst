@@ -21,12 +21,12 @@ The chip is one flat level, ``redbox``, that holds the pad ring and one instance
 estimated 31,000 standard cells. The parameter ``STAT_COUNTERS`` of the configuration unit sets
 the number of 32-bit statistics counters per port (8 to 16 accepted) and moves the size most.
 It is set to 9, the value that brings the first synthesis nearest 31,000 cells: 29,962 cells at
-9 counters before the bench's fixes, and 30,748 at 9 against 31,473 at 10 after them (section 12).
+9 counters before the bench's fixes, and 30,748 at 9 against 31,473 at 10 after them (section 13).
 Counters 9 to 15 of the counter table are then not built, and their addresses read 0.
 
 The units are listed in the following table with their clock regions and first cell estimates.
 SRAMs, clock gates, clock muxes and synchronizers are used only through their wrappers. Measured
-counts replace the estimates at the first synthesis (section 12).
+counts replace the estimates at the first synthesis (section 13).
 
 ========================  ============  ==============================  =============  ======
 Unit                      Instance      Module                          Region gate    Cells
@@ -55,10 +55,13 @@ with a wrong FCS and ``tx_er`` instead.
 -------------------
 
 Bytes of a frame are numbered from 0, the first byte of DA, to the last byte of the FCS. Fields
-of more than one byte are sent most significant byte first. A frame is 64 to 1,518 bytes long
-without a tag and up to 1,524 bytes with an HSR tag or a PRP trailer. A ring port treats a frame
-outside 64 to 1,524 bytes, and port C a frame outside 64 to 1,518 bytes, as a frame with a CRC
-error. Frames are sent with a gap of 12 bytes.
+of more than one byte are sent most significant byte first. A frame without an HSR tag or a PRP
+trailer is 64 to 1,522 bytes long, the length that IEEE 802.3 allows a frame with an 802.1Q tag,
+and a frame with a tag or trailer is up to 1,528 bytes long. A ring port treats a frame outside 64
+to 1,528 bytes, and port C a frame outside 64 to 1,522 bytes, as a frame with a CRC error, in both
+modes. Release 1.1 took frames of up to 1,524 and 1,518 bytes and so rejected tagged frames of full
+length, which substation traffic carries (IEC 61850 GOOSE and sampled values are priority tagged).
+Frames are sent with a gap of 12 bytes.
 
 The MACs check the FCS over the whole frame, whose residue must be 0xC704DD7B. A frame built
 from ``link_in`` or ``link_out`` gets a new FCS from its transmit MAC. A frame forwarded from
@@ -79,9 +82,11 @@ Bytes     Field                       Value
 ========  ==========================  ========================================
 
 ``lsdu_size`` counts the bytes from byte 14 to the end of the payload. A frame of L bytes from
-C, counted without its FCS, therefore carries ``lsdu_size`` = L - 8 (52 for the shortest frame).
-The path field is not checked on receive. A frame received in HSR mode is tagged when bytes 12
-and 13 hold 0x892F, and its key is complete with byte 17.
+C, counted without its FCS, therefore carries ``lsdu_size`` = L - 8 (52 for the shortest frame and
+1,510 for the longest). The path field is not checked on receive. A frame received in HSR mode is
+tagged when bytes 12 and 13 hold 0x892F, and its key is complete with byte 17. The egress inserts
+the tag after SA whatever follows, so an 802.1Q tag of a frame from C ends up behind the HSR tag
+(RedBox Interface, section 6.1).
 
 2.3 PRP trailer
 ---------------
@@ -286,9 +291,8 @@ is never preempted. The egress reads ``ring_X`` through its read port, which it 
 copy engine, and ``link_in`` through the word reads that port C serves.
 
 A cut-through frame is read behind ``ringq_write_pointer`` and never at or past it. The forward
-decision comes with 18 bytes stored and the preamble still to be sent, so the reader starts at
-least about 20 bytes behind the writer. A clock difference of 200 ppm moves it by 0.3 bytes over
-the longest frame.
+decision comes with 18 bytes stored and the preamble still to be sent, so the reader stays well
+behind the writer over the longest frame (section 8.3).
 
 When a ring frame turns out bad or aborted, the egress replaces its FCS by the complement of the
 correct FCS over the bytes sent and asserts ``tx_er`` during those four bytes. A frame from
@@ -500,7 +504,7 @@ reset until then. The way SRAMs are not cleared, because validity lives in the s
 The request handling and the pipeline are model-checked in Murphi (``make model``) at one bucket
 and two keys, with all the tables of this section and only the stalls stated here: even grant
 slots and the in-flight set, with no bypass. Each counterexample becomes a test. The model's
-figures stand in section 12.
+figures stand in section 13.
 
 ====================
 7 Configuration unit
@@ -548,10 +552,116 @@ TX FIFOs  core side    transmit MAC        8 words of a byte and its flags.    T
                                                                                tx_er.
 ========  ===========  ==================  ==================================  ======================================
 
-A ring buffer holds one longest frame (1,524 bytes, 381 words) with 131 words to spare.
-``link_in`` holds one longest frame from C (1,514 bytes, 379 words), so a second such frame sent
-back to back is dropped and counted when an egress stays busy. The sizes of the nine SRAMs are
-fixed. With both egresses stopped, ``link_in`` fills from C in 164 us.
+The sizes of the nine SRAMs are fixed. The figures below are derived from the limits of
+section 2.1 and the RTL of release 1.2.
+
+8.1 Frame words
+---------------
+
+A frame starts on a word boundary and takes a quarter of its bytes, rounded up. The longest frame
+of each buffer is given in the following table.
+
+==============  ==================================================  =====  =====  ==========
+Buffer          Longest frame                                       Bytes  Words  Words left
+==============  ==================================================  =====  =====  ==========
+ring_a, ring_b  From A or B, DA to FCS                              1,528  382    130
+link_in         From C, without its FCS                             1,518  380    132
+link_out        For C, without tag or trailer and FCS               1,518  380    132
+link_out        PRP copy before its trailer is taken off, or a PRP  1,524  381    131
+                frame without a valid trailer
+==============  ==================================================  =====  =====  ==========
+
+The ring parser passes no byte at index 1,528 or beyond to the writer, so a longer frame takes no
+more than 382 words before it fails. Port C's parser passes each byte on four bytes late and drops
+the last four at the frame's end, so the FCS of a frame from C never enters ``link_in``. A frame
+from C that is longer than 1,522 bytes is written as far as ``link_in`` has room and rewound at its
+end. A second longest frame from C does not fit beside the first, so one sent back to back is
+dropped and counted when an egress stays busy. With both egresses stopped, ``link_in`` fills from
+C in 164 us.
+
+The copy engine strips the HSR tag and the FCS from a ring frame of 1,528 bytes, which leaves 1,518.
+It copies a PRP trailer and takes its six bytes off at the end, so a PRP copy holds 381 words until
+it is complete and 380 afterwards. A frame received in PRP mode without a valid trailer is delivered
+as it came, with only its FCS removed, and reaches ``link_out`` with up to 1,524 bytes (RedBox
+Interface, section 6.2).
+
+8.2 HSR backlog
+---------------
+
+The largest backlog in a ring buffer arises in HSR mode when the egress starts a longest local frame
+just before a longest ring frame is decided for forwarding (section 4.3). The events are given in
+the following table in byte times from the ring frame's decision, with 8 bytes of preamble and a
+gap of 12 bytes.
+
+=====================================================  ==========
+Event                                                  Byte times
+=====================================================  ==========
+Local frame starts, 1,528 bytes with its tag and FCS   0
+Ring frame complete in the ring buffer, 382 words      1,510
+Next ring frame may start arriving                     1,530
+Egress free, ring frame starts with its preamble       1,548
+Last word of the ring frame read                       about 3,076
+=====================================================  ==========
+
+The ring frame takes 382 words and leaves 130, so it fits, and it stays below the 496 used words at
+which the manager asks for the head frame's copy to be dropped. Its copy to C starts once it is
+complete. A frame with a forward claim is released whole once it has been sent and copied (section
+4.2), so ring frames that follow within those 3,076 byte times share the other 130 words (520
+bytes), and a longer one finds no free word and is dropped. In PRP mode nothing is forwarded, and a
+frame leaves its ring buffer as it is copied to C.
+
+8.3 Cut-through lead
+--------------------
+
+The forward decision comes with 18 bytes of the frame stored. The transmit MAC then sends 8 bytes of
+preamble before it takes the first byte, so the writer leads the MAC by at least 26 bytes when the
+first byte leaves. The egress fetches a word only while the write pointer, seen through two
+registers, is two words past it, which keeps the reader up to 8 bytes behind the writer. The read,
+the register stages and the transmit FIFO's crossing add about 2 byte times, so about 16 bytes of
+the lead remain.
+
+The receive clock of the writing port and the transmit clock of the egress may differ by 200 ppm,
+which moves the reader against the writer by 1,528 x 0.0002 = 0.31 bytes over the longest frame.
+
+8.4 Counters
+------------
+
+The counters whose range depends on the frame limits are given in the following table, with the
+largest value each reaches at the limits of release 1.2.
+
+=======================  ==============================  =====  =============  ========
+Unit                     Counter                         Bits   Largest value  Capacity
+=======================  ==============================  =====  =============  ========
+``ring_parser``          ``count``, byte index           11     1,529          2,047
+``ring_parser``          ``size_count``, trailer size    12     1,511          4,095
+``port_c_parser``        ``byte_count``, frame bytes     11     1,522          2,047
+``ring_buffer_manager``  ``copy_length``, words          9      382            511
+``ring_buffer_manager``  ``space_used``, words           10     512            1,023
+``copy_engine``          ``pick_length``, bytes          11     1,528          2,047
+``copy_engine``          ``words_left``                  10     382            1,023
+``copy_engine``          ``byte_index``                  11     1,528          2,047
+``copy_engine``          ``bytes_left``                  11     1,528          2,047
+``copy_engine``          ``out_count``, bytes kept       11     1,524          2,047
+``copy_engine``          ``size_check``, trailer size    12     1,510          4,095
+``copy_engine``          ``descriptor_length``           11     1,524          2,047
+``link_out_reader``      ``remaining``, lengths          11     1,524          2,047
+``egress_scheduler``     ``frame_words``                 9      380            511
+``egress_scheduler``     ``lsdu_size``                   12     1,510          4,095
+=======================  ==============================  =====  =============  ========
+
+The ring parser's byte index stops at 1,529 when a byte at index 1,528 is not the last. Its size
+count reaches 1,511 in a frame within the limit and runs on and wraps in a longer one, where it is
+no longer used. Port C's byte count holds at 2,047 in a frame of that length or more, which is
+still rejected. The lengths of ``link_out_reader`` are its down count and the four lengths of its
+descriptor FIFO. The HSR and PRP ``lsdu_size`` fields are 12 bits wide and carry at most 1,510
+(sections 2.2 and 2.3).
+
+The MACs count no frame length. Their counters are the nibble phase of the MII receive MAC, the
+preamble, FCS and gap counts of the MII transmit MAC (5 bits, at most 23), the dibit index and the
+preamble count of the RMII receive MAC (2 and 3 bits, the latter held at 7), and the dibit step
+and pad byte count of the RMII transmit MAC (6 bits each, the step's two low bits used in data and
+the byte count held at 63). The buffer pointers are one bit wider than the 512-word address and
+wrap by design.
 
 ==========================
 9 Clocks, resets and modes
@@ -1151,8 +1261,88 @@ The repair can weigh power only against a simulated test of the ports or against
 and its power recovery gives slack to area and power without activity, so power is not priced
 from the workload in the repair steps.
 
+==================
+12 Release 1.2 ECO
+==================
+
+Release 1.2 is made as a functional ECO on the routed database of release 1.1 (run E, run record
+"Release 1.1"). It changes the three constants given in the following table. Every latency, the
+throughput, the buffers and their drop policies, the ports, the nine SRAMs, ``STAT_COUNTERS`` = 9,
+the outline, the pad ring, the six clocks and the modes ``func`` and ``shift`` stay as they are.
+
+======================  ==================  ===========  ===========  ============
+Unit                    Constant            Release 1.1  Release 1.2  Bits changed
+======================  ==================  ===========  ===========  ============
+``port_c_parser``       ``MAXIMUM_BYTES``   1,518        1,522        4 to 2
+``ring_parser``         ``INDEX_TOO_LONG``  1,524        1,528        3 and 2
+``config_registers``    ``ID_VALUE``        0x52420100   0x52420101   0
+======================  ==================  ===========  ===========  ============
+
+12.1 Flow
+---------
+
+The RTL and the testbench of release 1.1 stay in ``rtl/`` and ``tb/``. The ECO's patches are
+applied to copies of both in the build folder (``make eco-sources``), and the patched RTL is
+synthesized with the script and settings of release 1.1 (``make eco-synth``).
+
+The changed logic is found by comparing the fan-in cones of the changed registers and outputs in
+that netlist with the same cones in the routed netlist. Cones are matched at their registers, whose
+names synthesis keeps, because the names of gates differ between the two netlists. The comparison
+gives the ECO's diff: the gates removed, the gates added and their connections.
+
+A script on the routed database then removes the dead gates and places the new ones in free sites,
+which are the sites held by fill cells, next to their loads and inside their unit's placement
+region (section 10.7). Every other cell stays fixed. The script reroutes the changed nets, fills
+the rows again and writes the database, the DEF, the netlist and the GDS. The seal ring and the
+metal fill follow as in the release.
+
+A metal-only ECO is not possible, because the layout holds no spare cells (RedBox Design Review,
+finding P3). The base layers therefore change where the new cells are placed.
+
+12.2 Targets
+------------
+
+The ECO's targets are given in the following table. The cells of release 1.1's routed database are
+its start cells.
+
+=================================  ===============================================================
+Target                             Limit
+=================================  ===============================================================
+Logic cells removed                at most twice the gates removed in the diff
+Logic cells added                  at most twice the gates added in the diff
+Start cells moved                  none
+Kept by sign-off's frozen check    ports, pins and pin order, outline, clock tree, placement
+                                   except the cells on the except list, and the TopMetal1 and
+                                   TopMetal2 layers with their vias
+=================================  ===============================================================
+
+Logic cells are counted without fill, decap and antenna cells by the project's ECO count check
+(``make eco-count``), which runs in ``make signoff`` and fails when a count is over its target.
+Sign-off's own ``cells_added``, ``cells_removed`` and ``nets_rerouted`` count fill as well. They
+are reported beside the targets and are not held to them, because every new gate displaces fill
+cells and every gap left behind is filled again.
+
+The frozen check of the sign-off configuration ``redbox-eco1`` keeps the placement of every start
+cell except those on its except list. The list is written from the diff before the layout is
+changed. It names each dead logic gate by instance and each fill cell that gives way to a new gate,
+each with its reason, and must hold no flop and no clock tree cell.
+
+12.3 Diff
+---------
+
+The figures of the diff are given in the following table. They come from the ECO's synthesis and
+comparison, which have not been run, and the run record "Release 1.2" will give them.
+
+===================  ==============  ==============  ==============
+Figure               Diff            ECO count       Sign-off count
+===================  ==============  ==============  ==============
+Logic gates removed  to be measured  to be measured  to be measured
+Logic gates added    to be measured  to be measured  to be measured
+Connections changed  to be measured                  to be measured
+===================  ==============  ==============  ==============
+
 =========================
-12 Figures to be measured
+13 Figures to be measured
 =========================
 
 The figures that come from runs not yet made are listed in the following table. Each replaces
@@ -1179,4 +1369,5 @@ Hold buffer area                         below 8%            0.97% (closing run)
 Static IR drop per rail                  3% or less          1.11% VDD, 1.00% VSS (closing run)
 Decided frames per ms, workload          446.4 or more       446.4, HSR and PRP (bench at ec663ba)
 Murphi models, states and run time       under 5 minutes     1.0 and 3.0 million states, 6 and 85 s
+ECO logic cells removed and added        section 12.2        to be measured (section 12.3)
 =======================================  ==================  ==========================================
