@@ -219,20 +219,20 @@ P5        A 15% cut of the whole chip's power   Medium    The target is 27.6 mW 
           18.9%.
 E1        The ECO removes the old comparator    High      The except list is written from the   frozen check of
           and ID read gates (1,518 to 1,522               ECO's diff before the layout: each    sign-off on
-          changes bits 4 to 2, 1,524 to 1,528             dead logic gate by instance and the   redbox-eco1, and the
-          bits 3 and 2, the ID bit 0), each a             fill cells that give way, each with   removed gates listed
-          start cell. The frozen placement                its reason. No flop and no clock      in the run record
-          check allows no start cell to be                tree cell is in it (12.2).            "Release 1.2"
-          removed, and its except list held
-          only fill cells, so every run of
-          redbox-eco1 would fail.
+          changes bits 4 to 2, 1,524 to 1,528             dead logic gate by instance. No flop  redbox-eco1, the
+          bits 3 and 2, the ID bit 0), each a             and no clock tree cell is in it.      except list check in
+          start cell. The frozen placement                The fill cells that give way stand    make signoff with its
+          check allows no start cell to be                in the ECO's placement plan, because  fault case, and the
+          removed, and its except list held               the placement check does not count    removed gates listed
+          only fill cells, so every run of                fill and fails on a name that         in the run record
+          redbox-eco1 would fail.                         matches no change (12.2).             "Release 1.2"
 E2        A goal on sign-off's cells added and  Medium    The ECO's own targets count logic     ECO count check in
           removed counts fill. 12 new gates               cells only, without fill, decap and   make signoff (make
           displace at least 12 fill cells and             antenna cells, by the project's own   eco-count), with its
           their gaps are refilled, so 10                  check. Sign-off's cells_added,        fault case (a diff
           removed and 12 added gates read as              cells_removed and nets_rerouted are   over its target), and
-          22 removed and 34 or more added                 reported beside them (12.2).          the run record
-          against goals of 20 and 24. A                                                         "Release 1.2"
-          database without fill would read
+          22 removed and 34 or more added                 reported beside them (12.2). The      the run record
+          against goals of 20 and 24. A                   sign-off version in use was seen to   "Release 1.2"
+          database without fill would read                leave fill out of its counts.
           thousands.
 ========  ====================================  ========  ====================================  ======================

@@ -1285,16 +1285,28 @@ The RTL and the testbench of release 1.1 stay in ``rtl/`` and ``tb/``. The ECO's
 applied to copies of both in the build folder (``make eco-sources``), and the patched RTL is
 synthesized with the script and settings of release 1.1 (``make eco-synth``).
 
-The changed logic is found by comparing the fan-in cones of the changed registers and outputs in
-that netlist with the same cones in the routed netlist. Cones are matched at their registers, whose
-names synthesis keeps, because the names of gates differ between the two netlists. The comparison
-gives the ECO's diff: the gates removed, the gates added and their connections.
+The changed logic is found by comparing the fan-in cones of that netlist with those of the routed
+netlist of release 1.1 (``make eco-diff``). Registers, clock gates, SRAMs, pads and ports keep
+their names in both, while the names of gates differ. Both netlists are therefore built into one
+and-inverter graph over the outputs of the named cells and the input ports, and ABC's fraiging
+proves which nets of the two compute the same function. An endpoint (the data input of a register,
+the enable of a clock gate, an input of an SRAM or a pad, an output port) has changed when the net
+that drives it in the new netlist has no equal in the routed one. The scan pins that the layout
+added are not compared. The new cone of each changed endpoint is copied from the new netlist down
+to the first nets that the routed netlist already has. Where several routed nets are equal, the one
+that a logic gate drives is taken, unless its driver already has the library's fanout limit of
+eight loads. The routed gates that then drive nothing are dead. The diff lists the endpoints that
+move, the gates added with their connections and the gates removed.
 
-A script on the routed database then removes the dead gates and places the new ones in free sites,
-which are the sites held by fill cells, next to their loads and inside their unit's placement
-region (section 10.7). Every other cell stays fixed. The script reroutes the changed nets, fills
-the rows again and writes the database, the DEF, the netlist and the GDS. The seal ring and the
-metal fill follow as in the release.
+A script on the routed database (``make eco-layout``) then places the new gates and patches the
+database. A first pass writes the placement plan. Each new gate takes the nearest free span of
+sites inside its unit's placement region (section 10.7) to the mean position of the cells that it
+connects to. Free spans are those held by fill cells and by the dead gates. The patch then removes
+the dead gates and the fill cells that give way, inserts the new gates at their planned sites with
+every other cell in place, moves the endpoints, reroutes only the nets whose pins changed, fills
+the gaps that are left and writes the database, the DEF, the netlist and the GDS. The seal ring
+and the metal fill follow as in the release. The layout runs at a fixed four threads, so that it
+repeats exactly.
 
 A metal-only ECO is not possible, because the layout holds no spare cells (RedBox Design Review,
 finding P3). The base layers therefore change where the new cells are placed.
@@ -1318,28 +1330,35 @@ Kept by sign-off's frozen check    ports, pins and pin order, outline, clock tre
 
 Logic cells are counted without fill, decap and antenna cells by the project's ECO count check
 (``make eco-count``), which runs in ``make signoff`` and fails when a count is over its target.
-Sign-off's own ``cells_added``, ``cells_removed`` and ``nets_rerouted`` count fill as well. They
-are reported beside the targets and are not held to them, because every new gate displaces fill
-cells and every gap left behind is filled again.
+Sign-off's own ``cells_added``, ``cells_removed`` and ``nets_rerouted`` are reported beside them.
 
 The frozen check of the sign-off configuration ``redbox-eco1`` keeps the placement of every start
 cell except those on its except list. The list is written from the diff before the layout is
-changed. It names each dead logic gate by instance and each fill cell that gives way to a new gate,
-each with its reason, and must hold no flop and no clock tree cell.
+changed and names each dead gate by instance. It holds no flop and no clock tree cell. The fill
+cells that give way to a new gate are named in the placement plan and not in the list, because
+the frozen placement check does not count fill cells and fails on a name that matches no change.
+``make signoff`` checks that the committed diff, plan and except list are those that the build
+gives.
 
 12.3 Diff
 ---------
 
-The figures of the diff are given in the following table. They come from the ECO's synthesis and
-comparison, which have not been run, and the run record "Release 1.2" will give them.
+The figures of the diff are given in the following table, from the committed diff of the release.
 
-===================  ==============  ==============  ==============
-Figure               Diff            ECO count       Sign-off count
-===================  ==============  ==============  ==============
-Logic gates removed  to be measured  to be measured  to be measured
-Logic gates added    to be measured  to be measured  to be measured
-Connections changed  to be measured                  to be measured
-===================  ==============  ==============  ==============
+===================  =====  ============  ============  ============  ===============
+Figure               Total  Port A        Port B        Port C        Configuration
+===================  =====  ============  ============  ============  ===============
+Endpoints moved      20     7             7             5             1
+Gates added          74     28            31            7             8
+Gates removed        34     11            9             5             8
+===================  =====  ============  ============  ============  ===============
+
+One more gate removed, a repair buffer of the routed netlist, belongs to no unit. The changed
+endpoints are the registers that take the length checks (the parser's ``skip``, the ring buffer
+manager's ``byte_valid``, ``frame_good``, ``frame_fail`` and ``local_deliver``, the requester's
+``is_probe`` and the statistics event of counter 1 in ports A and B, and port C's
+``link_frame_good``, ``cfg_rx_good`` and three statistics events) and bit 0 of the configuration
+reply's data register, which takes the ID.
 
 =========================
 13 Figures to be measured

@@ -24,10 +24,10 @@ $(ECO_BUILD)/sources: $(BUILD)/stamps/eco_sources
 eco-sources: $(ECO_BUILD)/sources
 
 # Synthesis of the patched RTL with release 1.1's script and settings
-$(BUILD)/stamps/eco_synth: $(BUILD)/stamps/eco_sources $(BUILD)/stamps/synth FORCE
+$(BUILD)/stamps/eco_synth: $(BUILD)/stamps/synth eco/rtl.patch FORCE
 	$(call stamp)
 
-$(ECO_BUILD)/synth/redbox.v: $(BUILD)/stamps/eco_synth $(ECO_BUILD)/sources
+$(ECO_BUILD)/synth/redbox.v: $(BUILD)/stamps/eco_synth | $(ECO_BUILD)/sources
 	$(RUN_SYNTHESIS) $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || (tail -30 $(ECO_BUILD)/synth.log; exit 1)
 	@cat $(ECO_BUILD)/synth/cells.txt
 
@@ -66,11 +66,20 @@ ECO_LAYOUT    = $(LAYOUT_FLOW) FLOW_VARIANT=eco1 ECO_DATABASE=$(CURDIR)/$(BASE_R
 
 # The flow's run target passes the script's output through tee, so each step
 # is judged by what it wrote.
-$(ECO_PLAN): $(ECO_DIFF) $(FILLED) flow/eco_patch.tcl flow/regions.txt
+# The plan and the patch are made again only when the content of their
+# inputs changes: the diff, release 1.1's layout (by the stamp of its inputs)
+# and the scripts.
+$(BUILD)/stamps/eco_plan: $(ECO_DIFF) $(BUILD)/stamps/finish flow/eco_patch.tcl flow/regions.txt FORCE
+	$(call stamp)
+
+$(ECO_PLAN): $(BUILD)/stamps/eco_plan
 	rm -f $@
 	$(ECO_LAYOUT) ECO_PLAN_ONLY=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_plan > $(ECO_BUILD)/plan.log 2>&1
 	@test -s $@ || { tail -20 $(ECO_BUILD)/plan.log; exit 1; }
 	@grep "FLW-0911" $(ECO_BUILD)/plan.log
+
+$(BUILD)/stamps/eco_layout: $(ECO_PLAN) $(BUILD)/stamps/finish flow/eco_patch.tcl flow/finish_fill.py FORCE
+	$(call stamp)
 
 .PHONY: eco-plan
 eco-plan: $(ECO_PLAN)
@@ -79,7 +88,7 @@ eco-plan: $(ECO_PLAN)
 	@echo "eco-plan: eco/plan.txt is the plan of this build"
 
 # The patch reads sign-off's parasitics of release 1.1's layout.
-$(ECO1_FILLED): $(ECO_PLAN) flow/eco_patch.tcl flow/finish_fill.py
+$(ECO1_FILLED): $(BUILD)/stamps/eco_layout
 	@if test ! -f $(SPEF_slow) -o ! -f $(SPEF_fast) -o $(FILLED) -nt $(SPEF_slow) -o $(FILLED) -nt $(SPEF_fast); then \
 	  $(MAKE) parasitics; fi
 	rm -rf $(ECO1_RESULTS)
@@ -157,7 +166,7 @@ handoff-1.1:
 # that read that run, current density and the ECO count.
 signoff: $(ECO1_FILLED)
 	@mkdir -p $(dir $(FAILED_STEPS)) && rm -f $(FAILED_STEPS)
-	$(MAKE) eco-diff eco-plan eco-except || echo "eco diff" >> $(FAILED_STEPS)
+	$(MAKE) eco-diff eco-plan eco-except eco-except-fault || echo "eco diff" >> $(FAILED_STEPS)
 	$(MAKE) $(ECO_VARS) parasitics
 	$(MAKE) eco-checks || echo checks >> $(FAILED_STEPS)
 	$(MAKE) views || echo views >> $(FAILED_STEPS)
@@ -170,3 +179,17 @@ signoff: $(ECO1_FILLED)
 .PHONY: eco-bench
 eco-bench: $(ECO_BUILD)/sources
 	$(SIGNOFF) run signoff/redbox-eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco-bench -j $(THREADS)
+
+# A configuration whose except list has lost its last name must fail.
+.PHONY: eco-except-fault
+eco-except-fault:
+	@mkdir -p $(CASES)
+	awk '/^except = \[/ { inside = 1 } inside && /^    "/ { last = NR } { line[NR] = $$0 } \
+	  END { for (n = 1; n <= NR; n++) if (n != last) print line[n] }' signoff/redbox-eco1.toml > $(CASES)/except_short.toml
+	@! cmp -s signoff/redbox-eco1.toml $(CASES)/except_short.toml || { echo "the short except case changed nothing"; exit 1; }
+	$(call expect_fail,$(CHECK_PYTHON) scripts/eco_except.py eco/diff.txt eco/plan.txt --check $(CASES)/except_short.toml,eco_except,$(CASES)/eco_except.log)
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO1_FILLED)
+	$(RUN_EQUIVALENCE) $(ECO1_RESULTS)/6_final.v $(BUILD)/equivalence/eco1 $(ECO_BUILD)/synth/hints $(ECO_RTL)

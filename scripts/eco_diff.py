@@ -484,7 +484,8 @@ def prove_classes(new, routed, work, abc):
 
 
 class Matcher:
-    def __init__(self, new, routed, new_class, routed_class):
+    def __init__(self, new, routed, new_class, routed_class, max_fanout):
+        self.max_fanout = max_fanout
         self.new = new
         self.routed = routed
         self.image = {}
@@ -504,6 +505,21 @@ class Matcher:
                 self.stats["no match"] += 1
         self.routed_class = routed_class
         self.new_class = new_class
+        self.members = members
+        # Antenna diodes do not count as fanout.
+        self.fanout = collections.Counter()
+        for net, pins in routed.netlist.loads.items():
+            self.fanout[net] = sum(1 for name, pin in pins
+                                   if not name or routed.netlist.instances[name].master.name != "sg13g2_antennanp")
+
+    def take(self, net):
+        """The routed net equal to net that can take one more load, preferring the first."""
+        candidates = self.members[self.new_class[net]]
+        chosen = next((member for member in candidates if self.fanout[member] < self.max_fanout), candidates[0])
+        self.fanout[chosen] += 1
+        if chosen != self.image[net]:
+            self.stats["taken from a copy for fanout"] += 1
+        return chosen
 
     def buffered(self, net):
         name, pin = self.routed.netlist.driver.get(net, ("", ""))
@@ -517,6 +533,7 @@ class Matcher:
             and self.new_class[new_net] == self.routed_class[routed_net]
 
 
+# ==============================================================================
 # Diff
 # ==============================================================================
 
@@ -552,6 +569,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", required=True, help="folder for the and-inverter graphs")
     parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--inserted", nargs="*", default=["*/SCE", "*/SCD", "pad_scan_out*/c2p"],
                         help="endpoints of the scan that layout inserts, which are not compared")
     arguments = parser.parse_args()
@@ -563,7 +581,7 @@ def main():
     routed = Logic(routed_netlist)
     os.makedirs(arguments.work, exist_ok=True)
     new_class, routed_class, gates = prove_classes(new, routed, arguments.work, arguments.abc)
-    matcher = Matcher(new, routed, new_class, routed_class)
+    matcher = Matcher(new, routed, new_class, routed_class, arguments.max_fanout)
 
     # Changed endpoints
     new_ends = endpoints(new_netlist)
@@ -592,7 +610,7 @@ def main():
 
     def routed_net_for(net):
         if net in matcher.image:
-            return matcher.image[net]
+            return matcher.take(net)
         if new.constant(net) is not None:
             return net
         if net in new_nets:
@@ -664,6 +682,7 @@ def write_diff(arguments, matcher, changed, connections, added, removed, only_ro
     lines.append("# matched  %d nets of the new netlist by function, %d without a match"
                  % (matcher.stats["matched"], matcher.stats["no match"]))
     lines.append("# routed endpoints not in the new netlist, left as they are: %d" % len(only_routed))
+    lines.append("# loads moved to an equal net for the fanout limit: %d" % matcher.stats["taken from a copy for fanout"])
     lines.append("")
     lines.append("# %-6s %-56s %-22s %s" % ("record", "instance or endpoint", "cell", "connections"))
     for (name, pin), old_net, new_net in connections:

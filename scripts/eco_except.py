@@ -5,8 +5,10 @@
 """Usage: eco_except.py DIFF PLAN [--check CONFIG]
 
 Prints the except list of the [frozen] table: each gate that the diff
-removes and each fill cell that the plan gives to a new gate. With --check it
-fails unless the configuration's list is exactly that.
+removes. The fill cells that the plan gives to the new gates stay out of it,
+because sign-off's placement check does not count fill cells and fails on a
+name that matches no change. With --check it fails unless the
+configuration's list is exactly that.
 """
 
 import argparse
@@ -42,7 +44,7 @@ def main():
         with open(arguments.check, "rb") as stream:
             frozen = tomllib.load(stream).get("frozen", {})
         listed = frozen.get("except", [])
-        expected = removed + unfilled
+        expected = removed
         if sorted(listed) != sorted(expected):
             missing = sorted(set(expected) - set(listed))
             extra = sorted(set(listed) - set(expected))
@@ -53,16 +55,13 @@ def main():
         if bad:
             print("FAIL eco_except: flops or clock tree cells in the except list, such as %s" % bad[0])
             sys.exit(1)
-        print("PASS eco_except: %d removed gates and %d fill cells" % (len(removed), len(unfilled)))
+        print("PASS eco_except: %d removed gates, and %d fill cells in the plan" % (len(removed), len(unfilled)))
         return
 
     print("except = [")
     print("    # gates of the diff that the new logic leaves without loads")
     for name in removed:
         print('    "%s",' % name)
-    print("    # fill cells that give their sites to the new gates")
-    for index in range(0, len(unfilled), 4):
-        print("    " + " ".join('"%s",' % name for name in unfilled[index:index + 4]))
     print("]")
 
 
