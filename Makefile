@@ -259,13 +259,15 @@ layout-views:
 
 # Committed copies of the small views, renewed after a new layout. Sign-off's
 # rebuilt check compares them with the views just built.
+HANDOFF_DIR ?= handoff
+
 layout-handoff:
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -f $(VIEWS)/$$view || { echo "handoff: no $(VIEWS)/$$view, run make views first"; exit 1; }; \
 	  test ! $(FILLED) -nt $(VIEWS)/$$view || { echo "handoff: $(VIEWS)/$$view is older than the layout"; exit 1; }; \
 	done
-	mkdir -p handoff
-	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) handoff/
+	mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 
 # The routed DEF against that of another build, such as release 1.0's from a
 # checkout of its commit: components, nets, special nets, pins and blockages.

@@ -345,9 +345,10 @@ The behaviour given in this section is known and specified as it stands in relea
 
 In HSR mode a ring port looks for the HSR EtherType 0x892F in bytes 12 and 13 only, and its egress
 inserts the HSR tag directly after SA. A frame from a node that places its HSR tag behind an
-802.1Q tag is therefore discarded as untagged and counted in counter 10 of the ring port ("Frame
-without HSR tag discarded"). A VLAN-tagged frame from C leaves on A and B with the HSR tag ahead of
-its 802.1Q tag. PRP mode is not affected, because the trailer follows the payload.
+802.1Q tag is therefore discarded as untagged. Counter 10 of the ring port ("Frame without HSR tag
+discarded") would count it, but with ``STAT_COUNTERS`` = 9 that counter is not built, so such a
+frame shows only in counter 0. A VLAN-tagged frame from C leaves on A and B with the HSR tag ahead
+of its 802.1Q tag. PRP mode is not affected, because the trailer follows the payload.
 
 Placing the HSR tag behind an 802.1Q tag would change the ring parser's key extraction, the copy
 engine's strip and the egress insertion. That is a change of the pipeline with new state, and it
@@ -361,3 +362,21 @@ A ring port applies its limit of 1,528 bytes in both modes. In PRP mode a frame 
 trailer is delivered to C as it came, with a new FCS (RedBox Specification, section 3.2), so port
 C can send a frame of 1,523 to 1,528 bytes, longer than the 1,522 bytes that it accepts itself. In
 HSR mode every frame for C has lost its 6-byte tag, so none is longer than 1,522 bytes.
+
+6.3 Bad frames that leave longer
+--------------------------------
+
+When a forwarded frame turns out bad, the egress sends the words already stored and then the
+complement of the correct FCS with ``tx_er`` asserted. A frame whose length is not a multiple of
+four bytes therefore leaves one to three bytes longer than it came, and those bytes are taken from
+its received FCS. The RedBox Specification, section 4.3, describes the FCS as replaced. The frame
+is marked bad either way, and the behaviour is the same as in release 1.1.
+
+6.4 Long PRP frames without a PROBE
+-----------------------------------
+
+A PRP frame of 1,530 bytes or more with a valid trailer is counted as bad in counter 1, but it
+requests no PROBE, because the ring parser stops reading the frame at its 1,529th byte. Counter 2
+therefore does not count it. The RedBox Specification, section 3.2, asks for a PROBE for every bad
+PRP frame. A PROBE writes nothing, so duplicate discard is not affected. In release 1.1 the same
+held for PRP frames of 1,526 bytes or more.

@@ -157,19 +157,21 @@ views-1.1:
 	$(MAKE) layout-views
 
 handoff-1.1:
-	$(MAKE) layout-handoff
+	$(MAKE) layout-handoff HANDOFF_DIR=handoff/release-1.1
 
 # Sign-off in five steps, each run whatever the others gave: the ECO's diff,
 # plan and except list against the committed ones; the ECO layout's
-# parasitics; the project's checks and the views; the whole sign-off run of
-# redbox-eco1, which records its figures in runs/signoff.csv; and the checks
-# that read that run, current density and the ECO count.
+# parasitics; the project's checks and the views, with the views against
+# release 1.1's; the whole sign-off run of redbox-eco1, which records its
+# figures in runs/signoff.csv; and the checks that read that run, current
+# density and the ECO count.
 signoff: $(ECO1_FILLED)
 	@mkdir -p $(dir $(FAILED_STEPS)) && rm -f $(FAILED_STEPS)
 	$(MAKE) eco-diff eco-plan eco-except eco-except-fault || echo "eco diff" >> $(FAILED_STEPS)
 	$(MAKE) $(ECO_VARS) parasitics
 	$(MAKE) eco-checks || echo checks >> $(FAILED_STEPS)
 	$(MAKE) views || echo views >> $(FAILED_STEPS)
+	$(MAKE) eco-views-check eco-views-fault || echo "eco views" >> $(FAILED_STEPS)
 	$(SIGNOFF) run signoff/redbox-eco1.toml --record --out $(ECO1_SIGNOFF) -j $(THREADS) || echo "whole run" >> $(FAILED_STEPS)
 	$(MAKE) $(ECO_VARS) current-check || echo current-check >> $(FAILED_STEPS)
 	$(MAKE) eco-count eco-count-fault || echo eco-count >> $(FAILED_STEPS)
@@ -193,3 +195,15 @@ eco-except-fault:
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO1_FILLED)
 	$(RUN_EQUIVALENCE) $(ECO1_RESULTS)/6_final.v $(BUILD)/equivalence/eco1 $(ECO_BUILD)/synth/hints $(ECO_RTL)
+
+# Hand-off views of the ECO against release 1.1's, and its fault case: a
+# copy of release 1.1's views whose scan chains have lost their last line
+.PHONY: eco-views-check eco-views-fault
+eco-views-check:
+	$(call run_check,$(CHECK_PYTHON) scripts/eco_views.py handoff/release-1.1 $(VIEWS),$(CHECK_BUILD)/eco_views.log)
+
+eco-views-fault:
+	@mkdir -p $(CASES)/views_short
+	cp handoff/release-1.1/* $(CASES)/views_short/
+	sed -i '$$d' $(CASES)/views_short/redbox_scan_chains.txt
+	$(call expect_fail,$(CHECK_PYTHON) scripts/eco_views.py handoff/release-1.1 $(CASES)/views_short,eco_views,$(CASES)/eco_views.log)

@@ -14,25 +14,27 @@ gds   = "build/layout/results/ihp-sg13g2/redbox/base/6_final.gds"
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Small views committed in handoff/ by make handoff, compared with make views
+# Small views of release 1.1, committed in handoff/release-1.1/ by make
+# handoff-1.1 and compared with make views-1.1. Release 1.2's views stand in
+# handoff/.
 [[rebuilt]]
-committed = "handoff/redbox.lef"
+committed = "handoff/release-1.1/redbox.lef"
 built     = "build/views/redbox.lef"
 
 [[rebuilt]]
-committed = "handoff/redbox_pads.txt"
+committed = "handoff/release-1.1/redbox_pads.txt"
 built     = "build/views/redbox_pads.txt"
 
 [[rebuilt]]
-committed = "handoff/redbox_scan_chains.txt"
+committed = "handoff/release-1.1/redbox_scan_chains.txt"
 built     = "build/views/redbox_scan_chains.txt"
 
 [[rebuilt]]
-committed = "handoff/gate_arrivals.txt"
+committed = "handoff/release-1.1/gate_arrivals.txt"
 built     = "build/views/gate_arrivals.txt"
 
 [[rebuilt]]
-committed = "handoff/redbox_arcs.txt"
+committed = "handoff/release-1.1/redbox_arcs.txt"
 built     = "build/views/redbox_arcs.txt"
 
 # ------------------------------------------------------------------------------
