@@ -1353,7 +1353,13 @@ Gates added          74     28            31            7             8
 Gates removed        34     11            9             5             8
 ===================  =====  ============  ============  ============  ===============
 
-One more gate removed, a repair buffer of the routed netlist, belongs to no unit. The changed
+One more gate removed, a repair buffer of the routed netlist, belongs to no unit. The patch
+placed the 74 gates on the sites of 94 fill cells and of dead gates, and rerouted the 208 nets
+whose pins changed. In run F, the closing run of release 1.2 (run record "Release 1.2"), the
+project's ECO count read 74 logic cells added and 34 removed, none moved, against targets of 148
+and 68, and sign-off's frozen check read ``cells_added`` 74, ``cells_removed`` 34,
+``cells_moved`` 0 and ``nets_rerouted`` 264. Sign-off counts more nets than the patch rerouted,
+since the router also moved wires of neighbouring nets. The changed
 endpoints are the registers that take the length checks (the parser's ``skip``, the ring buffer
 manager's ``byte_valid``, ``frame_good``, ``frame_fail`` and ``local_deliver``, the requester's
 ``is_probe`` and the statistics event of counter 1 in ports A and B, and port C's
@@ -1388,5 +1394,5 @@ Hold buffer area                         below 8%            0.97% (closing run)
 Static IR drop per rail                  3% or less          1.11% VDD, 1.00% VSS (closing run)
 Decided frames per ms, workload          446.4 or more       446.4, HSR and PRP (bench at ec663ba)
 Murphi models, states and run time       under 5 minutes     1.0 and 3.0 million states, 6 and 85 s
-ECO logic cells removed and added        section 12.2        to be measured (section 12.3)
+ECO logic cells removed and added        section 12.2        34 and 74, targets 68 and 148 (run F)
 =======================================  ==================  ==========================================

@@ -207,3 +207,12 @@ eco-views-fault:
 	cp handoff/release-1.1/* $(CASES)/views_short/
 	sed -i '$$d' $(CASES)/views_short/redbox_scan_chains.txt
 	$(call expect_fail,$(CHECK_PYTHON) scripts/eco_views.py handoff/release-1.1 $(CASES)/views_short,eco_views,$(CASES)/eco_views.log)
+
+# Pictures of the ECO's layout with its gates marked: the chip, and the new
+# gates of port A's parser with the cells around them
+.PHONY: eco-picture
+eco-picture: $(ECO1_FILLED)
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO1_RESULTS)/6_final.def PICTURE=$(ECO_BUILD)/layout.png \
+	  $(CHECK_OPENROAD) -no_init -exit scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO1_RESULTS)/6_final.def PICTURE=$(ECO_BUILD)/layout_port_a.png \
+	  AREA="440 1130 600 1210" MARK_UM=4 WIDTH=900 $(CHECK_OPENROAD) -no_init -exit scripts/eco_picture.tcl

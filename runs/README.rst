@@ -33,6 +33,10 @@ release-1.1_ (E10)          2319590    GDS, partial checks  +0.653   0.00     +0
 release-1.1_ (first)        1fe390e    GDS, whole sign-off  +0.653   0.00     +0.039    4         1       697,553
 release-1.1_ (E)            5f6a964    GDS, whole sign-off  +0.653   0.00     +0.039    4         0       697,553
 release-1.1_                5f6a964    release bars         +0.653   0.00     +0.039    4         0       697,553
+release-1.2_ (trial 1)      58f3fbb    ECO, partial checks  +0.653   0.00     +0.039    n/a       n/a     697,887
+release-1.2_ (trial 2)      84b61e9    ECO, partial checks  +0.653   0.00     +0.039    n/a       n/a     697,887
+release-1.2_ (F)            @@RC@@    GDS, whole sign-off  +0.653   0.00     +0.039    n/a       @@DRC@@       697,887
+release-1.2_                @@RC@@    release bars         +0.653   0.00     +0.039    n/a       @@DRC@@       697,887
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -60,8 +64,13 @@ Release 1.1 was laid out as layout E10 and checked with sign-off's checks run
 alone; its first closing run failed one DRC density item (M2Fil.h), and the
 second (run E), with a denser metal fill and the same placement and routing,
 ended in SIGNOFF PASS, as did its release run.
+Release 1.2 is an ECO on the routed database of release 1.1: its trial layouts were
+checked with sign-off's checks run alone, the first failing two fanout pins and the frozen
+except list, and run F, from a clean checkout of the release commit, ran the whole sign-off. The
+ECO's incremental route has no overflow of its own.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of run E of release 1.1, against
+(``--record``), and it holds the figures of run E of release 1.1 under
+``redbox`` and those of run F of release 1.2 under ``redbox-eco1``, against
 which later runs are compared.
 
 .. _first-placement: first-placement.rst
@@ -75,3 +84,4 @@ which later runs are compared.
 .. _repair-margins: repair-margins.rst
 .. _placement-regions: placement-regions.rst
 .. _release-1.1: release-1.1.rst
+.. _release-1.2: release-1.2.rst
