@@ -26,6 +26,17 @@ figures are marked E. The pins, the outline, the pad ring, the keep-out, the sup
 the LEF abstract are those of run D, and the LEF and the pad order view are byte for byte those of
 run D, so the figures of those keep the letter of the run that measured them.
 
+Run F is the closing run of release 1.2 (run record "Release 1.2"), signed off from a clean
+checkout of commit ``@@RELEASE_COMMIT@@``. Release 1.2 is a functional ECO on the routed database
+of run E (RedBox Specification, section 12). Port C accepts frames of 64 to 1,522 bytes and ports
+A and B frames of 64 to 1,528 bytes in both modes, and the ID register reads 0x52420101 (RedBox
+Interface, section 2). The ECO places 74 new logic gates on fill sites inside their units'
+placement regions, removes 34, reroutes the nets whose pins changed and moves no other cell. Its
+figures are marked F. The pins, the pad ring and the cells, places and sinks of the clock trees
+are those of run E, and the LEF, the pad order view and the scan chains view are byte for byte
+those of release 1.1, so figures that the ECO did not change keep the letter of the run that
+measured them.
+
 ================
 1 Hand-off views
 ================
@@ -65,9 +76,12 @@ Checksums                   ``SHA256SUMS``                  SHA-256 of the sixte
 ==========================  ==============================  ================================================================
 
 The small views (LEF, pad order, gate arrivals, scan chains and arc comparison) are kept in
-``handoff/``, and sign-off compares them with each build. The routed DEF, which sign-off reads,
-is ``build/layout/results/ihp-sg13g2/redbox/base/6_final.def``; it carries the keep-out's
-blockages and a terminal on each supply pad's bond pad.
+``handoff/``, and sign-off compares them with each build. Those of release 1.1 are kept in
+``handoff/release-1.1/`` and built with ``make views-1.1``. The routed DEF of release 1.2, which
+sign-off reads, is ``build/layout/results/ihp-sg13g2/redbox/eco1/6_final.def``. It is patched from
+that of release 1.1, ``build/layout/results/ihp-sg13g2/redbox/base/6_final.def``, and carries the
+keep-out's blockages and a terminal on each supply pad's bond pad. The checksums of the views of
+each release stand in the RedBox Release Notes.
 
 The figures in these notes are those of the views' run. Targets against measured figures and the
 verdict of every sign-off run stand in the RedBox Release Notes.
@@ -92,8 +106,8 @@ Pad cell centres            x = 230.00 west, 2,735.00 east,            C
 Bond pads                   70 x 70 um, one outside each pad cell      C
 Bond pad centres            x = 105.00 west, 2,860.00 east,            C
                             y = 105.00 south, 2,215.00 north
-Standard cells              27,757 from synthesis, 697,553 um2         E
-                            placed and routed
+Standard cells              27,757 from the synthesis of release 1.1   E
+Placed cells                40,401 without fill, 697,887 um2           F
 ==========================  =========================================  =====
 
 ====================
@@ -156,16 +170,15 @@ activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop, VDD, from all 8 VDD pads     0.19% (2.24 mV)                           E
-Static IR drop, VSS, from all 8 VSS pads     0.19% (2.26 mV)                           E
+Static IR drop in %, VDD, from all 8 pads    @@IR_VDD@@ (0.19 in E)                    F
+Static IR drop in %, VSS, from all 8 pads    @@IR_VSS@@ (0.19 in E)                    F
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
-Power                                        30.64 mW, of which 5.02 mW in the pads    E
-DC current density, worst grid segment       25.7% of the technology LEF's limit       E
-                                             (Metal3 and Metal5, VSS); 37.6% in D,
-                                             92.0% from one pad in C
+Power                                        30.65 mW, of which 5.02 mW in the pads    F
+DC current density, worst grid segment, in   @@CURRENT@@ (25.7 in E, 37.6 in D, 92.0   F
+% of the technology LEF's limit              from one pad in C)
 ===========================================  ========================================  =====
 
-The power and the drops of run E come from sign-off's power and IR checks on its layout, and the
+The power and the drops of run F come from sign-off's power and IR checks on its layout, and the
 current density from the project's check on the currents of that IR analysis.
 
 =======================
@@ -185,20 +198,20 @@ routed layout and extracted parasitics of the run.
 ==============  ========  ========  ==============================  ==============  ==============  =====
 Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
 ==============  ========  ========  ==============================  ==============  ==============  =====
-core_clk        CORE_CLK  120 MHz   board oscillator                2.004 to 2.462  0.860 to 1.042  E
-mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.754 to 0.777  0.322 to 0.344  E
+core_clk        CORE_CLK  120 MHz   board oscillator                2.004 to 2.461  0.859 to 1.042  F
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.754 to 0.778  0.322 to 0.344  F
 mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           1.005 to 1.012  0.432 to 0.441  E
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.909 to 0.917  0.383 to 0.397  E
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.910 to 0.917  0.383 to 0.397  F
 mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.961 to 0.976  0.408 to 0.432  E
 rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.075 to 1.090  0.478 to 0.492  E
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
-Insertion delays are in ns. The CORE_CLK skew of run E is 0.458 ns at the slow corner and 0.182 ns
-at the fast corner, and no port clock is skewed by more than 0.024 ns. CORE_CLK must run for any
-function. A stopped port clock is tolerated. Its port goes down after 160 core cycles of work
-without progress and comes back once the clock has been seen running again, while the other ports
-go on.
+Insertion delays are in ns. The CORE_CLK skew of run F is 0.458 ns at the slow corner and 0.183 ns
+at the fast corner, and no port clock is skewed by more than 0.024 ns. In rows marked F the fast
+insertion of the port clocks is that of run E. CORE_CLK must run for any function. A stopped port
+clock is tolerated. Its port goes down after 160 core cycles of work without progress and comes
+back once the clock has been seen running again, while the other ports go on.
 
 5.2 Data pins
 -------------
@@ -250,11 +263,16 @@ Gate                                  Slow ns       Fast ns       Run
 ====================================  ============  ============  =====
 ``u_core.u_clocks.u_gate_port_a``     1.019         0.440         E
 ``u_core.u_clocks.u_gate_port_b``     0.968         0.404         E
-``u_core.u_clocks.u_gate_port_c``     0.998         0.419         E
+``u_core.u_clocks.u_gate_port_c``     0.997         0.418         F
 ``u_core.u_clocks.u_gate_engine``     0.980         0.422         E
-``u_core.u_clocks.u_gate_config``     0.974         0.408         E
-Spread                                0.051         0.035         E
+``u_core.u_clocks.u_gate_config``     0.973         0.407         F
+Spread                                0.051         0.036         F
 ====================================  ============  ============  =====
+
+The ECO was to keep these arrivals, but the gates of port C and the configuration unit are reached
+1 ps earlier than in run E at both corners. The wires that the ECO rerouted changed the coupling
+of the trunk (``clock_trunk_config_1_net`` from 31.10 to 30.77 fF), while the clock tree's cells,
+places and sinks stayed as they were. The difference is an open item (section 9).
 
 5.4 Liberty views
 -----------------
@@ -283,17 +301,19 @@ uncertainty and board delays. Pins that the constraints bound only with ``set_ma
 -ignore_clock_latency`` have no arc: ``rst_n`` in both modes and ``scan_in`` in ``func``. The
 constraint files bound them. ``scan_out`` has no arc in ``func`` for another reason. It is held
 low there by its gate with ``scan_en`` (section 7), so no timing path reaches it, and the
-functional constraints no longer bound it. In run E the functional views hold 118 arcs, none of
-them on ``scan_out``, and flat timing of the layout at the slow corner finds no path to any
-``scan_out`` in ``func``, constrained or not.
+functional constraints no longer bound it. In run F the functional views hold 118 arcs, none of
+them on ``scan_out``, and in run E flat timing of the layout at the slow corner found no path to
+any ``scan_out`` in ``func``, constrained or not.
 
 ``make views`` reads every view back with the timer, times each pair of views in a harness that
 brings every pin of ``redbox`` out (``scripts/time_views.tcl``), and compares every arc, as read
 and as timed, with its flat figure (``redbox_arcs.txt``). No figure may be more than 10 ps
-optimistic or 3% pessimistic. In run E all 960 arcs of the eight views equal their flat figures
+optimistic or 3% pessimistic. In run F all 960 arcs of the eight views equal their flat figures
 to the five decimals in ns that both carry, since the views are written from them; the
 comparison checks that they are written, read and timed as meant, and is not a second
-calculation of the flat figures.
+calculation of the flat figures. Against the views of release 1.1 (run E), 91 of the 960 arcs
+moved, by 3 ps at most, on the clock-to-output of ``scan_out[0]`` in ``shift`` at the slow
+corner.
 
 ====================
 6 Reset and power-up
@@ -373,13 +393,15 @@ The measured shift figures are given in the following table.
 ===========================================  =====================================  =====
 Figure                                       Measured                               Run
 ===========================================  =====================================  =====
-Worst setup slack in shift, slow corner      +2.401 ns                              E
+Worst setup slack in shift, slow corner      +2.372 ns                              F
 Worst hold slack in shift, fast corner       +0.039 ns                              E
 Shift simulation through the four chains     256 of 256 bits in each chain          E
 ===========================================  =====================================  =====
 
-The slacks of run E come from sign-off's slack check and the shift simulation from the project's
-scan shift check, both on the routed layout of run E.
+The slacks come from sign-off's slack check and the shift simulation from the project's scan
+shift check, each on the routed layout of its run. The worst shift setup path runs from ``rst_n``
+to ``u_port_b.u_requester.state[0]``, and new gates of port B lie in its cone, so its slack fell
+from +2.401 ns in run E.
 
 ==================================
 8 Keep-out for the process monitor
@@ -387,9 +409,10 @@ scan shift check, both on the routed layout of run E.
 
 The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82), is
 left for the process monitor and its ESD clamp. In run E, as in run C, it holds no cells, no signal
-wires and no supply shapes below TopMetal1. The rows stop at its edge, so the Metal1 rails do not
-enter it. The density fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while
-TopMetal1 and TopMetal2 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes, 3.6 um
+wires and no supply shapes below TopMetal1, and the routed DEF of run F places no cell and routes
+no signal wire there. The rows stop at its edge, so the Metal1 rails do not enter it. The density
+fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while TopMetal1 and TopMetal2
+fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes, 3.6 um
 wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north
 and east edges outside the core.
 
@@ -424,8 +447,14 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C, D, E
-                                           releases 1.0, 1.0.1 and 1.1 (RedBox Release Notes).
+Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to F
+                                           releases 1.0, 1.0.1 and 1.1. Release 1.2 has @@VERDICT_F@@ in
+                                           run F and @@VERDICT_REL@@ in its release run (RedBox Release
+                                           Notes).
+Gate arrivals                              The gates of port C and the configuration unit are reached      F
+                                           1 ps earlier than in release 1.1 at both corners (section
+                                           5.3), though the ECO was to keep every gate arrival. The item
+                                           stands as ``eco_views`` in ``signoff/pending``.
 RMII outputs                               The smallest pin margins, setup 1.504 ns at the slow corner     E
                                            and hold 1.208 ns at the fast corner. About 2.9 ns of delay
                                            cells sit between each output flop and its pad, to hold
@@ -451,4 +480,15 @@ Placement                                  Each logic unit is held in its placem
                                            so these links cross the core as buffered wires. Timing is
                                            met on those paths.
 Statistics counters                        ``STAT_COUNTERS`` = 9, so counters 9 to 15 read 0.
+HSR tag behind an 802.1Q tag               In HSR mode such a frame is discarded as untagged. Counter 10
+                                           is not built, so the frame shows only in counter 0 (RedBox
+                                           Interface, section 6.1).
+Long frames to C                           In PRP mode a frame without a valid trailer reaches C as it
+                                           came, so C can send up to 1,528 bytes, more than the 1,522
+                                           bytes that it accepts (RedBox Interface, section 6.2).
+Bad forwarded frames                       A forwarded frame that turns out bad and whose length is not a
+                                           multiple of four bytes leaves one to three bytes longer than
+                                           it came, as in release 1.1 (RedBox Interface, section 6.3).
+Long PRP frames                            A PRP frame of 1,530 bytes or more is counted as bad but
+                                           requests no PROBE (RedBox Interface, section 6.4).
 =========================================  ==============================================================  =====

@@ -5,15 +5,16 @@ RedBox Release Notes
 These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
 seal ring, together with the netlists, constraints and timing views that an integrator needs.
 Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
-use on a board and in test in the RedBox Integration Notes. Version 1.1 is the current release;
-section 7 gives it, section 6 gives version 1.0.1, and sections 1 to 5 give version 1.0 as it was
-released.
+use on a board and in test in the RedBox Integration Notes. Version 1.2 is the current release;
+section 8 gives it, section 7 gives version 1.1, section 6 gives version 1.0.1, and sections 1 to 5
+give version 1.0 as it was released.
 
 Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
 sign-off run, made from a clean checkout of its release commit (run record "Closing pass to GDS
 and a whole sign-off run"), or from the release run on the same checkout. Those of version 1.0.1
-come from run D and its release run (run record "Release run of version 1.0.1"), and those of
-version 1.1 from run E and its release run (run record "Release 1.1").
+come from run D and its release run (run record "Release run of version 1.0.1"), those of
+version 1.1 from run E and its release run (run record "Release 1.1"), and those of version 1.2
+from run F and its release run (run record "Release 1.2").
 
 =========
 1 Release
@@ -41,26 +42,28 @@ change no file that the build reads.
 
 Every run that decided something has a record. Their verdicts are given in the following table.
 
-==================  =========  ===================  =================================================
-Run                 Commit     Stage reached        Verdict
-==================  =========  ===================  =================================================
-First placement     ec663ba    global placement     SIGNOFF PARTIAL, early sign-off of the placed
-                                                    design
-First full pass     20d4790    GDS, whole sign-off  none, the run was stopped before its DRC ended
-Second full pass    a9c9c6e    GDS, whole sign-off  SIGNOFF FAIL
-Third full pass     f2af91c    GDS, whole sign-off  SIGNOFF OPEN
-Fourth full pass    dabb46e    GDS, whole sign-off  SIGNOFF OPEN with mutants and routing open
-Closing pass, 1     7f61ba8    GDS, whole sign-off  SIGNOFF FAIL, one pin 1.1 fF over its
-                                                    capacitance limit
-Closing pass, 2     4f611f1    GDS, whole sign-off  SIGNOFF PASS
-Release run         4f611f1    release bars         SIGNOFF PASS
-Run D (1.0.1)       bd2bed4    GDS, whole sign-off  SIGNOFF PASS
-Release run 1.0.1   bd2bed4    release bars         SIGNOFF PASS
-Closing run 1.1, 1  1fe390e    GDS, whole sign-off  SIGNOFF FAIL, Metal2 at 24.2% in one 800 um
-                                                    window against 25% (M2Fil.h)
-Run E (1.1)         5f6a964    GDS, whole sign-off  SIGNOFF PASS
-Release run 1.1     5f6a964    release bars         SIGNOFF PASS
-==================  =========  ===================  =================================================
+==================  ==================  ===================  =================================================
+Run                 Commit              Stage reached        Verdict
+==================  ==================  ===================  =================================================
+First placement     ec663ba             global placement     SIGNOFF PARTIAL, early sign-off of the placed
+                                                             design
+First full pass     20d4790             GDS, whole sign-off  none, the run was stopped before its DRC ended
+Second full pass    a9c9c6e             GDS, whole sign-off  SIGNOFF FAIL
+Third full pass     f2af91c             GDS, whole sign-off  SIGNOFF OPEN
+Fourth full pass    dabb46e             GDS, whole sign-off  SIGNOFF OPEN with mutants and routing open
+Closing pass, 1     7f61ba8             GDS, whole sign-off  SIGNOFF FAIL, one pin 1.1 fF over its
+                                                             capacitance limit
+Closing pass, 2     4f611f1             GDS, whole sign-off  SIGNOFF PASS
+Release run         4f611f1             release bars         SIGNOFF PASS
+Run D (1.0.1)       bd2bed4             GDS, whole sign-off  SIGNOFF PASS
+Release run 1.0.1   bd2bed4             release bars         SIGNOFF PASS
+Closing run 1.1, 1  1fe390e             GDS, whole sign-off  SIGNOFF FAIL, Metal2 at 24.2% in one 800 um
+                                                             window against 25% (M2Fil.h)
+Run E (1.1)         5f6a964             GDS, whole sign-off  SIGNOFF PASS
+Release run 1.1     5f6a964             release bars         SIGNOFF PASS
+Run F (1.2)         @@RELEASE_COMMIT@@  GDS, whole sign-off  @@VERDICT_F@@
+Release run 1.2     @@RELEASE_COMMIT@@  release bars         @@VERDICT_REL@@
+==================  ==================  ===================  =================================================
 
 ==============================
 3 Targets and measured figures
@@ -347,5 +350,191 @@ Flow timing report on the pads         As in version 1.0 (section 5).
 Liberty views                          Scalar setup and hold at the board driver's slew only; no arcs for
                                        inputs and outputs that the constraints bound with set_max_delay alone
                                        (rst_n, and scan_in in func).
+TopVia1 over the keep-out              As in version 1.0.1 (section 6).
+=====================================  ========================================================================
+
+===============
+8 Version 1.2
+===============
+
+Version 1.2 takes full-length frames with an 802.1Q tag, which IEEE 802.3 allows up to 1,522
+bytes. It keeps the pins, the nine SRAMs, the outline, the pad ring, the clocks, both modes and
+the layout of version 1.1, into which its logic change is patched as a functional ECO (RedBox
+Specification, section 12). Its release is identified by the items in the following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            1.2
+Release commit                     ``@@RELEASE_COMMIT@@``
+Sign-off verdict, closing run      @@VERDICT_F@@ (run F)
+Sign-off verdict, release run      @@VERDICT_REL@@
+Start of the ECO                   Routed database of version 1.1, ``5f6a964`` (run E)
+=================================  ==============================================================
+
+The changes of function are given in the following table. They hold in HSR and in PRP mode, and
+a frame outside its port's limits is counted in counter 1 of that port (RedBox Interface, section
+2.3).
+
+==============================  ========================  ==========================
+Item                            Version 1.1               Version 1.2
+==============================  ========================  ==========================
+Frame length on port C          64 to 1,518 bytes         64 to 1,522 bytes
+Frame length on ports A and B   64 to 1,524 bytes         64 to 1,528 bytes
+ID register                     0x52420100                0x52420101 (revision 0x01)
+==============================  ========================  ==========================
+
+The RTL and the testbench of version 1.1 stay in ``rtl/`` and ``tb/``. The patches
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies of them in the build folder, the
+patched RTL is synthesized, and the gates in which its netlist differs from the routed netlist of
+version 1.1 are patched into the routed database. The layout holds no spare cells, so a
+metal-only ECO was not possible and the base layers change where the new gates are placed.
+
+The ECO moves 20 endpoints to new drivers. It adds 74 logic gates (28 in port A, 31 in port B, 7
+in port C and 8 in the configuration unit) and removes 34 (11, 9, 5 and 8, and one repair buffer
+that belongs to no unit). Each new gate is placed on fill sites inside its unit's placement
+region, where 94 fill cells give way, and no other cell moves. The patch reroutes the 208 nets
+whose pins changed. The figures of sign-off's frozen check are given in the following table.
+
+==================  =====
+Figure              Run F
+==================  =====
+cells_added         74
+cells_removed       34
+cells_moved         0
+cells_resized       0
+nets_rerouted       264
+==================  =====
+
+Sign-off's checks ``equiv`` (the ECO netlist against the synthesized patched RTL) and ``rtl``
+(against the patched RTL) pass, and the project's equivalence run of the ECO netlist against the
+patched RTL ends EQUIVALENT. The patched testbench adds tagged frames on both sides of each limit
+at each port in both modes, inside the runs ``hsr_traffic`` and ``prp_traffic``, and the ID read
+inside ``registers``. It reaches 97.7% of lines and 97.0% of branches and catches 26 of 30
+mutants, and 20 of 20 in control.
+
+The timing of both versions and the other figures that changed are given in the following
+table, from run E and run F. Setup and hold are the worst slacks of each mode and corner.
+
+=========================================  ========================  ===========================
+Figure                                     Version 1.1               Version 1.2
+=========================================  ========================  ===========================
+Setup and hold, func, slow                 +0.653 ns, +0.210 ns      +0.653 ns, +0.210 ns
+Setup and hold, func, typical              +3.668 ns, +0.110 ns      +3.668 ns, +0.110 ns
+Setup and hold, func, fast                 +3.921 ns, +0.039 ns      +3.921 ns, +0.039 ns
+Setup and hold, shift, slow                +2.401 ns, +0.210 ns      +2.372 ns, +0.210 ns
+Setup and hold, shift, typical             +4.624 ns, +0.110 ns      +4.607 ns, +0.110 ns
+Setup and hold, shift, fast                +5.909 ns, +0.039 ns      +5.903 ns, +0.039 ns
+Power, typical corner, workload            30.64 mW                  30.65 mW
+Power without the pads                     25.62 mW                  25.62 mW
+Pads                                       5.02 mW                   5.02 mW
+Clock power                                9.704 mW                  9.706 mW
+Placed cells, fill excluded                40,361                    40,401
+Cell area                                  697,553 um2               697,887 um2
+Signal wire length                         2.947 m                   2.951 m
+Vias                                       292,988                   293,482
+CORE_CLK insertion, slow                   2.004 to 2.462 ns         2.004 to 2.461 ns
+CORE_CLK skew, slow and fast               0.458 and 0.182 ns        0.458 and 0.183 ns
+Trunk spread, slow and fast                0.051 and 0.035 ns        0.051 and 0.036 ns
+Config gate arrival, slow and fast         0.974 and 0.408 ns        0.973 and 0.407 ns
+Port C gate arrival, slow and fast         0.998 and 0.419 ns        0.997 and 0.418 ns
+RXCLK_A insertion and skew, slow           0.754 to 0.777, 0.022 ns  0.754 to 0.778, 0.023 ns
+RXCLK_B insertion and skew, slow           0.909 to 0.917, 0.007 ns  0.910 to 0.917, 0.008 ns
+Static IR drop in %, VDD and VSS           0.19 and 0.19             @@IR_VDD@@ and @@IR_VSS@@
+DC current density, worst segment, in %    25.7                      @@CURRENT@@
+of the limit
+DRC rules run in the closing run           863                       @@DRC_RULES@@
+=========================================  ========================  ===========================
+
+The worst shift setup path runs from ``rst_n`` to ``u_port_b.u_requester.state[0]`` at every
+corner, and new gates of port B lie in its cone. The worst hold in func at the fast corner moved
+from 0.039217 to 0.039205 ns. Power without the pads stays below the goal of 27.6 mW. The DRC of a
+closing run includes the kit's extra rules, which sign-off leaves out of a release run.
+
+The arrivals at the config and port C regional gates are 1 ps earlier at both corners, because
+the rerouted wires changed the coupling of the trunk (``clock_trunk_config_1_net`` from 31.10 to
+30.77 fF). The ECO was to keep the gate arrivals equal, so this stays open (``eco_views`` in
+``signoff/pending``). The trunk still reaches the five gates in 0.968 to 1.019 ns at the slow
+corner. The SRAM clock lead over the read flops (0.155 ns slow, 0.068 ns fast), the 405 hold
+cells (0.72% of cell area) and the trees of TXCLK_A, TXCLK_B and REFCLK_C (1.075 to 1.090 ns at
+the slow corner) are those of version 1.1.
+
+The views of version 1.2 are given in the following table with the checksums from
+``SHA256SUMS`` of run F.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  c96324de7d479133ee57ecb1f5248b1643dd81a2123b9a0751d13c5c6a6242e4
+Netlist                        ``redbox.v``                    af6c098e3d5eb6b351d2b1330ca2f99fb75c60df13fcecd9566bb8c0d75d2364
+Netlist with supply pins       ``redbox_supply.v``             5cec71dfb890daaed6b35ba6c72130221942a97288abbadd8c29211020e9ae73
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        3c0a2d3af260e6349e59d4f5907a32395c9f9490c672e960629a5bf551c45a21
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    a482375b3b35414340bc809c906582ef4ee258c273922174f7289248d5086dee
+Liberty, func, fast            ``redbox_func_fast.lib``        18670ca7f63fa64d9fc8a355253de06368c0109750a3617da2b15800d6a66023
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    6d406c90c9fe0ca245968ece095fd697afb09a0ad86e687075cfcd82ebb93932
+Liberty, shift, slow           ``redbox_shift_slow.lib``       eb19ac4c2312025d2c34383997df723801cf9de74c18dc7ac5dcbbc7f91b07c7
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   6dadd694ed6a04305c5c1f71a6bca563ae209b40031194b94b7d75066cc002ca
+Liberty, shift, fast           ``redbox_shift_fast.lib``       bfde0308f069731fbc731fbd06fbf8f8fd2c7650e02e307bc45459cf67d09ba7
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   f393295e0308d6624a921082a72b5905f47e67136303becb064e8b11ffd4dfea
+SPEF, slow                     ``redbox_slow.spef``            b1a4d85dff782b981d70f7cc0daa549ac828a0d03ceb9a1b566abe12cbc3565e
+SPEF, fast                     ``redbox_fast.spef``            445332788c8972abfe30280ac8d5dbfff084d2f5c32bbfcc71b6f1c17361f9dd
+SDC, func                      ``func.sdc``                    8139d1fb3a2a58b82e84c23b96f25a4e7d8906a5583e1d40182c40f3511b756b
+SDC, shift                     ``shift.sdc``                   fb836be9daffce5c9856699d97d7d3dc8c9e90118719a317faee838051c499ef
+=============================  ==============================  ================================================================
+
+The LEF, the pad order, the scan chains and both constraint files are those of version 1.1 byte
+for byte. The gate arrivals view differs in the two arrivals above. Of the 960 Liberty arcs, 91
+moved, by 3 ps at most (the clock-to-output of ``scan_out[0]`` in shift at the slow corner), and
+every arc stays within the bounds of the arc comparison against flat timing.
+
+``make signoff`` now signs off version 1.2 with the configuration ``redbox-eco1``, and ``make
+views`` and ``make handoff`` build and commit its views. The hand-off is rebuilt from a clean
+checkout of the release commit with ``make signoff views`` and checked with ``signoff run
+signoff/redbox-eco1.toml --release --out build/signoff/release``. Its routed DEF has the SHA-256
+``baee9fc099ad67d7c094cfeb1a14b9022fb4b081db50389b8a9515c37215374b``, the same in two builds.
+
+Version 1.1 keeps targets of its own (``make signoff-1.1``, ``views-1.1`` and ``handoff-1.1``),
+and its small views are committed in ``handoff/release-1.1/``. It is rebuilt from its own commit:
+``git checkout 5f6a964``, then ``make signoff views`` with an empty build folder, at four threads.
+Its views then repeat the checksums of section 7. The routed DEF of version 1.1, the start of the
+ECO, has the SHA-256 ``468d995323f3526fb6c2a32e738ea30ec259eb81b662536a131aaf0a9cd66a51`` both
+as ``make`` rebuilds it from the repository of version 1.2 and in run E's build of ``5f6a964``.
+
+The behaviour given in the following table is known and specified as it stands (RedBox
+Interface, section 6).
+
+=====================================  ========================================================================
+Limitation                             Behaviour
+=====================================  ========================================================================
+HSR tag behind an 802.1Q tag           Not changed by the ECO. In HSR mode such a frame is discarded as
+                                       untagged. Counter 10 is not built with ``STAT_COUNTERS`` = 9, so the
+                                       frame shows in counter 0 only.
+Long frames without a PRP trailer      Delivered to C as they came, so C can send frames of up to 1,528
+                                       bytes, longer than the 1,522 bytes that it accepts.
+Bad forwarded frames                   A frame whose length is not a multiple of four bytes leaves one to
+                                       three bytes longer than it came. The RedBox Specification, section
+                                       4.3, describes the FCS as replaced. Version 1.1 behaves the same.
+Long PRP frames                        A PRP frame of 1,530 bytes or more requests no PROBE. In version 1.1
+                                       this held from 1,526 bytes.
+=====================================  ========================================================================
+
+The items still open for version 1.2 are given in the following table. Only the gate arrivals
+fail a check, the project's comparison of the views with those of version 1.1.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Gate arrivals                          The config and port C gates are reached 1 ps earlier than in version
+                                       1.1 at both corners, though the ECO was to keep every gate arrival.
+                                       The clock tree's cells, places and sinks are unchanged (frozen check).
+                                       Listed as ``eco_views`` in ``signoff/pending``.
+Setup margin of the repair             As in version 1.1 (section 7).
+Power in the repair                    As in version 1.1 (section 7).
+Standard cell count                    27,757 against about 31,000, as in version 1.1 (section 7).
+                                       Synthesis of the patched RTL gives 27,736 in its own count, and the
+                                       layout holds 40 more logic cells than that of version 1.1.
+Flow timing report on the pads         As in version 1.0 (section 5).
+Liberty views                          As in version 1.1 (section 7).
 TopVia1 over the keep-out              As in version 1.0.1 (section 6).
 =====================================  ========================================================================
