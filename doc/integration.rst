@@ -201,13 +201,13 @@ Pin             Clock     Rate      Source                          Insertion sl
 core_clk        CORE_CLK  120 MHz   board oscillator                2.004 to 2.461  0.859 to 1.042  F
 mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.754 to 0.778  0.322 to 0.344  F
 mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           1.005 to 1.012  0.432 to 0.441  E
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.910 to 0.917  0.383 to 0.397  F
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.909 to 0.917  0.383 to 0.397  F
 mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.961 to 0.976  0.408 to 0.432  E
 rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.075 to 1.090  0.478 to 0.492  E
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
-Insertion delays are in ns. The CORE_CLK skew of run F is 0.458 ns at the slow corner and 0.183 ns
+Insertion delays are in ns. The CORE_CLK skew of run F is 0.457 ns at the slow corner and 0.183 ns
 at the fast corner, and no port clock is skewed by more than 0.024 ns. In rows marked F the fast
 insertion of the port clocks is that of run E. CORE_CLK must run for any function. A stopped port
 clock is tolerated. Its port goes down after 160 core cycles of work without progress and comes

@@ -434,12 +434,12 @@ Cell area                                  697,553 um2               697,887 um2
 Signal wire length                         2.947 m                   2.951 m
 Vias                                       292,988                   293,482
 CORE_CLK insertion, slow                   2.004 to 2.462 ns         2.004 to 2.461 ns
-CORE_CLK skew, slow and fast               0.458 and 0.182 ns        0.458 and 0.183 ns
+CORE_CLK skew, slow and fast               0.458 and 0.182 ns        0.457 and 0.183 ns
 Trunk spread, slow and fast                0.051 and 0.035 ns        0.051 and 0.036 ns
 Config gate arrival, slow and fast         0.974 and 0.408 ns        0.973 and 0.407 ns
 Port C gate arrival, slow and fast         0.998 and 0.419 ns        0.997 and 0.418 ns
 RXCLK_A insertion and skew, slow           0.754 to 0.777, 0.022 ns  0.754 to 0.778, 0.023 ns
-RXCLK_B insertion and skew, slow           0.909 to 0.917, 0.007 ns  0.910 to 0.917, 0.008 ns
+RXCLK_B insertion and skew, slow           0.909 to 0.917, 0.007 ns  0.909 to 0.917, 0.008 ns
 Static IR drop in %, VDD and VSS           0.19 and 0.19             @@IR_VDD@@ and @@IR_VSS@@
 DC current density, worst segment, in %    25.7                      @@CURRENT@@
 of the limit

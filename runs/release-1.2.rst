@@ -147,11 +147,11 @@ Placed cells, without fill          40,361                  40,401
 Cell area                           697,553 um2             697,887 um2
 Signal wire                         2.947 m                 2.951 m
 CORE_CLK insertion, slow            2.004 to 2.462 ns       2.004 to 2.461 ns
-CORE_CLK skew, slow and fast        0.458 and 0.182 ns      0.458 and 0.183 ns
+CORE_CLK skew, slow and fast        0.458 and 0.182 ns      0.457 and 0.183 ns
 Trunk arrivals, slow                0.968 to 1.019 ns       0.968 to 1.019 ns
 Trunk spread, slow and fast         0.051 and 0.035 ns      0.051 and 0.036 ns
 RXCLK_A, RXCLK_B, slow              0.754 to 0.777 ns,      0.754 to 0.778 ns,
-                                    0.909 to 0.917 ns       0.910 to 0.917 ns
+                                    0.909 to 0.917 ns       0.909 to 0.917 ns
 TXCLK_A, TXCLK_B, REFCLK_C, slow    1.005 to 1.012, 0.961   the same
                                     to 0.976, 1.075 to
                                     1.090 ns
