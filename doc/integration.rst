@@ -27,7 +27,7 @@ the LEF abstract are those of run D, and the LEF and the pad order view are byte
 run D, so the figures of those keep the letter of the run that measured them.
 
 Run F is the closing run of release 1.2 (run record "Release 1.2"), signed off from a clean
-checkout of commit ``@@RELEASE_COMMIT@@``. Release 1.2 is a functional ECO on the routed database
+checkout of commit ``cd20838``. Release 1.2 is a functional ECO on the routed database
 of run E (RedBox Specification, section 12). Port C accepts frames of 64 to 1,522 bytes and ports
 A and B frames of 64 to 1,528 bytes in both modes, and the ID register reads 0x52420101 (RedBox
 Interface, section 2). The ECO places 74 new logic gates on fill sites inside their units'
@@ -170,11 +170,11 @@ activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop in %, VDD, from all 8 pads    @@IR_VDD@@ (0.19 in E)                    F
-Static IR drop in %, VSS, from all 8 pads    @@IR_VSS@@ (0.19 in E)                    F
+Static IR drop in %, VDD, from all 8 pads    0.19 (0.19 in E)                    F
+Static IR drop in %, VSS, from all 8 pads    0.19 (0.19 in E)                    F
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
 Power                                        30.65 mW, of which 5.02 mW in the pads    F
-DC current density, worst grid segment, in   @@CURRENT@@ (25.7 in E, 37.6 in D, 92.0   F
+DC current density, worst grid segment, in   25.7 (25.7 in E, 37.6 in D, 92.0   F
 % of the technology LEF's limit              from one pad in C)
 ===========================================  ========================================  =====
 
@@ -448,8 +448,8 @@ The known limits and open items are given in the following table.
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
 Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to F
-                                           releases 1.0, 1.0.1 and 1.1. Release 1.2 has @@VERDICT_F@@ in
-                                           run F and @@VERDICT_REL@@ in its release run (RedBox Release
+                                           releases 1.0, 1.0.1 and 1.1. Release 1.2 has SIGNOFF PASS in
+                                           run F and SIGNOFF PASS in its release run (RedBox Release
                                            Notes).
 Gate arrivals                              The gates of port C and the configuration unit are reached      F
                                            1 ps earlier than in release 1.1 at both corners (section

@@ -61,8 +61,8 @@ Closing run 1.1, 1  1fe390e             GDS, whole sign-off  SIGNOFF FAIL, Metal
                                                              window against 25% (M2Fil.h)
 Run E (1.1)         5f6a964             GDS, whole sign-off  SIGNOFF PASS
 Release run 1.1     5f6a964             release bars         SIGNOFF PASS
-Run F (1.2)         @@RELEASE_COMMIT@@  GDS, whole sign-off  @@VERDICT_F@@
-Release run 1.2     @@RELEASE_COMMIT@@  release bars         @@VERDICT_REL@@
+Run F (1.2)         cd20838             GDS, whole sign-off  SIGNOFF PASS
+Release run 1.2     cd20838             release bars         SIGNOFF PASS
 ==================  ==================  ===================  =================================================
 
 ==============================
@@ -366,9 +366,9 @@ Specification, section 12). Its release is identified by the items in the follow
 Item                               Value
 =================================  ==============================================================
 Version                            1.2
-Release commit                     ``@@RELEASE_COMMIT@@``
-Sign-off verdict, closing run      @@VERDICT_F@@ (run F)
-Sign-off verdict, release run      @@VERDICT_REL@@
+Release commit                     ``cd20838``
+Sign-off verdict, closing run      SIGNOFF PASS (run F)
+Sign-off verdict, release run      SIGNOFF PASS
 Start of the ECO                   Routed database of version 1.1, ``5f6a964`` (run E)
 =================================  ==============================================================
 
@@ -440,10 +440,10 @@ Config gate arrival, slow and fast         0.974 and 0.408 ns        0.973 and 0
 Port C gate arrival, slow and fast         0.998 and 0.419 ns        0.997 and 0.418 ns
 RXCLK_A insertion and skew, slow           0.754 to 0.777, 0.022 ns  0.754 to 0.778, 0.023 ns
 RXCLK_B insertion and skew, slow           0.909 to 0.917, 0.007 ns  0.909 to 0.917, 0.008 ns
-Static IR drop in %, VDD and VSS           0.19 and 0.19             @@IR_VDD@@ and @@IR_VSS@@
-DC current density, worst segment, in %    25.7                      @@CURRENT@@
+Static IR drop in %, VDD and VSS           0.19 and 0.19             0.19 and 0.19
+DC current density, worst segment, in %    25.7                      25.7
 of the limit
-DRC rules run in the closing run           863                       @@DRC_RULES@@
+DRC rules run in the closing run           863                       863
 =========================================  ========================  ===========================
 
 The worst shift setup path runs from ``rst_n`` to ``u_port_b.u_requester.state[0]`` at every

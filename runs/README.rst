@@ -35,8 +35,8 @@ release-1.1_ (E)            5f6a964    GDS, whole sign-off  +0.653   0.00     +0
 release-1.1_                5f6a964    release bars         +0.653   0.00     +0.039    4         0       697,553
 release-1.2_ (trial 1)      58f3fbb    ECO, partial checks  +0.653   0.00     +0.039    n/a       n/a     697,887
 release-1.2_ (trial 2)      84b61e9    ECO, partial checks  +0.653   0.00     +0.039    n/a       n/a     697,887
-release-1.2_ (F)            @@RC@@    GDS, whole sign-off  +0.653   0.00     +0.039    n/a       @@DRC@@       697,887
-release-1.2_                @@RC@@    release bars         +0.653   0.00     +0.039    n/a       @@DRC@@       697,887
+release-1.2_ (F)            cd20838    GDS, whole sign-off  +0.653   0.00     +0.039    n/a       0       697,887
+release-1.2_                cd20838    release bars         +0.653   0.00     +0.039    n/a       0       697,887
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.

@@ -7,15 +7,15 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``@@RELEASE_COMMIT@@``. It makes port C accept frames of up to 1,522 bytes
+Release 1.2 is commit ``cd20838``. It makes port C accept frames of up to 1,522 bytes
 and ports A and B frames of up to 1,528 bytes, in both modes, and sets the ID revision to 0x01,
 as a functional ECO on the routed database of release 1.1. From a clean checkout of
-``@@RELEASE_COMMIT@@`` in a folder beside the locked limits, with the build folder empty, ``make
+``cd20838`` in a folder beside the locked limits, with the build folder empty, ``make
 signoff views`` rebuilt release 1.1's layout, synthesized the patched RTL, found the diff, laid
 the patch on the routed database at four threads, extracted it, ran the project's checks, built
-the views and ran the whole sign-off of ``redbox-eco1``, which ended in @@VERDICT_F@@ (run F).
+the views and ran the whole sign-off of ``redbox-eco1``, which ended in SIGNOFF PASS (run F).
 ``signoff run signoff/redbox-eco1.toml --release --out build/signoff/release`` then ran on the
-same checkout and build and ended in @@VERDICT_REL@@. Every lock check passed.
+same checkout and build and ended in SIGNOFF PASS. Every lock check passed.
 
 .. image:: release-1.2.png
    :width: 480
@@ -103,21 +103,75 @@ The trial checks also gave sign-off's counts, which leave fill out: ``cells_adde
 4 Sign-off runs
 ===============
 
-Run F, from a clean checkout of ``@@RELEASE_COMMIT@@``, ended as follows.
+Run F, from a clean checkout of ``cd20838``, ended as follows.
 
 ::
 
-@@RUN_F_EXCERPT@@
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 97 s
+    PASS  bench        20 of 20 items passed, 622 s
+    PASS  power        8 of 8 items passed, 656 s
+    PASS  frozen       11 of 11 items passed, 705 s
+            note: placement: frozen.except allows 34 changes
+    PASS  rtl          6 of 6 items passed, 714 s
+    PASS  ir           2 of 2 items passed, 1096 s
+    PASS  slack        39 of 39 items passed, 2158 s
+    PASS  gatesim      24 of 24 items passed, 2750 s
+    PASS  lvs          26 of 26 items passed, 2825 s
+    PASS  drc          3 of 3 items passed, 2837 s
+    PASS  mutants      2 of 2 items passed, 3097 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS redbox-eco1: 31 passed; not applicable: levels, faults, record
 
-@@RUN_F_TEXT@@
+Its frozen check found no change to the ports, pins, pin order, outline, clock tree,
+placement (but for the 34 listed gates) and the TopMetal1, TopVia1, TopMetal2 and TopVia2 layers,
+with ``cells_added`` 74, ``cells_removed`` 34, ``cells_moved`` 0, ``cells_resized`` 0 and
+``nets_rerouted`` 264. Among its other items, the goal on power without the pads reads
+``core_power_mw | 25.623 (at most 27.6)``, power ``30.65 mW on the run test=workload, mode func,
+corner typ_1p20V_25C`` with 100% of 133,813 pins annotated, the mutant check 26 of 30 and 20 of
+20 in control with the patched testbench, and the DRC deck ran 863 rules, the extra rules among
+them. Sign-off's synthesized cell count of the patched RTL is 27,784 (27,757 for release 1.1).
+
+The project's checks in the same ``make signoff`` passed but one: the committed diff, plan and
+except list equal the build's, the except list's and the ECO count's fault cases fail as they
+must, the clock tree and gate coverage at both corners, hold buffers, utilization, scan shift
+through all four chains, placement regions, four-state reset of the patched netlist, current
+density (25.7% of the limit at worst) and the ECO count pass.
+
+::
+
+    added                            74   <= 148
+    removed                          34    <= 68
+    moved or changed                  0        0
+    sign-off nets_rerouted          264
+    PASS eco_count
+    Liberty arcs             91 of 960 changed, largest 3 ps (shift slow max rising_edge scan_out[0] core_clk fall 10.000)
+    FAIL eco_views: gate_arrivals.txt differ from the start's
+    signoff: failed in eco views
+
+The views check failed on the two gate arrivals of section 6, which stand in ``signoff/pending``,
+so ``make signoff views`` stopped with that message after 1 h 17 min, with the views already
+built by ``make signoff``.
 
 The release run on the same checkout and build ended as follows.
 
 ::
 
-@@RELEASE_EXCERPT@@
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       11 of 11 items passed, 445 s
+    PASS  lvs          26 of 26 items passed, 1425 s
+    PASS  drc          3 of 3 items passed, 1607 s
+    PASS  mutants      2 of 2 items passed, 2064 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS redbox-eco1: 32 passed; not applicable: levels, faults
 
-@@RELEASE_TEXT@@
+Its DRC ran 591 rules, without the kit's extra rules, which sign-off leaves out of a release run
+of over 10,000 cells, and its record check found run F's figures in ``signoff.csv``. It took
+34 min. CI on a clean clone of ``cd20838`` passed in 11 min 56 s, with the bench of the patched
+RTL among its steps.
 
 5 Before and after
 ==================
@@ -156,8 +210,8 @@ TXCLK_A, TXCLK_B, REFCLK_C, slow    1.005 to 1.012, 0.961   the same
                                     to 0.976, 1.075 to
                                     1.090 ns
 SRAM clock lead, slow and fast      0.155 and 0.068 ns      0.155 and 0.068 ns
-Static IR drop, VDD and VSS         0.19% and 0.19%         @@IR_VDD@@% and @@IR_VSS@@%
-DC current density, worst segment   25.7% of the limit      @@CURRENT@@% of the limit
+Static IR drop, VDD and VSS         0.19% and 0.19%         0.19% and 0.19%
+DC current density, worst segment   25.7% of the limit      25.7% of the limit
 ==================================  ======================  ======================
 
 The shift mode's setup paths run from ``rst_n`` to port B's requester state, whose cone holds new
