@@ -243,9 +243,11 @@ capacitance in the extraction, 175 of them clock nets, and the router moved one 
 neighbourhood, because the dead gates' wires go with the gates. The item stands in
 ``signoff/pending`` as ``eco_views``.
 
-The Liberty views were compared arc by arc with release 1.1's: 91 of the 960 arcs moved, by 3 ps
-at most (shift mode, slow corner, clock-to-output of ``scan_out[0]``), and every arc stays within
-the bounds of the views' own comparison with flat timing.
+The Liberty views were compared arc by arc with release 1.1's: 91 of the 960 arcs moved, 85 of
+them by 1 ps, five by 2 ps and one by 3 ps (shift mode, slow corner, clock-to-output of
+``scan_out[0]``), and every arc stays within the bounds of the views' own comparison with flat
+timing. The arcs that moved are listed in ``arcs-1.1-1.2.txt`` beside this record
+(``scripts/eco_views.py --table`` on run F's views).
 
 7 Not checked, and open
 =======================
