@@ -15,7 +15,7 @@ include scripts/checks.mk
 include scripts/repair_compare.mk
 
 .PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
-        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff-1.1 layout-views layout-handoff clean \
+        check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views handoff clean \
         compare-layout
 
 .DEFAULT_GOAL := all
@@ -158,7 +158,7 @@ parasitics:
 	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(PARASITICS_RUN) -j $(THREADS)
 	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "parasitics: the run left no $(SPEF_slow) or $(SPEF_fast)"; exit 1; }
 
-# Sign-off of release 1.1 in four steps: the parasitics; the project's checks and the views
+# Sign-off in four steps: the parasitics; the project's checks and the views
 # from them; the whole sign-off run, whose rebuilt check compares the
 # committed hand-off views with those just built, and which records its
 # figures in runs/signoff.csv; and the current density check, which reads the
@@ -169,14 +169,14 @@ parasitics:
 # keeps a line of its own without it and a dry run only prints it.
 FAILED_STEPS := $(BUILD)/signoff/failed_steps
 
-signoff-1.1: $(FILLED)
+signoff: $(FILLED)
 	@mkdir -p $(dir $(FAILED_STEPS)) && rm -f $(FAILED_STEPS)
 	$(MAKE) parasitics
 	$(MAKE) clock-check gate-check hold-check utilization-check scan-check placement-regions reset-xcheck || echo checks >> $(FAILED_STEPS)
-	$(MAKE) layout-views || echo views >> $(FAILED_STEPS)
+	$(MAKE) views || echo views >> $(FAILED_STEPS)
 	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/redbox -j $(THREADS) || echo "whole run" >> $(FAILED_STEPS)
 	$(MAKE) current-check || echo current-check >> $(FAILED_STEPS)
-	@if test -s $(FAILED_STEPS); then echo "signoff-1.1: failed in" $$(paste -sd, $(FAILED_STEPS)); exit 1; fi
+	@if test -s $(FAILED_STEPS); then echo "signoff: failed in" $$(paste -sd, $(FAILED_STEPS)); exit 1; fi
 
 # Hand-off views of the signed-off layout, from the parasitics of the
 # extraction run, which is repeated first when its files are missing or older
@@ -202,7 +202,7 @@ define view_session
 	$(1) > $(VIEW_WORK)/$(2).log 2>&1 || { tail -5 $(VIEW_WORK)/$(2).log; exit 1; }
 endef
 
-layout-views:
+views:
 	@test -f $(FILLED) || { echo "views: run make finish first"; exit 1; }
 	@if test ! -f $(SPEF_slow) -o ! -f $(SPEF_fast) -o $(FILLED) -nt $(SPEF_slow) -o $(FILLED) -nt $(SPEF_fast); then \
 	  $(MAKE) parasitics; fi
@@ -261,7 +261,7 @@ layout-views:
 # rebuilt check compares them with the views just built.
 HANDOFF_DIR ?= handoff
 
-layout-handoff:
+handoff:
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -f $(VIEWS)/$$view || { echo "handoff: no $(VIEWS)/$$view, run make views first"; exit 1; }; \
 	  test ! $(FILLED) -nt $(VIEWS)/$$view || { echo "handoff: $(VIEWS)/$$view is older than the layout"; exit 1; }; \
@@ -288,22 +288,22 @@ equivalence-place: $(PLACED_DEF)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The bench with its mutants, the bench of release 1.2's patched RTL, the
-# flow through global placement with the floorplan check, the equivalence
-# proof of the placed netlist, the early sign-off of its constraints, and the
-# project's checks on their bad cases.
+# The bench with its coverage and mutants, the flow through global placement
+# with the floorplan check, the equivalence proof of the placed netlist, the
+# early sign-off of its constraints, and the project's checks on their bad
+# cases.
 ci:
 	$(MAKE) function
-	$(MAKE) eco-bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) equivalence-place
 	$(MAKE) early
 	$(MAKE) check-faults
+	$(MAKE) eco-views-fault
 
 # ------------------------------------------------------------------------------
-# Release 1.2
+# Functional ECO
 # ------------------------------------------------------------------------------
 
 include eco/eco.mk

@@ -14,27 +14,25 @@ gds   = "build/layout/results/ihp-sg13g2/redbox/base/6_final.gds"
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Small views of release 1.1, committed in handoff/release-1.1/ by make
-# handoff-1.1 and compared with make views-1.1. Release 1.2's views stand in
-# handoff/.
+# Small views of the layout, committed in handoff/ by make handoff
 [[rebuilt]]
-committed = "handoff/release-1.1/redbox.lef"
+committed = "handoff/redbox.lef"
 built     = "build/views/redbox.lef"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/redbox_pads.txt"
+committed = "handoff/redbox_pads.txt"
 built     = "build/views/redbox_pads.txt"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/redbox_scan_chains.txt"
+committed = "handoff/redbox_scan_chains.txt"
 built     = "build/views/redbox_scan_chains.txt"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/gate_arrivals.txt"
+committed = "handoff/gate_arrivals.txt"
 built     = "build/views/gate_arrivals.txt"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/redbox_arcs.txt"
+committed = "handoff/redbox_arcs.txt"
 built     = "build/views/redbox_arcs.txt"
 
 # ------------------------------------------------------------------------------
