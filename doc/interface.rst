@@ -104,7 +104,7 @@ ignored.
 ========  ============  ==================  ========================
 Address   Name          Access              Reset value
 ========  ============  ==================  ========================
-0x00      ID            RO                  0x52420101
+0x00      ID            RO                  0x52420200
 0x01      CONTROL       RW                  0x00000000
 0x02      NODE_ADDR_HI  RW                  0x00000200
 0x03      NODE_ADDR_LO  RW                  0x00000001
@@ -123,15 +123,15 @@ Counter n exists for n below ``STAT_COUNTERS`` (9 as built, so 0x19 to 0x1F, 0x2
 2.2 Bit fields
 --------------
 
-The fields of the ID register are given in the following table. Release 1.2 reads 0x52420101
-and release 1.1 0x52420100.
+The fields of the ID register are given in the following table. Release 2.0 reads 0x52420200,
+release 1.2 0x52420101 and release 1.1 0x52420100.
 
 =====  ========  ===============================================
 Bits   Field     Value
 =====  ========  ===============================================
 31:16  device    0x5242, "RB" in ASCII
-15:8   version   0x01
-7:0    revision  0x00 up to release 1.1, 0x01 from release 1.2
+15:8   version   0x02 from release 2.0, 0x01 before
+7:0    revision  0x00 in release 2.0
 =====  ========  ===============================================
 
 The fields of the registers other than ID and the counters are given in the following table.
@@ -176,7 +176,9 @@ n   Ring port A or B                                Port C
 0   Frame received, counted when its end is read    Frame received, configuration frames included.
     from the receive FIFO.
 1   Frame with a CRC error, rx_er or a length       Frame with a CRC error, rx_er or a length
-    outside 64 to 1,528 bytes.                      outside 64 to 1,522 bytes.
+    outside 64 to 1,528 bytes, and in PRP mode a    outside 64 to 1,522 bytes.
+    frame without a valid trailer over 1,522
+    bytes.
 2   Response to its LOOKUP or PROBE (decided        Response to its INSERT_C (decided frame).
     frame).
 3   LOOKUP answered first, SA not the node          Frame numbered and queued to the ring.
@@ -252,7 +254,7 @@ up to 59            zeros
 ==================  ================================================================
 
 For example, a request whose first command is 01 00 00 00 00 00 gets a reply whose bytes 14 to
-19 are 81 00 52 42 01 01 in release 1.2.
+19 are 81 00 52 42 02 00 in release 2.0.
 
 The configuration unit serves one frame at a time. A configuration frame that starts while the
 commands of the previous one are being executed, or before its reply has been taken whole by
@@ -338,45 +340,26 @@ sent whole.
 6 Limitations
 =============
 
-The behaviour given in this section is known and specified as it stands in release 1.2.
+The behaviour given in this section is known and specified as it stands in release 2.0.
 
-6.1 HSR tag and 802.1Q tag
+6.1 Stacked VLAN tags
+---------------------
+
+Only one 802.1Q tag with TPID 0x8100 is recognized (RedBox Specification, section 2.1). A frame
+with TPID 0x88A8 (QinQ), or with a second tag behind the first, is handled like a frame with any
+other EtherType. In HSR mode a frame from C with TPID 0x88A8 gets its HSR tag after SA, and one
+with two 0x8100 tags gets it between them. A ring frame whose HSR tag follows a 0x88A8 tag or two
+tags is discarded as a frame without HSR tag. In PRP mode the ``lsdu_size`` of such a frame counts
+every tag but a first 0x8100 tag.
+
+6.2 HSR supervision frames
 --------------------------
 
-In HSR mode a ring port looks for the HSR EtherType 0x892F in bytes 12 and 13 only, and its egress
-inserts the HSR tag directly after SA. A frame from a node that places its HSR tag behind an
-802.1Q tag is therefore discarded as untagged. Counter 10 of the ring port ("Frame without HSR tag
-discarded") would count it, but with ``STAT_COUNTERS`` = 9 that counter is not built, so such a
-frame shows only in counter 0. A VLAN-tagged frame from C leaves on A and B with the HSR tag ahead
-of its 802.1Q tag. PRP mode is not affected, because the trailer follows the payload.
+HSR supervision frames (EtherType 0x88FB behind the HSR tag) are handled like any other HSR frame.
+They are looked up, forwarded and delivered to C, and the RedBox sends none of its own.
 
-Placing the HSR tag behind an 802.1Q tag would change the ring parser's key extraction, the copy
-engine's strip and the egress insertion. That is a change of the pipeline with new state, and it
-is not made in release 1.2. The bench run review_cases has a case that shows the behaviour given
-here.
-
-6.2 Long frames without a PRP trailer
+6.3 Counter of frames without HSR tag
 -------------------------------------
 
-A ring port applies its limit of 1,528 bytes in both modes. In PRP mode a frame without a valid
-trailer is delivered to C as it came, with a new FCS (RedBox Specification, section 3.2), so port
-C can send a frame of 1,523 to 1,528 bytes, longer than the 1,522 bytes that it accepts itself. In
-HSR mode every frame for C has lost its 6-byte tag, so none is longer than 1,522 bytes.
-
-6.3 Bad frames that leave longer
---------------------------------
-
-When a forwarded frame turns out bad, the egress sends the words already stored and then the
-complement of the correct FCS with ``tx_er`` asserted. A frame whose length is not a multiple of
-four bytes therefore leaves one to three bytes longer than it came, and those bytes are taken from
-its received FCS. The RedBox Specification, section 4.3, describes the FCS as replaced. The frame
-is marked bad either way, and the behaviour is the same as in release 1.1.
-
-6.4 Long PRP frames without a PROBE
------------------------------------
-
-A PRP frame of 1,530 bytes or more with a valid trailer is counted as bad in counter 1, but it
-requests no PROBE, because the ring parser stops reading the frame at its 1,529th byte. Counter 2
-therefore does not count it. The RedBox Specification, section 3.2, asks for a PROBE for every bad
-PRP frame. A PROBE writes nothing, so duplicate discard is not affected. In release 1.1 the same
-held for PRP frames of 1,526 bytes or more.
+Counter 10 of a ring port ("Frame without HSR tag discarded") is not built with ``STAT_COUNTERS``
+= 9, so a frame discarded in HSR mode for want of an HSR tag shows only in counter 0.

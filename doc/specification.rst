@@ -63,6 +63,11 @@ modes. Release 1.1 took frames of up to 1,524 and 1,518 bytes and so rejected ta
 length, which substation traffic carries (IEC 61850 GOOSE and sampled values are priority tagged).
 Frames are sent with a gap of 12 bytes.
 
+A frame is tagged when bytes 12 and 13 hold the 802.1Q TPID 0x8100. Its tag takes bytes 12 to 15,
+and the HSR tag and the PRP ``lsdu_size`` take it into account as sections 2.2 and 2.3 give, as IEC
+62439-3 does. Only one tag is recognized: a frame with TPID 0x88A8 in bytes 12 and 13, or with a
+second 0x8100 in bytes 16 and 17, is handled like a frame with any other EtherType.
+
 The MACs check the FCS over the whole frame, whose residue must be 0xC704DD7B. A frame built
 from ``link_in`` or ``link_out`` gets a new FCS from its transmit MAC. A frame forwarded from
 ring to ring keeps the FCS it was received with.
@@ -70,23 +75,29 @@ ring to ring keeps the FCS it was received with.
 2.2 HSR tag
 -----------
 
-The HSR tag is inserted after SA. Its fields are given in the following table.
+The HSR tag is inserted after SA, or after the 802.1Q tag of a tagged frame. Its fields are given
+in the following table, with the byte numbers of an untagged frame and, in the second column, of a
+tagged one.
 
-========  ==========================  ========================================
-Bytes     Field                       Value
-========  ==========================  ========================================
-12 to 13  HSR EtherType               0x892F
-14 to 15  path[3:0], lsdu_size[11:0]  path 0 on A, 1 on B
-16 to 17  sequence[15:0]              from the sequence counter of port C
-18 to 19  original EtherType          unchanged
-========  ==========================  ========================================
+========  ========  ==========================  ========================================
+Untagged  Tagged    Field                       Value
+========  ========  ==========================  ========================================
+12 to 13  16 to 17  HSR EtherType               0x892F
+14 to 15  18 to 19  path[3:0], lsdu_size[11:0]  path 0 on A, 1 on B
+16 to 17  20 to 21  sequence[15:0]              from the sequence counter of port C
+18 to 19  22 to 23  original EtherType          unchanged
+========  ========  ==========================  ========================================
 
-``lsdu_size`` counts the bytes from byte 14 to the end of the payload. A frame of L bytes from
-C, counted without its FCS, therefore carries ``lsdu_size`` = L - 8 (52 for the shortest frame and
-1,510 for the longest). The path field is not checked on receive. A frame received in HSR mode is
-tagged when bytes 12 and 13 hold 0x892F, and its key is complete with byte 17. The egress inserts
-the tag after SA whatever follows, so an 802.1Q tag of a frame from C ends up behind the HSR tag
-(RedBox Interface, section 6.1).
+``lsdu_size`` counts the bytes from the path field to the end of the payload, and leaves the
+802.1Q tag out. A frame of L bytes from C, counted without its FCS, therefore carries ``lsdu_size``
+= L - 8 untagged and L - 12 tagged (52 for the shortest untagged frame and 1,510 for the longest).
+The egress inserts the tag at byte 16 of a tagged frame from C and at byte 12 of any other, both
+word boundaries. The path field is not checked on receive.
+
+A frame received in HSR mode carries an HSR tag when bytes 12 and 13 hold 0x892F, or when it is
+tagged and bytes 16 and 17 hold 0x892F. Its key is complete with byte 17 in the first case and with
+byte 21 in the second. A frame whose HSR tag stands ahead of an 802.1Q tag, as release 1.2 sent
+them, is an HSR frame by bytes 12 and 13.
 
 2.3 PRP trailer
 ---------------
@@ -103,9 +114,12 @@ N-6 to N-5   PRP suffix                  0x88FB
 N-4 to N-1   FCS                         over the whole frame
 ===========  ==========================  ========================================
 
-``lsdu_size`` is the payload length plus 6, which is N - 18. A received frame is a PRP frame
-when its suffix is 0x88FB and its ``lsdu_size`` equals N - 18. The LAN field is not checked.
-Whether a frame carries a trailer is known only at its end.
+``lsdu_size`` is the payload length plus 6 and leaves the 802.1Q tag out, so it is N - 18 for
+an untagged frame and N - 22 for a tagged one. The egress sends exactly these values. A received
+frame has a valid trailer when its suffix is 0x88FB and its ``lsdu_size`` equals N - 18, or, for a
+tagged frame, N - 22 or N - 18. The second value of a tagged frame is taken because nodes that
+count the 802.1Q tag, release 1.2 among them, may still be on the LANs. The LAN field is not
+checked. Whether a frame carries a trailer is known only at its end.
 
 2.4 Key and bucket
 ------------------
@@ -146,8 +160,14 @@ Own, seen from C        LOOKUP              own           no                    
 SA is the node address  LOOKUP              taken as own  no                    no                    rewound
 First copy, CRC fails   LOOKUP, then ERASE  first         ended with a wrong    no                    released when
                                                           FCS and tx_er                               sent
-Shorter than 18 bytes   none                none          no                    no                    rewound
+Ends before its key     none                none          no                    no                    rewound
+Over 1,528 bytes        LOOKUP, then ERASE  first         cut at 1,528 bytes,   no                    released when
+                                                          wrong FCS and tx_er                         sent
 ======================  ==================  ============  ====================  ====================  ================
+
+A frame ends before its key when it is shorter than 18 bytes, or, with its HSR tag behind an 802.1Q
+tag, shorter than 22 bytes. The rows after the first copy show only a first copy's outcome. A
+duplicate, circular or own frame that fails or is too long is rewound like any other of its class.
 
 Every tagged frame makes exactly one LOOKUP, issued when its key is complete, whatever becomes
 of the frame afterwards. An ERASE, when needed, is a second request for the same key. A first
@@ -174,13 +194,22 @@ PRP frame, CRC good, not seen before        LOOKUP   first            yes
 PRP frame, CRC good, seen on the other LAN  LOOKUP   duplicate        no
 PRP frame, CRC good, seen on P or from C    LOOKUP   circular or own  no
 PRP frame, CRC bad                          PROBE    from the lookup  no
-No valid trailer, CRC good                  none     none             yes, without duplicate check
+No valid trailer, CRC good, 1,522 bytes or  none     none             yes, without duplicate check
+fewer
+No valid trailer, over 1,522 bytes          none     none             no, length error
 No valid trailer, CRC bad                   none     none             no
+Over 1,528 bytes                            none     none             no, length error
 ==========================================  =======  ===============  ==============================
 
 A PROBE writes nothing, so the good twin of a corrupted copy is accepted and no ERASE is needed
 in PRP mode. A PRP frame that could not be stored whole for lack of room is treated like one
-with a bad CRC.
+with a bad CRC. A frame over its port's limit is a length error before it is a PRP frame, so it
+makes no request, whatever its trailer. A frame without a valid trailer over 1,522 bytes would be
+longer than port C accepts itself, so it is counted as a length error and not delivered.
+
+A frame with a valid trailer is delivered without its trailer, whichever ``lsdu_size`` it carried.
+The ring parser's verdict, trailer valid or not, is stored with the frame and decides the copy
+engine's strip (section 5.3).
 
 3.3 Frames from C
 -----------------
@@ -203,15 +232,17 @@ offered (section 11.5). The entry of a frame that was never sent is harmless, be
 sequence number is not used again within the table's span.
 
 Both copies of a frame from C carry the same sequence number. In HSR mode each ring egress
-inserts the tag after SA with its own path value, and in PRP mode it appends the trailer with
-its own LAN value. The transmit MAC appends a new FCS.
+inserts the tag with its own path value, after SA or after the 802.1Q tag of a tagged frame, and in
+PRP mode it appends the trailer with its own LAN value. ``lsdu_size`` is L - 8 untagged and L - 12
+tagged in both modes (sections 2.2 and 2.3). The transmit MAC appends a new FCS.
 
 3.4 Decision latency
 --------------------
 
-In HSR mode cycle 0 is the core cycle in which byte 17, the last byte of the sequence number, is
-read from the receive FIFO. The decision reaches the port in cycle 6, or in cycle 7 when the
-request meets an odd slot (section 6.3), against the limit of 8 cycles without contention.
+In HSR mode cycle 0 is the core cycle in which the last byte of the sequence number is read from
+the receive FIFO: byte 17, or byte 21 for a frame whose HSR tag follows an 802.1Q tag. The decision
+reaches the port in cycle 6, or in cycle 7 when the request meets an odd slot (section 6.3),
+against the limit of 8 cycles without contention.
 
 In PRP mode cycle 0 is the core cycle in which the frame's last byte is read from the receive
 FIFO, and the decision again comes in cycle 6 or 7. The count starts there because PRP forwards
@@ -238,10 +269,13 @@ synchronizers. Port A writes ``ring_b`` and reads ``ring_a``, and port B the rev
 The MII receive MAC assembles bytes from nibbles, checks the CRC and writes each byte with its
 end and error flags into the receive FIFO (``async_fifo``, 8 words). The core side reads at most
 one word per cycle, and a byte arrives every 9.6 core cycles. The parser latches the mode and
-node address with the frame's first byte. In HSR mode it checks the tag, forms the key with byte
-17 and requests a LOOKUP. In PRP mode it keeps the last ten bytes, finds the trailer when the
-frame ends and requests a LOOKUP or a PROBE. Each byte is also passed to the writer of the other
-ring port's buffer.
+node address with the frame's first byte, and notes whether bytes 12 and 13 hold 0x8100. In HSR
+mode it checks the tag at byte 12 or, in a tagged frame, at byte 16, forms the key with byte 17 or
+21 and requests a LOOKUP. In PRP mode it keeps the last ten bytes, finds the trailer when the
+frame ends and requests a LOOKUP or a PROBE. It passes no byte past index 1,527 to the writer, and
+a frame longer than that requests nothing at its end. Each byte is also passed to the writer of
+the other ring port's buffer, and the parser's verdict (HSR tag position, PRP trailer valid) goes
+with the frame's end into its descriptor.
 
 A request is held on ``req_valid_P`` until ``req_grant_P``, and its response arrives as a pulse
 on ``rsp_valid_P``. A port has at most one keyed frame and one ERASE outstanding.
@@ -272,7 +306,8 @@ A port reset of the writer ends its partial frame. If the egress has not started
 ``ringq_start_read`` yet), the frame is rewound. Otherwise it is marked as ending, aborted, at
 the current write pointer, and the egress ends it with a wrong FCS and ``tx_er``. A rewind under
 a running egress would move the write pointer behind the reader and send stale words as the rest
-of the frame.
+of the frame. An aborted frame keeps the whole words stored before the cut, and the bytes of a
+partial word at the cut are not kept.
 
 When the writer needs a word and the buffer is full, the manager raises ``copyq_drop_request``
 if the copy of the head frame to C has not started. The copy engine then drops that copy and
@@ -291,13 +326,21 @@ is never preempted. The egress reads ``ring_X`` through its read port, which it 
 copy engine, and ``link_in`` through the word reads that port C serves.
 
 A cut-through frame is read behind ``ringq_write_pointer`` and never at or past it. The forward
-decision comes with 18 bytes stored and the preamble still to be sent, so the reader stays well
-behind the writer over the longest frame (section 8.3).
+decision comes with 18 bytes stored, or 22 when the HSR tag follows an 802.1Q tag, and the preamble
+still to be sent, so the reader stays well behind the writer over the longest frame (section 8.3).
 
-When a ring frame turns out bad or aborted, the egress replaces its FCS by the complement of the
-correct FCS over the bytes sent and asserts ``tx_er`` during those four bytes. A frame from
-``link_in`` gets its tag or trailer inserted on the fly, with the sequence number from
-``linkq_sequence_X``, and a new FCS.
+When a forwarded frame of N bytes fails at its end (CRC error, ``rx_er`` or a length under 64
+bytes), the egress sends bytes 0 to N - 5 and then the complement of the correct FCS over them,
+with ``tx_er`` asserted during those four bytes, so the frame leaves exactly as long as it came. A
+frame cut before its end (over 1,528 bytes, a port reset of its writer, a watchdog trip or a full
+receive FIFO) is aborted. It leaves with the whole words stored up to the cut, the last four bytes
+of them replaced by the complement of the correct FCS over the bytes before them, again with
+``tx_er``. A cut frame's length is therefore a multiple of four, and a frame over the limit leaves
+with exactly 1,528 bytes.
+
+A frame from ``link_in`` gets its tag or trailer inserted on the fly, with the sequence number from
+``linkq_sequence_X``, and a new FCS. The egress reads bytes 12 and 13 of the frame before it must
+place the HSR tag, and inserts the tag at byte 16 behind an 802.1Q tag (section 2.2).
 
 4.4 Watchdog
 ------------
@@ -352,8 +395,11 @@ Configuration frames are served during the hold-off.
 ---------------
 
 The copy engine takes the head frames offered on ``copyq`` by the managers of ``ring_a`` and
-``ring_b``, alternating when both offer one, and copies each into ``link_out``. It strips bytes
-12 to 17 of an HSR frame or the trailer of a PRP frame, and the FCS. A copy starts when
+``ring_b``, alternating when both offer one, and copies each into ``link_out``. It strips the
+FCS, and what the ring parser's verdict, offered with the frame on ``copyq``, names: bytes 12 to
+17 of an HSR frame, bytes 16 to 21 of an HSR frame whose tag follows an 802.1Q tag, or the trailer
+of a PRP frame with a valid trailer. It has no trailer test of its own, so the parser and the copy
+engine cannot disagree on a frame. A copy starts when
 ``link_out`` has a free descriptor and a free word, and proceeds piecewise as ``link_out``
 drains. The ring words behind it are released as it goes.
 
@@ -613,9 +659,12 @@ frame leaves its ring buffer as it is copied to C.
 8.3 Cut-through lead
 --------------------
 
-The forward decision comes with 18 bytes of the frame stored. The transmit MAC then sends 8 bytes of
-preamble before it takes the first byte, so the writer leads the MAC by at least 26 bytes when the
-first byte leaves. The egress fetches a word only while the write pointer, seen through two
+The forward decision comes with 18 bytes of the frame stored, or with 22 bytes when the HSR tag
+follows an 802.1Q tag, since the key is then complete with byte 21 and the decision follows within
+7 cycles, less than a byte time. The transmit MAC then sends 8 bytes of preamble before it takes the
+first byte, so the writer leads the MAC by at least 26 bytes when the first byte leaves, and by 30
+bytes for a tagged frame. The longer lead of a tagged frame only moves the reader further from the
+writer. The egress fetches a word only while the write pointer, seen through two
 registers, is two words past it, which keeps the reader up to 8 bytes behind the writer. The read,
 the register stages and the transmit FIFO's crossing add about 2 byte times, so about 16 bytes of
 the lead remain.
@@ -1161,8 +1210,10 @@ Workload goal, decided frames per ms               446.4
 
 The workload sends minimum-size frames at line rate on all three ports until all buffers have
 reached steady state and reports ``FIGURE decisions_per_ms``, the decided frames divided by the
-time over which they were offered, from the ports and the statistics counters. A frame from C
-grows from 64 to 70 bytes on the ring, so an egress sends at most 138.9 of them per ms. The goal
+time over which they were offered, from the ports and the statistics counters. A share of the
+frames carries an 802.1Q tag, whose HSR tag follows it, so that the goal is measured with the
+later key byte of a tagged frame. A frame from C grows from 64 to 70 bytes on the ring, tagged or
+not, so an egress sends at most 138.9 of them per ms. The goal
 holds only because every keyed frame makes its request at reception, including the frames from C
 that ``link_in`` has no room for.
 
@@ -1262,11 +1313,14 @@ and its power recovery gives slack to area and power without activity, so power 
 from the workload in the repair steps.
 
 ==================
-12 Release 1.2 ECO
-==================
+12 Functional ECO
+=================
 
-Release 1.2 is made as a functional ECO on the routed database of release 1.1 (run E, run record
-"Release 1.1"). It changes the three constants given in the following table. Every latency, the
+A change of a few gates can be made as a functional ECO on the routed database, with every other
+cell in place, where a new layout would move the whole design. The flow below is the block's ECO
+flow. It served release 1.2, which was made on the routed database of release 1.1 (run E, run
+record "Release 1.1"), and release 2.0 is a new layout instead, because its change is pipeline
+state in three units. Release 1.2 changed the three constants given in the following table. Every latency, the
 throughput, the buffers and their drop policies, the ports, the nine SRAMs, ``STAT_COUNTERS`` = 9,
 the outline, the pad ring, the six clocks and the modes ``func`` and ``shift`` stay as they are.
 
@@ -1281,9 +1335,11 @@ Unit                    Constant            Release 1.1  Release 1.2  Bits chang
 12.1 Flow
 ---------
 
-The RTL and the testbench of release 1.1 stay in ``rtl/`` and ``tb/``. The ECO's patches are
-applied to copies of both in the build folder (``make eco-sources``), and the patched RTL is
-synthesized with the script and settings of release 1.1 (``make eco-synth``).
+An ECO is given as a patch of ``rtl/`` (``ECO_PATCH``). The patch is applied to a copy of the RTL
+in the build folder (``make eco-sources``), and the patched RTL is synthesized with the main
+line's script and settings (``make eco-synth``). The start is the routed database that ``make
+finish`` builds from the committed files. Release 1.2 kept release 1.1's RTL and testbench in
+``rtl/`` and ``tb/`` and applied its patches of both to copies.
 
 The changed logic is found by comparing the fan-in cones of that netlist with those of the routed
 netlist of release 1.1 (``make eco-diff``). Registers, clock gates, SRAMs, pads and ports keep
@@ -1332,18 +1388,20 @@ Logic cells are counted without fill, decap and antenna cells by the project's E
 (``make eco-count``), which runs in ``make signoff`` and fails when a count is over its target.
 Sign-off's own ``cells_added``, ``cells_removed`` and ``nets_rerouted`` are reported beside them.
 
-The frozen check of the sign-off configuration ``redbox-eco1`` keeps the placement of every start
-cell except those on its except list. The list is written from the diff before the layout is
+An ECO is signed off with a configuration of its own whose ``[frozen]`` table starts from the
+routed DEF of the start layout (``redbox-eco1`` for release 1.2, at its release commit). The frozen
+check keeps the placement of every start cell except those on its except list. The list is written from the diff before the layout is
 changed and names each dead gate by instance. It holds no flop and no clock tree cell. The fill
 cells that give way to a new gate are named in the placement plan and not in the list, because
 the frozen placement check does not count fill cells and fails on a name that matches no change.
-``make signoff`` checks that the committed diff, plan and except list are those that the build
-gives.
+``make eco-except ECO_CONFIG=...`` checks that a configuration's list is the one that the build's
+diff and plan give, and release 1.2's ``make signoff`` checked its committed diff and plan too.
 
 12.3 Diff
 ---------
 
-The figures of the diff are given in the following table, from the committed diff of the release.
+The figures of release 1.2's diff are given in the following table, from the diff committed with
+that release.
 
 ===================  =====  ============  ============  ============  ===============
 Figure               Total  Port A        Port B        Port C        Configuration
