@@ -1312,7 +1312,7 @@ The repair can weigh power only against a simulated test of the ports or against
 and its power recovery gives slack to area and power without activity, so power is not priced
 from the workload in the repair steps.
 
-==================
+=================
 12 Functional ECO
 =================
 
