@@ -331,12 +331,15 @@ still to be sent, so the reader stays well behind the writer over the longest fr
 
 When a forwarded frame of N bytes fails at its end (CRC error, ``rx_er`` or a length under 64
 bytes), the egress sends bytes 0 to N - 5 and then the complement of the correct FCS over them,
-with ``tx_er`` asserted during those four bytes, so the frame leaves exactly as long as it came. A
-frame cut before its end (over 1,528 bytes, a port reset of its writer, a watchdog trip or a full
-receive FIFO) is aborted. It leaves with the whole words stored up to the cut, the last four bytes
+with ``tx_er`` asserted during those four bytes, so the frame leaves exactly as long as it came.
+The transmit MAC asserts ``tx_er`` from the last byte before them, as it did in release 1.2. A
+frame cut before its end (over 1,528 bytes, a port reset of its writer or a watchdog trip) is
+aborted. It leaves with the whole words stored up to the cut, the last four bytes
 of them replaced by the complement of the correct FCS over the bytes before them, again with
 ``tx_er``. A cut frame's length is therefore a multiple of four, and a frame over the limit leaves
-with exactly 1,528 bytes.
+with exactly 1,528 bytes. A frame that meets a full receive FIFO loses the bytes that do not fit
+and is ended by the receive MAC with an error at its real end, so it leaves with the bytes that were
+stored, the last four replaced in the same way.
 
 A frame from ``link_in`` gets its tag or trailer inserted on the fly, with the sequence number from
 ``linkq_sequence_X``, and a new FCS. The egress reads bytes 12 and 13 of the frame before it must
@@ -664,10 +667,12 @@ follows an 802.1Q tag, since the key is then complete with byte 21 and the decis
 7 cycles, less than a byte time. The transmit MAC then sends 8 bytes of preamble before it takes the
 first byte, so the writer leads the MAC by at least 26 bytes when the first byte leaves, and by 30
 bytes for a tagged frame. The longer lead of a tagged frame only moves the reader further from the
-writer. The egress fetches a word only while the write pointer, seen through two
-registers, is two words past it, which keeps the reader up to 8 bytes behind the writer. The read,
-the register stages and the transmit FIFO's crossing add about 2 byte times, so about 16 bytes of
-the lead remain.
+writer. The egress fetches a word of a frame still being written only while the write pointer, seen
+through two registers, is three words past it, which keeps the reader up to 12 bytes behind the
+writer. A frame that turns out bad at its end therefore still holds its last four bytes unread, and
+the egress can end it before them (section 4.3). The read, the register stages and the transmit
+FIFO's crossing add about 2 byte times, so about 12 bytes of the lead remain, and 16 for a tagged
+frame. These figures are estimates from the RTL's structure.
 
 The receive clock of the writing port and the transmit clock of the egress may differ by 200 ppm,
 which moves the reader against the writer by 1,528 x 0.0002 = 0.31 bytes over the longest frame.
