@@ -14,7 +14,13 @@ frames, gave E1 and E2, both adopted. It worked through the buffer words, the cu
 counter widths, the independence of the frame limits from the mode and the ECO rule and found them
 sound. The buffer figures were then derived again from the RTL (RedBox Specification, section 8),
 which corrected two of the plan's: the FCS of a frame from C never enters link_in, and a PRP frame
-without a valid trailer reaches link_out with up to 1,524 bytes.
+without a valid trailer reaches link_out with up to 1,524 bytes (release 1.2; in release 2.0 such a
+frame is held to 1,522 bytes on the ring and 1,518 in link_out). A single review of the plan for
+release 2.0, 802.1Q-tagged frames in HSR and PRP with a new layout, gave V1 to V4, all adopted. It
+found the tag offsets, the sizes L - 12 and N - 22, the tagged frame from C classed as own when it
+comes back round the ring, both HSR tag orders, the decision latency after byte 21, the 12-bit
+size field, the buffer words, the longer cut-through lead, the word alignment of the insertion at
+byte 16 and the throughput with tagged minimum frames sound.
 
 ==========
 1 Findings
@@ -235,4 +241,33 @@ E2        A goal on sign-off's cells added and  Medium    The ECO's own targets 
           against goals of 20 and 24. A                   sign-off version in use was seen to   "Release 1.2"
           database without fill would read                leave fill out of its counts.
           thousands.
+V1        A release 1.2 node on the PRP LANs    High      A tagged frame's trailer is valid     prp_traffic (tagged
+          sends a tagged 1,520-byte frame                 with lsdu_size N - 22 or N - 18;      PRP frames with N - 18
+          with lsdu_size N - 18. A receiver               only N - 22 is sent (2.3, 3.2).       and N - 22 on both
+          that takes only N - 22 finds no                                                       ports, accepted once,
+          trailer, and the no-trailer length                                                    twin discarded,
+          rule (over 1,522 bytes) then drops                                                    trailer stripped), the
+          it on both LANs; shorter ones reach                                                   ring port unit bench
+          C twice with the trailer left in.
+V2        The copy engine's own trailer test    Medium    The ring parser's verdict (trailer    prp_traffic (standard
+          (lsdu_size against length - 18)                 valid, tag position) travels with     tagged first copy
+          decided the strip. A standard                   the frame on copyq and alone          delivered to C at its
+          tagged PRP first copy passed the                decides the strip; the copy           exact length), the
+          parser but failed that test, so C               engine's own test is gone (5.3).      port C unit bench
+          sent it with the trailer inside,
+          six bytes long.
+V3        A bad forwarded frame cut before its  Medium    A frame that fails at its end leaves  cut_through_error
+          end (over 1,528 bytes, writer                   exactly as long as it came; a cut     (bad forwards of every
+          reset, watchdog, full receive FIFO)             frame leaves with the bytes stored    length modulo four,
+          can only leave with its stored                  up to the cut, its last four          exact and cut over the
+          bytes, so an exact-length check                 replaced by the complement FCS        limit), the ring port
+          would fail every HSR run with                   (4.2, 4.3).                           unit bench (writer
+          1,530-byte frames.                                                                    reset and cut cases)
+V4        A 1,529-byte PRP frame with a valid   Low       A frame over its limit requests       hsr_traffic and
+          trailer still requested a PROBE (the            nothing and stores at most 1,528      prp_traffic (tagged
+          length check let its last byte                  bytes in 382 words (4.1, 8.1).        frames at every limit,
+          through) and took 383 words,                                                          PRP 1,529 and 1,530
+          against "requests nothing" and the                                                    bytes with no
+          382-word budget.                                                                      request), the ring
+                                                                                                port unit bench
 ========  ====================================  ========  ====================================  ======================

@@ -602,7 +602,7 @@ TX FIFOs  core side    transmit MAC        8 words of a byte and its flags.    T
 ========  ===========  ==================  ==================================  ======================================
 
 The sizes of the nine SRAMs are fixed. The figures below are derived from the limits of
-section 2.1 and the RTL of release 1.2.
+section 2.1 and the RTL of release 2.0.
 
 8.1 Frame words
 ---------------
@@ -616,8 +616,6 @@ Buffer          Longest frame                                       Bytes  Words
 ring_a, ring_b  From A or B, DA to FCS                              1,528  382    130
 link_in         From C, without its FCS                             1,518  380    132
 link_out        For C, without tag or trailer and FCS               1,518  380    132
-link_out        PRP copy before its trailer is taken off, or a PRP  1,524  381    131
-                frame without a valid trailer
 ==============  ==================================================  =====  =====  ==========
 
 The ring parser passes no byte at index 1,528 or beyond to the writer, so a longer frame takes no
@@ -628,11 +626,12 @@ end. A second longest frame from C does not fit beside the first, so one sent ba
 dropped and counted when an egress stays busy. With both egresses stopped, ``link_in`` fills from
 C in 164 us.
 
-The copy engine strips the HSR tag and the FCS from a ring frame of 1,528 bytes, which leaves 1,518.
-It copies a PRP trailer and takes its six bytes off at the end, so a PRP copy holds 381 words until
-it is complete and 380 afterwards. A frame received in PRP mode without a valid trailer is delivered
-as it came, with only its FCS removed, and reaches ``link_out`` with up to 1,524 bytes (RedBox
-Interface, section 6.2).
+The copy engine strips by the ring parser's verdict, which comes with the frame on ``copyq``: the
+six bytes of the HSR tag and the FCS of an HSR frame, the last ten bytes (trailer and FCS) of a PRP
+frame with a valid trailer, and only the FCS of any other frame. It never writes a stripped byte to
+``link_out``, so no copy takes back words at its end. An HSR or PRP ring frame of 1,528 bytes
+leaves 1,518 bytes. A PRP frame without a valid trailer reaches C only up to 1,522 bytes, since a
+longer one is a length error (section 3.2), and so leaves at most 1,518 bytes as well.
 
 8.2 HSR backlog
 ---------------
@@ -681,7 +680,7 @@ which moves the reader against the writer by 1,528 x 0.0002 = 0.31 bytes over th
 ------------
 
 The counters whose range depends on the frame limits are given in the following table, with the
-largest value each reaches at the limits of release 1.2.
+largest value each reaches at the limits of release 2.0.
 
 =======================  ==============================  =====  =============  ========
 Unit                     Counter                         Bits   Largest value  Capacity
@@ -695,20 +694,22 @@ Unit                     Counter                         Bits   Largest value  C
 ``copy_engine``          ``words_left``                  10     382            1,023
 ``copy_engine``          ``byte_index``                  11     1,528          2,047
 ``copy_engine``          ``bytes_left``                  11     1,528          2,047
-``copy_engine``          ``out_count``, bytes kept       11     1,524          2,047
-``copy_engine``          ``size_check``, trailer size    12     1,510          4,095
-``copy_engine``          ``descriptor_length``           11     1,524          2,047
-``link_out_reader``      ``remaining``, lengths          11     1,524          2,047
+``copy_engine``          ``out_count``, bytes kept       11     1,518          2,047
+``copy_engine``          ``descriptor_length``           11     1,518          2,047
+``link_out_reader``      ``remaining``, lengths          11     1,518          2,047
 ``egress_scheduler``     ``frame_words``                 9      380            511
 ``egress_scheduler``     ``lsdu_size``                   12     1,510          4,095
 =======================  ==============================  =====  =============  ========
 
 The ring parser's byte index stops at 1,529 when a byte at index 1,528 is not the last. Its size
 count reaches 1,511 in a frame within the limit and runs on and wraps in a longer one, where it is
-no longer used. Port C's byte count holds at 2,047 in a frame of that length or more, which is
-still rejected. The lengths of ``link_out_reader`` are its down count and the four lengths of its
-descriptor FIFO. The HSR and PRP ``lsdu_size`` fields are 12 bits wide and carry at most 1,510
-(sections 2.2 and 2.3).
+no longer used. The size of a tagged trailer (N - 22) is not counted apart: the match of the size
+count against the trailer's field is kept four bytes in ``tagged_size_history``, so no second
+counter and no subtraction at the frame's end is needed. Port C's byte count holds at 2,047 in a
+frame of that length or more, which is still rejected. The lengths of ``link_out_reader`` are its
+down count and the four lengths of its descriptor FIFO. The HSR and PRP ``lsdu_size`` fields are 12
+bits wide and carry at most 1,510 (sections 2.2 and 2.3), the tagged frames' L - 12 and N - 22
+included. The copy engine's trailer size count of release 1.2 is gone with its own trailer test.
 
 The MACs count no frame length. Their counters are the nibble phase of the MII receive MAC, the
 preamble, FCS and gap counts of the MII transmit MAC (5 bits, at most 23), the dibit index and the
