@@ -683,9 +683,30 @@ proc move_pin { iterm net } {
   $net setDoNotTouch $held_new
 }
 
+# Tree net one buffer, or one pair of inverters, above a net
+proc stage_above { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+    return {}
+  }
+  set first [$driver getInst]
+  set upper_net [[$first findITerm A] getNet]
+  if { [string match *_inv_* [[$first getMaster] getName]] } {
+    set driver [$upper_net getFirstOutput]
+    if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
+      return {}
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $upper_net
+}
+
 # Moves the SRAM clock pin above its last copied buffer or pair of inverters,
 # or above the tree's own where nothing is copied, and keeps the move only if
-# the lead stays within the maximum.
+# the lead stays within the maximum. A tree net that already drives the
+# fanout limit is passed over for the next one up, at most twice, since an
+# SRAM whose leaf buffer hangs from a full net could otherwise never gain its
+# lead.
 proc hang_higher { entry max_fanout lead_max } {
   global block tree_cells
   lassign $entry inst_name pin_name
@@ -705,20 +726,13 @@ proc hang_higher { entry max_fanout lead_max } {
     }
     set upper_net [[[lindex $removed end] findITerm A] getNet]
   } else {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
-      return 0
+    set upper_net [stage_above $net]
+    set skipped 0
+    while { $upper_net != {} && [llength [loads $upper_net]] >= $max_fanout && $skipped < 2 } {
+      set upper_net [stage_above $upper_net]
+      incr skipped
     }
-    set first [$driver getInst]
-    set upper_net [[$first findITerm A] getNet]
-    if { [string match *_inv_* [[$first getMaster] getName]] } {
-      set driver [$upper_net getFirstOutput]
-      if { $driver == "NULL" || ![string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
-        return 0
-      }
-      set upper_net [[[$driver getInst] findITerm A] getNet]
-    }
-    if { [llength [loads $upper_net]] >= $max_fanout } {
+    if { $upper_net == {} || [llength [loads $upper_net]] >= $max_fanout } {
       return 0
     }
   }
