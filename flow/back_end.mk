@@ -33,15 +33,15 @@ export CTS_BUF_DISTANCE = 500
 # ==============================================================================
 
 # Margins against the repair's own estimates, set from the differences to
-# sign-off measured on release 1.0.1 (RedBox Specification, section 11.6).
-# SRAM inputs need the hold margin at the fast corner.
+# sign-off measured on releases 1.0.1 and 2.0 (RedBox Specification, section
+# 11.6). SRAM inputs need the hold margin at the fast corner.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.75
+export SETUP_SLACK_MARGIN = 0.81
 
-# Loads are kept 30% under their limit, because the estimate on global
-# routes read up to a quarter less than sign-off's slow extraction on the
-# nets that it found loaded.
-export CAP_MARGIN = 30
+# Loads are kept 36% under their limit, because the estimate on global
+# routes read up to 31% of the limit less than sign-off's slow extraction on
+# the nets that it found loaded.
+export CAP_MARGIN = 36
 
 # ==============================================================================
 # Routing
