@@ -238,6 +238,64 @@ foreach entry $::sram_clock_pins {
 detailed_placement
 
 # ==============================================================================
+# Bank gate spans
+# ==============================================================================
+
+# A bank gate is the weakest clock driver, and one enable can serve registers
+# of distant logic. In the first release 2.0 layout two gates whose loads
+# spanned 303 and 232 um (half perimeter) put 195 ps of slew on their clock
+# pins at the typical corner, over the limit of 150 ps, while spans of 150 um
+# stayed under it. A gate whose net spans more than 180 um drives its loads
+# through a buffer at their centre.
+set bank_span_max 180.0                     ;# um
+
+set spread_gates 0
+foreach inst [$block getInsts] {
+  if { ![is_bank_gate $inst] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  if { $span <= $bank_span_max } {
+    continue
+  }
+
+  set sinks [loads $net]
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set x [expr { $x + $sink_x / double([llength $sinks]) }]
+    set y [expr { $y + $sink_y / double([llength $sinks]) }]
+  }
+  set name clock_bank_$spread_gates
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block ${name}_net]
+  $out_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out_net
+  lappend tree_cells $buffer
+  incr spread_gates
+  utl::info FLW 879 [format "Bank gate %s spans %.0f um and drives its %d loads through %s." \
+    [$inst getName] $span [llength $sinks] $name]
+}
+detailed_placement
+
+# ==============================================================================
 # Bank gates
 # ==============================================================================
 
