@@ -7,6 +7,7 @@ BUILD         := build
 SIGNOFF       ?= signoff
 CONFIG        := signoff/redbox.toml
 THREADS       ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
 RTL           := $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
