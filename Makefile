@@ -15,7 +15,7 @@ include tools/reset_xcheck.mk
 include scripts/checks.mk
 include scripts/repair_compare.mk
 
-.PHONY: all ci bench mutants coverage function unit model synth floorplan place groute equivalence-place \
+.PHONY: all ci ci-function bench mutants coverage function unit model synth floorplan place groute equivalence-place \
         check-floorplan check-floorplan-fault equivalence early picture finish eco parasitics signoff views handoff clean \
         compare-layout
 
@@ -294,14 +294,18 @@ equivalence-place: $(PLACED_DEF)
 # early sign-off of its constraints, and the project's checks on their bad
 # cases.
 ci:
-	$(MAKE) function
-	$(MAKE) place
+	$(MAKE) -j2 ci-function place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) equivalence-place
 	$(MAKE) early
 	$(MAKE) check-faults
 	$(MAKE) eco-views-fault
+
+# The bench, coverage and mutants run beside the layout, on eight threads of
+# their own, so that CI stays within 20 minutes.
+ci-function:
+	$(MAKE) function THREADS=8
 
 # ------------------------------------------------------------------------------
 # Functional ECO
