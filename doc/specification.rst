@@ -1016,7 +1016,11 @@ The test enable of every bank gate is tied to ``scan_en``, so all gates are open
 Flops behind a bank gate count as behind their regional gate, and bank gate enables must meet the
 clock-gating check at both corners without exception. Each gate is a leaf of its regional tree,
 which the tree builder balances for the delay behind it. After the tree, an early gate gets delay
-buffers and a late leaf buffer is resized, as the clock targets of section 10.5 require.
+buffers and a late leaf buffer is resized, as the clock targets of section 10.5 require. One
+enable can serve registers of distant logic, and in release 2.0 two gates of port C had loads
+spanning 303 and 232 um, which put 195 ps of slew on their clock pins at the typical corner. A gate
+whose loads span more than 180 um (half perimeter of the net) therefore drives them through an
+``sg13g2_buf_4`` at their centre (layout G2 and run G, run record "Release 2.0").
 
 The gated banks are given in the following table, with the power of each port in run E of
 release 1.1 against run D of release 1.0.1 (run record "Release 1.1"). Both figures come from the sign-off power
@@ -1118,7 +1122,11 @@ cycle if the key is broadcast from registers along the engine channel.
 The lead is planned at 0.15 to 0.35 ns with placement estimates at the slow corner. The clock
 script hangs an SRAM that falls short one buffer, or one pair of inverters, higher in its branch,
 but not where it would lead by more than 0.35 ns, because SRAM clock pins count in the CORE_CLK
-skew of 0.6 ns and a stage is about 0.2 ns. After extraction the lead must be at least 0.05 ns at
+skew of 0.6 ns and a stage is about 0.2 ns. A tree net that already drives the fanout limit of
+8 is passed over for the next one up, at most twice. Without that step the first release 2.0
+layout left link_out and link_in, whose leaf buffer hung from a full net, at 0.012 and 0.081 ns
+of planned lead, and link_out at -0.008 ns after extraction (run record "Release 2.0"). After
+extraction the lead must be at least 0.05 ns at
 the slow corner and 0.02 ns at the fast corner. The lead costs only slack that is not needed. In
 the run record "Fourth pass to GDS and a whole sign-off run" the read paths had 0.49 to 0.88 ns of
 setup slack at the slow corner and 2.2 ns of hold slack at the fast corner, and the write paths had
@@ -1296,6 +1304,36 @@ Setup, worst endpoint (func, slow)           +0.055 ns     -0.049 ns       -0.00
 Hold, 100 worst endpoints, largest           +0.295 ns     +0.347 ns       +0.049 ns
 Load ratio, nets loaded in the estimate      0.634         0.765           0.873
 ===========================================  ============  ==============  ===============
+
+Release 2.0 was laid out anew with release 1.1's flow. On its first layout (layout G1 of the run
+record "Release 2.0"), made with the margins above, the largest setup optimism was +0.755 ns, at
+the clock tree step at the fast corner, on the RMII receive flops of port C, whose input paths the
+global-route step later gives hold cells. The load ratio on global routes fell to 0.691, so the
+estimate read loaded nets 30.9% of their limit below sign-off. Both exceeded their margins, so by
+the rule above the setup margin became 0.81 ns and the capacitance margin 36% for the layout of
+release 2.0 (run G). The comparisons on both layouts are given in the following table.
+
+===========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Difference, release 2.0                      G1, tree    G1, routes  G1, flow    G, tree     G, routes   G, flow
+===========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup, 100 worst endpoints, largest          +0.755 ns   +0.561 ns   +0.446 ns   +0.887 ns   +0.934 ns   +0.447 ns
+Setup, worst endpoint (func, slow)           +0.027 ns   -0.034 ns   +0.032 ns   +0.040 ns   -0.049 ns   -0.002 ns
+Hold, 100 worst endpoints, largest           +0.261 ns   +0.263 ns   +0.052 ns   +0.270 ns   +0.347 ns   +0.052 ns
+Load ratio, nets loaded in the estimate      0.642       0.691       0.874       0.635       0.758       0.873
+===========================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+On run G the setup margin covers the optimism of every endpoint but one. At the slow corner the
+other 99 worst endpoints differ by +0.062 ns at most, and at the fast corner the RMII receive
+flops read +0.743 ns. The exception is ``u_core.u_engine.mask_seen_a[2]``, which the clock tree
+and global-route estimates read +0.887 and +0.934 ns better than sign-off. Its path ends in an
+``xnor2_1`` that drives a 601 um wire along the engine band. The placement and global-route
+estimates put 106 and 57 fF on that wire, where sign-off extracts 148 fF, and the weak driver turns
+the difference into 1.8 ns of delay with a slew of 1.9 ns. The endpoint's estimated slack, +1.79 ns
+on global routes, lay far above any margin, so no margin would have acted on it, and it keeps
++0.853 ns at sign-off. The 0.81 ns margin therefore does not cover every step's optimism in
+release 2.0. Its cause, the global-route estimate of a long net's capacitance, was already seen at
+0.35 of sign-off in release 1.0.1 and is not fixed. The load ratio of run G, 0.758 (24.2% of a
+limit), is inside the capacitance margin.
 
 The repair cells of release 1.0.1 (run D, ``make repair-cells``) are given in the following
 table, against 688,148 um2 of standard cells without taps, fill and antenna diodes. Most of the
