@@ -1473,28 +1473,29 @@ reply's data register, which takes the ID.
 =========================
 
 The figures that come from runs not yet made are listed in the following table. Each replaces
-its estimate above when its run has been recorded.
+its estimate above when its run has been recorded. Run G is the closing run of release 2.0 (run
+record "Release 2.0").
 
 =======================================  ==================  ==========================================
 Figure                                   Estimate or target  Measured
 =======================================  ==================  ==========================================
-Cells, ring port A                       5,600               5,742 (first placement run)
-Cells, ring port B                       5,600               5,689 (first placement run)
-Cells, port C                            5,800               6,868 (first placement run)
-Cells, engine                            5,000               2,488 (first placement run)
-Cells, configuration                     8,600 at 12         8,194 at 9 (first placement run)
+Cells, ring port A                       5,600               5,742 (first placement run); 5,180 in release 2.0
+Cells, ring port B                       5,600               5,689 (first placement run); 5,186 in release 2.0
+Cells, port C                            5,800               6,868 (first placement run); 5,394 in release 2.0
+Cells, engine                            5,000               2,488 (first placement run); 2,492 in release 2.0
+Cells, configuration                     8,600 at 12         8,194 at 9 (first placement run); 8,123 in release 2.0
 Cells, clocks and resets                 400                 69, and 1,698 at the SRAM pins
 Cell area with scan flops                0.69 mm2            0.650 mm2 placed (first placement run)
-Flops and scan chain length              none                6,071 flops, chains of 1,517 to 1,518
+Flops and scan chain length              none                6,086 flops, chains of 1,521 and 1,522 (run G)
 Core and die outline                     2,340 x 1,600 um    2,245.92 x 1,602.72 um core, 6,883,663 um2 die, frozen (section 10.1)
-Utilization                              54%                 53.7% (first placement run)
-CORE_CLK flops behind a gate             85% or more         98.3%, every enable met (closing run)
-Insertion delays, skews, trunk arrivals  section 10.5        CORE_CLK 1.80 to 2.25 ns, skew 0.451 ns (closing run)
-REFCLK_C tree at the slow corner         1.0 to 1.8 ns       1.211 to 1.273 ns (closing run)
+Utilization                              54%                 53.7% (first placement run and run G)
+CORE_CLK flops behind a gate             85% or more         98.3%, every enable met (closing run and run G)
+Insertion delays, skews, trunk arrivals  section 10.5        CORE_CLK 1.95 to 2.40 ns, skew 0.453 ns (run G)
+REFCLK_C tree at the slow corner         1.0 to 1.8 ns       1.149 to 1.162 ns (run G)
 SRAM read slack                          0.78 ns             0.678 ns, link_out, slow corner (closing run)
-Hold buffer area                         below 8%            0.97% (closing run)
-Static IR drop per rail                  3% or less          1.11% VDD, 1.00% VSS (closing run)
-Decided frames per ms, workload          446.4 or more       446.4, HSR and PRP (bench at ec663ba)
+Hold buffer area                         below 8%            0.73% (run G)
+Static IR drop per rail                  3% or less          0.20% VDD, 0.19% VSS (run G)
+Decided frames per ms, workload          446.4 or more       446.4, HSR and PRP, half of the frames tagged (release 2.0)
 Murphi models, states and run time       under 5 minutes     1.0 and 3.0 million states, 6 and 85 s
 ECO logic cells removed and added        section 12.2        34 and 74, targets 68 and 148 (run F)
 =======================================  ==================  ==========================================
