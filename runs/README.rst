@@ -37,6 +37,10 @@ release-1.2_ (trial 1)      58f3fbb    ECO, partial checks  +0.653   0.00     +0
 release-1.2_ (trial 2)      84b61e9    ECO, partial checks  +0.653   0.00     +0.039    n/a       n/a     697,887
 release-1.2_ (F)            cd20838    GDS, whole sign-off  +0.653   0.00     +0.039    n/a       0       697,887
 release-1.2_                cd20838    release bars         +0.653   0.00     +0.039    n/a       0       697,887
+release-2.0_ (G1)           dffe955    GDS, partial checks  +0.553   0.00     +0.006    27        0       n/a
+release-2.0_ (G2)           ed4814e    GDS, partial checks  +0.413   0.00     +0.037    3         0       n/a
+release-2.0_ (G)            3bd9374    GDS, whole sign-off  +0.807   0.00     +0.030    1         0       707,101
+release-2.0_                3bd9374    release bars         +0.807   0.00     +0.030    1         0       707,101
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -68,8 +72,13 @@ Release 1.2 is an ECO on the routed database of release 1.1: its trial layouts w
 checked with sign-off's checks run alone, the first failing two fanout pins and the frozen
 except list, and run F, from a clean checkout of the release commit, ran the whole sign-off. The
 ECO's incremental route has no overflow of its own.
+Release 2.0 was laid out anew: layouts G1 and G2 were checked with sign-off's timing, clock,
+electrical and power checks run alone and the project's checks, G1 failing the SRAM clock lead
+and G2 the clock slew at the typical corner, and run G, from a clean checkout of the release
+commit, ran the whole sign-off on layout G3. Their DRC column is the router's count; the overflow
+is the global route's count of congested Metal2 edges.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of run E of release 1.1 under
+(``--record``), and it holds the figures of run G of release 2.0 under
 ``redbox`` and those of run F of release 1.2 under ``redbox-eco1``, against
 which later runs are compared.
 
@@ -85,3 +94,4 @@ which later runs are compared.
 .. _placement-regions: placement-regions.rst
 .. _release-1.1: release-1.1.rst
 .. _release-1.2: release-1.2.rst
+.. _release-2.0: release-2.0.rst
