@@ -5,16 +5,17 @@ RedBox Release Notes
 These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
 seal ring, together with the netlists, constraints and timing views that an integrator needs.
 Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
-use on a board and in test in the RedBox Integration Notes. Version 1.2 is the current release;
-section 8 gives it, section 7 gives version 1.1, section 6 gives version 1.0.1, and sections 1 to 5
-give version 1.0 as it was released.
+use on a board and in test in the RedBox Integration Notes. Version 2.0 is the current release;
+section 9 gives it, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
+version 1.0.1, and sections 1 to 5 give version 1.0 as it was released.
 
 Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
 sign-off run, made from a clean checkout of its release commit (run record "Closing pass to GDS
 and a whole sign-off run"), or from the release run on the same checkout. Those of version 1.0.1
 come from run D and its release run (run record "Release run of version 1.0.1"), those of
-version 1.1 from run E and its release run (run record "Release 1.1"), and those of version 1.2
-from run F and its release run (run record "Release 1.2").
+version 1.1 from run E and its release run (run record "Release 1.1"), those of version 1.2
+from run F and its release run (run record "Release 1.2"), and those of version 2.0 from run G
+and its release run (run record "Release 2.0").
 
 =========
 1 Release
@@ -534,6 +535,177 @@ Power in the repair                    As in version 1.1 (section 7).
 Standard cell count                    27,757 against about 31,000, as in version 1.1 (section 7).
                                        Synthesis of the patched RTL gives 27,736 in its own count, and the
                                        layout holds 40 more logic cells than that of version 1.1.
+Flow timing report on the pads         As in version 1.0 (section 5).
+Liberty views                          As in version 1.1 (section 7).
+TopVia1 over the keep-out              As in version 1.0.1 (section 6).
+=====================================  ========================================================================
+
+===============
+9 Version 2.0
+===============
+
+Version 2.0 places and counts the 802.1Q tag in HSR and PRP as IEC 62439-3 does, and closes the
+other limitations of version 1.2 that the interface listed. It keeps the pins, the nine SRAMs,
+the outline, the pad ring and pad order, the clocks and both modes, and is laid out anew on the
+frozen plan with the flow of version 1.1. Its release is identified by the items in the
+following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            2.0
+Release commit                     ``3bd9374``
+Sign-off verdict, closing run      SIGNOFF PASS (run G)
+Sign-off verdict, release run      SIGNOFF PASS
+=================================  ==============================================================
+
+The changes of function are given in the following table (RedBox Interface, sections 2 and 6,
+and RedBox Specification, sections 2 to 4).
+
+==================================  ===============================  ===============================
+Item                                Version 1.2                      Version 2.0
+==================================  ===============================  ===============================
+HSR frame with an 802.1Q tag        HSR tag expected at byte 12,     HSR tag found behind the
+                                    so the frame was discarded       802.1Q tag, key from bytes 20
+                                                                     and 21, strip of bytes 16 to 21
+HSR frame sent from C, tagged       HSR tag ahead of the 802.1Q      HSR tag behind it, at byte 16,
+                                    tag, lsdu_size L - 8             lsdu_size L - 12
+PRP trailer of a tagged frame       valid with N - 18 only           valid with N - 22 or N - 18,
+                                                                     sent with N - 22
+PRP frame without trailer, over     delivered to C, up to 1,528      counted in counter 1, not
+1,522 bytes                         bytes                            delivered
+Copy engine's strip                 its own trailer test             the ring parser's verdict
+Bad forwarded frame                 up to three bytes longer than    exactly as long as it came;
+                                    it came                          a cut frame in whole words
+Frame over 1,528 bytes              a PROBE at 1,529 bytes, up to    no request, at most 382 words
+                                    383 words
+ID register                         0x52420101                       0x52420200
+==================================  ===============================  ===============================
+
+The ring parser, the ring buffer manager, the copy engine, the egress and the ID register changed,
+each in a commit of its own, and the testbench and its reference model were brought to release
+2.0 from the specification. The twelve runs pass on the RTL and on the netlists with the new
+cases (tagged frames in both HSR tag orders, tagged frames from C, PRP trailers of N - 22 and
+N - 18, tagged twins, tagged frames at every limit, bad forwards of every length modulo four,
+the ID), reach 97.9% of lines and 97.2% of branches and catch 26 of 30 mutants, and 19 of 20 in
+control. Both workloads decide 446.4 frames per ms with half of the minimum frames tagged.
+Synthesis with release 1.1's script gives 28,154 cells against release 1.2's 27,736.
+
+The chip was laid out anew with the flow of release 1.1 on the frozen outline, pads and pad
+order, SRAM placement and orientation, placement regions, power grid, clock trunk, regional and
+bank gates and scan. Three trial layouts led to three changes of the flow (run record "Release
+2.0"): the clock script passes over a full tree net to give an SRAM its clock lead, a bank gate
+whose loads span more than 180 um drives them through a buffer, and the repair margins became
+0.81 ns of setup slack and 36% of capacitance by the rule of the RedBox Specification, section
+11.6.
+
+The timing of both versions and the other figures that changed are given in the following
+table, from run F and run G. Setup and hold are the worst slacks of each mode and corner.
+
+=========================================  ========================  ===========================
+Figure                                     Version 1.2               Version 2.0
+=========================================  ========================  ===========================
+Setup and hold, func, slow                 +0.653 ns, +0.210 ns      +0.807 ns, +0.223 ns
+Setup and hold, func, typical              +3.668 ns, +0.110 ns      +3.752 ns, +0.104 ns
+Setup and hold, func, fast                 +3.921 ns, +0.039 ns      +3.921 ns, +0.030 ns
+Setup and hold, shift, slow                +2.372 ns, +0.210 ns      +2.364 ns, +0.223 ns
+Setup and hold, shift, typical             +4.607 ns, +0.110 ns      +4.630 ns, +0.104 ns
+Setup and hold, shift, fast                +5.903 ns, +0.039 ns      +5.928 ns, +0.030 ns
+Power, typical corner, workload            30.65 mW                  31.09 mW
+Power without the pads                     25.62 mW                  26.13 mW
+Pads                                       5.02 mW                   4.96 mW
+Clock power                                9.706 mW                  9.982 mW
+Standard cells, synthesis                  27,736                    28,154
+Placed cells, fill excluded                40,401                    41,040
+Cell area                                  697,887 um2               707,101 um2
+Signal wire length                         2.951 m                   3.045 m
+Vias                                       293,482                   299,877
+CORE_CLK insertion, slow                   2.004 to 2.461 ns         1.948 to 2.402 ns
+CORE_CLK skew, slow and fast               0.457 and 0.183 ns        0.453 and 0.218 ns
+Trunk spread, slow and fast                0.051 and 0.036 ns        0.060 and 0.037 ns
+SRAM clock lead, slow and fast             0.155 and 0.068 ns        0.193 and 0.089 ns
+Hold cells, share of cell area             0.72%                     0.73%
+Static IR drop in %, VDD and VSS           0.19 and 0.19             0.20 and 0.19
+DC current density, worst segment, in %    25.7                      27.3
+of the limit
+DRC rules run in the closing run           863                       863
+=========================================  ========================  ===========================
+
+Power without the pads stays below the goal of 27.6 mW. The DRC of a closing run includes the
+kit's extra rules, which sign-off leaves out of a release run.
+
+The views of version 2.0 are given in the following table with the checksums from
+``SHA256SUMS`` of run G.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  394fd0be89fe80fdcc9b56d05ea1c6e497a1507441942660871e1df6d401f80b
+Netlist                        ``redbox.v``                    a0ed91acc9336079d25308884c4900dbfd4e0cf885f0bc29be628d154edc0c0c
+Netlist with supply pins       ``redbox_supply.v``             47618a7b367b00eea231f00d864dd63057c44617f33b7c4375c70abaec157b70
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        3659bf0bd9e1ab70bd9c974901e6506368e8b76334f3fe46a94b4c1364282921
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    9bddadcc1c07591a46a5f549345f5b8545718bcc2a13df718ec2c8b1e845749c
+Liberty, func, fast            ``redbox_func_fast.lib``        7a537ed438c08db4eb5df2453a6aa80863c276e39838ab17f335a544b30b6523
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    a65e5c1796cd2fe5e34cd92816bd8ab9512e23b3a4a788c9aede89cac8a73e6c
+Liberty, shift, slow           ``redbox_shift_slow.lib``       bdf4c8af6393ef0e756ea74bafe368f8ac1c131fbea022f39551f9dd8da2aad6
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   52f4fcc04f581ae35cc7be6086d94cf4713b2ef46dd88cad173ef17444820ab1
+Liberty, shift, fast           ``redbox_shift_fast.lib``       4eaef17c1c905a373dfd2387cd5fb76339175a1f4110e93a0c6019a340245968
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   c815f4b0cb9310667edd6017d3aa3ecc2585ce7acbc35b33bb45569838367c7e
+SPEF, slow                     ``redbox_slow.spef``            5d62930ecac9581483e99ab0fb5a2dc968fdb0721601d0a04330d65230e77ed3
+SPEF, fast                     ``redbox_fast.spef``            b5ac39466c809a18708356c45f178f6de6caa2d21f48b3cf6483cc6bcb454f1d
+SDC, func                      ``func.sdc``                    8139d1fb3a2a58b82e84c23b96f25a4e7d8906a5583e1d40182c40f3511b756b
+SDC, shift                     ``shift.sdc``                   fb836be9daffce5c9856699d97d7d3dc8c9e90118719a317faee838051c499ef
+=============================  ==============================  ================================================================
+
+The LEF and the pad order are those of version 1.2 byte for byte, since the outline, the pads,
+their pins and the keep-out did not change. The scan chains, the gate arrivals, the arc
+comparison and every other view change with the new layout.
+
+``make signoff`` now lays out and signs off version 2.0 with the configuration ``redbox``, and
+``make views`` and ``make handoff`` build and commit its views. The hand-off is rebuilt from a
+clean checkout of the release commit with ``make signoff views`` and checked with ``signoff run
+signoff/redbox.toml --release --out build/signoff/release``. Its routed DEF has the SHA-256
+``1bdc3530df62c71d5b32178b2252b7b8f23169d5bea97d83353c99b3d2d90604``, the same in two builds.
+
+The earlier versions are rebuilt from their own commits, each in a clean checkout beside the
+locked limits with an empty build folder, at the default of four threads:
+
+- Version 1.2: ``git checkout cd20838``, then ``make signoff views``, which rebuilds release
+  1.1's layout, the ECO of section 8 and its views with the checksums given there.
+- Version 1.1: ``git checkout 5f6a964``, then ``make signoff views``, whose views repeat the
+  checksums of section 7.
+
+The ECO patches of version 1.2 and its configuration ``redbox-eco1`` apply to version 1.1's RTL
+only and are no longer in the main line, whose ECO flow takes any patch of ``rtl/`` (RedBox
+Specification, section 12). The open item ``eco_views`` of version 1.2 stays with that version
+(section 8) and is not in ``signoff/pending``. The limitations of version 1.2 that section 8
+lists are closed, and the behaviour given in the following table is known and specified as it
+stands (RedBox Interface, section 6).
+
+=====================================  ========================================================================
+Limitation                             Behaviour
+=====================================  ========================================================================
+Stacked VLAN tags                      Only one 802.1Q tag with TPID 0x8100 is recognized. A QinQ tag or a
+                                       second tag is handled like any other EtherType.
+HSR supervision frames                 Handled like any other HSR frame. The RedBox sends none of its own.
+Counter 10                             Not built with ``STAT_COUNTERS`` = 9, so a frame discarded in HSR mode
+                                       for want of an HSR tag shows only in counter 0.
+=====================================  ========================================================================
+
+The items still open for version 2.0 are given in the following table. None of them fails a
+check.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Setup margin of the repair             The 0.81 ns margin covers the optimism of every repair step but on one
+                                       endpoint, ``u_core.u_engine.mask_seen_a[2]`` (+0.934 ns on global
+                                       routes), whose long wire the global-route estimate reads at 0.38 of
+                                       its extracted capacitance. It keeps +0.853 ns at sign-off (RedBox
+                                       Specification, section 11.6).
+Power in the repair                    As in version 1.1 (section 7).
+Standard cell count                    28,154 against about 31,000, as since version 1.1 (section 7).
 Flow timing report on the pads         As in version 1.0 (section 5).
 Liberty views                          As in version 1.1 (section 7).
 TopVia1 over the keep-out              As in version 1.0.1 (section 6).
