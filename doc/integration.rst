@@ -26,16 +26,15 @@ figures are marked E. The pins, the outline, the pad ring, the keep-out, the sup
 the LEF abstract are those of run D, and the LEF and the pad order view are byte for byte those of
 run D, so the figures of those keep the letter of the run that measured them.
 
-Run F is the closing run of release 1.2 (run record "Release 1.2"), signed off from a clean
-checkout of commit ``cd20838``. Release 1.2 is a functional ECO on the routed database
-of run E (RedBox Specification, section 12). Port C accepts frames of 64 to 1,522 bytes and ports
-A and B frames of 64 to 1,528 bytes in both modes, and the ID register reads 0x52420101 (RedBox
-Interface, section 2). The ECO places 74 new logic gates on fill sites inside their units'
-placement regions, removes 34, reroutes the nets whose pins changed and moves no other cell. Its
-figures are marked F. The pins, the pad ring and the cells, places and sinks of the clock trees
-are those of run E, and the LEF, the pad order view and the scan chains view are byte for byte
-those of release 1.1, so figures that the ECO did not change keep the letter of the run that
-measured them.
+Run F is the closing run of release 1.2 (run record "Release 1.2"), a functional ECO on the
+routed database of run E. Run G is the closing run of release 2.0 (run record "Release 2.0"),
+signed off from a clean checkout of commit ``3bd9374``. Release 2.0 handles 802.1Q-tagged
+frames in HSR and PRP as IEC 62439-3 does (RedBox Interface, sections 2 and 6), and its chip is
+laid out anew on the frozen plan with the flow of release 1.1: the same outline, pads and pad
+order, SRAM placement, placement regions, power grid, clock trunk, gates and scan. Its figures
+are marked G. The LEF and the pad order view equal those of release 1.2 byte for byte, so the
+figures of those keep the letter of the run that measured them. Every figure measured on the
+layout is that of run G.
 
 ================
 1 Hand-off views
@@ -76,12 +75,11 @@ Checksums                   ``SHA256SUMS``                  SHA-256 of the sixte
 ==========================  ==============================  ================================================================
 
 The small views (LEF, pad order, gate arrivals, scan chains and arc comparison) are kept in
-``handoff/``, and sign-off compares them with each build. Those of release 1.1 are kept in
-``handoff/release-1.1/`` and built with ``make views-1.1``. The routed DEF of release 1.2, which
-sign-off reads, is ``build/layout/results/ihp-sg13g2/redbox/eco1/6_final.def``. It is patched from
-that of release 1.1, ``build/layout/results/ihp-sg13g2/redbox/base/6_final.def``, and carries the
-keep-out's blockages and a terminal on each supply pad's bond pad. The checksums of the views of
-each release stand in the RedBox Release Notes.
+``handoff/``, and sign-off compares them with each build. The routed DEF, which sign-off reads,
+is ``build/layout/results/ihp-sg13g2/redbox/base/6_final.def``, and it carries the keep-out's
+blockages and a terminal on each supply pad's bond pad. The checksums of the views of each
+release, and how to rebuild the earlier releases from their commits, stand in the RedBox Release
+Notes.
 
 The figures in these notes are those of the views' run. Targets against measured figures and the
 verdict of every sign-off run stand in the RedBox Release Notes.
@@ -106,8 +104,8 @@ Pad cell centres            x = 230.00 west, 2,735.00 east,            C
 Bond pads                   70 x 70 um, one outside each pad cell      C
 Bond pad centres            x = 105.00 west, 2,860.00 east,            C
                             y = 105.00 south, 2,215.00 north
-Standard cells              27,757 from the synthesis of release 1.1   E
-Placed cells                40,401 without fill, 697,887 um2           F
+Standard cells              28,154 from the synthesis of release 2.0   G
+Placed cells                41,040 without fill, 707,101 um2           G
 ==========================  =========================================  =====
 
 ====================
@@ -170,15 +168,15 @@ activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop in %, VDD, from all 8 pads    0.19 (0.19 in E)                    F
-Static IR drop in %, VSS, from all 8 pads    0.19 (0.19 in E)                    F
+Static IR drop in %, VDD, from all 8 pads    0.20 (0.19 in F)                          G
+Static IR drop in %, VSS, from all 8 pads    0.19 (0.19 in F)                          G
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
-Power                                        30.65 mW, of which 5.02 mW in the pads    F
-DC current density, worst grid segment, in   25.7 (25.7 in E, 37.6 in D, 92.0   F
+Power                                        31.09 mW, of which 4.96 mW in the pads    G
+DC current density, worst grid segment, in   27.3 (25.7 in F, 37.6 in D, 92.0     G
 % of the technology LEF's limit              from one pad in C)
 ===========================================  ========================================  =====
 
-The power and the drops of run F come from sign-off's power and IR checks on its layout, and the
+The power and the drops of run G come from sign-off's power and IR checks on its layout, and the
 current density from the project's check on the currents of that IR analysis.
 
 =======================
@@ -190,7 +188,7 @@ current density from the project's check on the currents of that IR analysis.
 
 The board must drive the clock pins given in the following table. The clocks are asynchronous to
 each other, and no clock is divided inside the chip. CORE_CLK passes the regional gates and, in
-the three ports, the 463 bank gates below them (RedBox Specification, section 10.6). In test mode
+the three ports, the 460 bank gates below them (RedBox Specification, section 10.6). In test mode
 it replaces every port clock (section 7). The insertion delay is measured by the project's clock
 check from the clock's pad pin to its flops and SRAM clock pins, without the OCV derates, on the
 routed layout and extracted parasitics of the run.
@@ -198,18 +196,17 @@ routed layout and extracted parasitics of the run.
 ==============  ========  ========  ==============================  ==============  ==============  =====
 Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
 ==============  ========  ========  ==============================  ==============  ==============  =====
-core_clk        CORE_CLK  120 MHz   board oscillator                2.004 to 2.461  0.859 to 1.042  F
-mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.754 to 0.778  0.322 to 0.344  F
-mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           1.005 to 1.012  0.432 to 0.441  E
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.909 to 0.917  0.383 to 0.397  F
-mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.961 to 0.976  0.408 to 0.432  E
-rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.075 to 1.090  0.478 to 0.492  E
+core_clk        CORE_CLK  120 MHz   board oscillator                1.948 to 2.402  0.823 to 1.041  G
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.749 to 0.763  0.315 to 0.334  G
+mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.969 to 0.990  0.417 to 0.445  G
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.935 to 0.951  0.391 to 0.409  G
+mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.796 to 0.808  0.345 to 0.355  G
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.149 to 1.162  0.493 to 0.506  G
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
-Insertion delays are in ns. The CORE_CLK skew of run F is 0.457 ns at the slow corner and 0.183 ns
-at the fast corner, and no port clock is skewed by more than 0.024 ns. In rows marked F the fast
-insertion of the port clocks is that of run E. CORE_CLK must run for any function. A stopped port
+Insertion delays are in ns. The CORE_CLK skew of run G is 0.453 ns at the slow corner and 0.218 ns
+at the fast corner, and no port clock is skewed by more than 0.028 ns. CORE_CLK must run for any function. A stopped port
 clock is tolerated. Its port goes down after 160 core cycles of work without progress and comes
 back once the clock has been seen running again, while the other ports go on.
 
@@ -225,14 +222,14 @@ parasitics of the run.
 ==============  ========  ================================================  ========  =======  =====
 Pins            Clock     The board must meet                               Setup ns  Hold ns  Run
 ==============  ========  ================================================  ========  =======  =====
-mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.904     10.213   E
+mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.884     10.212   G
                           edge
-mii_b inputs    RXCLK_B   as mii_a inputs                                   6.987     10.140   E
-mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.091    2.059    E
+mii_b inputs    RXCLK_B   as mii_a inputs                                   7.131     10.124   G
+mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      16.972    2.064    G
                           next edge (outputs change 0 to 25 ns after it)
-mii_b outputs   TXCLK_B   as mii_a outputs                                  17.108    2.042    E
-rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.736     1.958    E
-rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.504     1.208    E
+mii_b outputs   TXCLK_B   as mii_a outputs                                  17.248    1.985    G
+rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.884     1.918    G
+rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.621     1.101    G
                           after the next (outputs change 2 to 12 ns after
                           it)
 ==============  ========  ================================================  ========  =======  =====
@@ -261,18 +258,16 @@ following table. The trunk must reach every gate within 1.6 ns and within 0.15 n
 ====================================  ============  ============  =====
 Gate                                  Slow ns       Fast ns       Run
 ====================================  ============  ============  =====
-``u_core.u_clocks.u_gate_port_a``     1.019         0.440         E
-``u_core.u_clocks.u_gate_port_b``     0.968         0.404         E
-``u_core.u_clocks.u_gate_port_c``     0.997         0.418         F
-``u_core.u_clocks.u_gate_engine``     0.980         0.422         E
-``u_core.u_clocks.u_gate_config``     0.973         0.407         F
-Spread                                0.051         0.036         F
+``u_core.u_clocks.u_gate_port_a``     1.024         0.441         G
+``u_core.u_clocks.u_gate_port_b``     0.964         0.403         G
+``u_core.u_clocks.u_gate_port_c``     1.012         0.424         G
+``u_core.u_clocks.u_gate_engine``     0.978         0.421         G
+``u_core.u_clocks.u_gate_config``     0.972         0.407         G
+Spread                                0.060         0.037         G
 ====================================  ============  ============  =====
 
-The ECO was to keep these arrivals, but the gates of port C and the configuration unit are reached
-1 ps earlier than in run E at both corners. The wires that the ECO rerouted changed the coupling
-of the trunk (``clock_trunk_config_1_net`` from 31.10 to 30.77 fF), while the clock tree's cells,
-places and sinks stayed as they were. The difference is an open item (section 9).
+The trunk is built by the same script as in release 1.1 on the new placement, so the arrivals
+moved by up to 15 ps against release 1.2's.
 
 5.4 Liberty views
 -----------------
@@ -301,19 +296,19 @@ uncertainty and board delays. Pins that the constraints bound only with ``set_ma
 -ignore_clock_latency`` have no arc: ``rst_n`` in both modes and ``scan_in`` in ``func``. The
 constraint files bound them. ``scan_out`` has no arc in ``func`` for another reason. It is held
 low there by its gate with ``scan_en`` (section 7), so no timing path reaches it, and the
-functional constraints no longer bound it. In run F the functional views hold 118 arcs, none of
+functional constraints no longer bound it. In run G the functional views hold 118 arcs, none of
 them on ``scan_out``, and in run E flat timing of the layout at the slow corner found no path to
 any ``scan_out`` in ``func``, constrained or not.
 
 ``make views`` reads every view back with the timer, times each pair of views in a harness that
 brings every pin of ``redbox`` out (``scripts/time_views.tcl``), and compares every arc, as read
 and as timed, with its flat figure (``redbox_arcs.txt``). No figure may be more than 10 ps
-optimistic or 3% pessimistic. In run F all 960 arcs of the eight views equal their flat figures
+optimistic or 3% pessimistic. In run G all 960 arcs of the eight views equal their flat figures
 to the five decimals in ns that both carry, since the views are written from them; the
 comparison checks that they are written, read and timed as meant, and is not a second
-calculation of the flat figures. Against the views of release 1.1 (run E), 91 of the 960 arcs
-moved, by 3 ps at most, on the clock-to-output of ``scan_out[0]`` in ``shift`` at the slow
-corner.
+calculation of the flat figures. Against the views of release 1.2 (run F), 950 of the 960 arcs
+moved with the new layout, the most the clock-to-output of ``scan_out[0]`` in ``shift`` at the
+slow corner, which is 1.474 ns earlier.
 
 ====================
 6 Reset and power-up
@@ -359,13 +354,13 @@ following table.
 ======  ===========  ============  =====  =====
 Chain   From         To            Flops  Run
 ======  ===========  ============  =====  =====
-0       scan_in[0]   scan_out[0]   1,518  E
-1       scan_in[1]   scan_out[1]   1,518  E
-2       scan_in[2]   scan_out[2]   1,517  E
-3       scan_in[3]   scan_out[3]   1,518  E
+0       scan_in[0]   scan_out[0]   1,522  G
+1       scan_in[1]   scan_out[1]   1,521  G
+2       scan_in[2]   scan_out[2]   1,522  G
+3       scan_in[3]   scan_out[3]   1,521  G
 ======  ===========  ============  =====  =====
 
-The 6,071 flops are joined by 10 lockup latches in run E. The scan chains view gives each chain's
+The 6,086 flops are joined by 10 lockup latches in run G. The scan chains view gives each chain's
 runs of flops by clock tree and the place of every latch. The pin settings of each phase of a scan
 test are given in the following table.
 
@@ -393,24 +388,23 @@ The measured shift figures are given in the following table.
 ===========================================  =====================================  =====
 Figure                                       Measured                               Run
 ===========================================  =====================================  =====
-Worst setup slack in shift, slow corner      +2.372 ns                              F
-Worst hold slack in shift, fast corner       +0.039 ns                              E
-Shift simulation through the four chains     256 of 256 bits in each chain          E
+Worst setup slack in shift, slow corner      +2.364 ns                              G
+Worst hold slack in shift, fast corner       +0.030 ns                              G
+Shift simulation through the four chains     256 of 256 bits in each chain          G
 ===========================================  =====================================  =====
 
 The slacks come from sign-off's slack check and the shift simulation from the project's scan
 shift check, each on the routed layout of its run. The worst shift setup path runs from ``rst_n``
-to ``u_port_b.u_requester.state[0]``, and new gates of port B lie in its cone, so its slack fell
-from +2.401 ns in run E.
+to ``u_port_b.u_requester.state[1]``.
 
 ==================================
 8 Keep-out for the process monitor
 ==================================
 
 The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82), is
-left for the process monitor and its ESD clamp. In run E, as in run C, it holds no cells, no signal
-wires and no supply shapes below TopMetal1, and the routed DEF of run F places no cell and routes
-no signal wire there. The rows stop at its edge, so the Metal1 rails do not enter it. The density
+left for the process monitor and its ESD clamp. In runs C and E it held no cells, no signal wires
+and no supply shapes below TopMetal1. Run G is laid out with the same placement and routing
+blockages over it, which ``scripts/check_lef.py`` finds in its routed DEF. The rows stop at its edge, so the Metal1 rails do not enter it. The density
 fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while TopMetal1 and TopMetal2
 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes, 3.6 um
 wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north
@@ -447,48 +441,40 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to F
-                                           releases 1.0, 1.0.1 and 1.1. Release 1.2 has SIGNOFF PASS in
-                                           run F and SIGNOFF PASS in its release run (RedBox Release
+Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to G
+                                           releases 1.0, 1.0.1, 1.1 and 1.2. Release 2.0 has SIGNOFF PASS
+                                           in run G and SIGNOFF PASS in its release run (RedBox Release
                                            Notes).
-Gate arrivals                              The gates of port C and the configuration unit are reached      F
-                                           1 ps earlier than in release 1.1 at both corners (section
-                                           5.3), though the ECO was to keep every gate arrival. The item
-                                           stands as ``eco_views`` in ``signoff/pending``.
-RMII outputs                               The smallest pin margins, setup 1.504 ns at the slow corner     E
-                                           and hold 1.208 ns at the fast corner. About 2.9 ns of delay
-                                           cells sit between each output flop and its pad, to hold
-                                           the outputs 2 ns after REF_CLK at the fast corner.
-SRAM read                                  The SRAM clocks lead their read-data flops by 0.155 ns or       E
-                                           more at the slow corner and 0.068 ns or more at the fast
+RMII outputs                               The smallest pin margins, setup 1.621 ns at the slow corner     G
+                                           and hold 1.101 ns at the fast corner. Delay cells sit between
+                                           each output flop and its pad, to hold the outputs 2 ns after
+                                           REF_CLK at the fast corner.
+SRAM read                                  The SRAM clocks lead their read-data flops by 0.193 ns or       G
+                                           more at the slow corner and 0.089 ns or more at the fast
                                            corner.
 Fast-corner SRAM models                    The kit characterizes the SRAMs fast at -55 C, so the fast
                                            corner times them slightly faster than the cells at -40 C.
 Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
 Capture                                    Not constrained as a mode. It must be clocked no faster
                                            than the shift.
-Liberty views                              Written from flat timing, so they cannot be more exact than     E
+Liberty views                              Written from flat timing, so they cannot be more exact than     G
                                            it. Setup and hold are scalars at the board driver's slew
                                            only, and rst_n, and scan_in in ``func``, have no arcs,
                                            since the constraint files bound them. scan_out has no arc
                                            in ``func`` because it is held low there and no timing path
                                            reaches it (section 5.4).
-Placement                                  Each logic unit is held in its placement region (RedBox         E
+Placement                                  Each logic unit is held in its placement region (RedBox         G
                                            Specification, section 10.7), with 99.8% or more of its
                                            cells inside in the routed layout. Port A writes
                                            ``ring_b``, port B writes ``ring_a`` and port C reads both,
                                            so these links cross the core as buffered wires. Timing is
                                            met on those paths.
-Statistics counters                        ``STAT_COUNTERS`` = 9, so counters 9 to 15 read 0.
-HSR tag behind an 802.1Q tag               In HSR mode such a frame is discarded as untagged. Counter 10
-                                           is not built, so the frame shows only in counter 0 (RedBox
+Statistics counters                        ``STAT_COUNTERS`` = 9, so counters 9 to 15 read 0, and a
+                                           frame discarded in HSR mode for want of an HSR tag shows
+                                           only in counter 0 (RedBox Interface, section 6.3).
+Stacked VLAN tags                          Only one 802.1Q tag with TPID 0x8100 is recognized. QinQ and
+                                           a second tag are handled like any other EtherType (RedBox
                                            Interface, section 6.1).
-Long frames to C                           In PRP mode a frame without a valid trailer reaches C as it
-                                           came, so C can send up to 1,528 bytes, more than the 1,522
-                                           bytes that it accepts (RedBox Interface, section 6.2).
-Bad forwarded frames                       A forwarded frame that turns out bad and whose length is not a
-                                           multiple of four bytes leaves one to three bytes longer than
-                                           it came, as in release 1.1 (RedBox Interface, section 6.3).
-Long PRP frames                            A PRP frame of 1,530 bytes or more is counted as bad but
-                                           requests no PROBE (RedBox Interface, section 6.4).
+HSR supervision frames                     Handled like any other HSR frame, and the RedBox sends none
+                                           of its own (RedBox Interface, section 6.2).
 =========================================  ==============================================================  =====
