@@ -1356,6 +1356,71 @@ The repair can weigh power only against a simulated test of the ports or against
 and its power recovery gives slack to area and power without activity, so power is not priced
 from the workload in the repair steps.
 
+11.7 Design rules
+-----------------
+
+Every data net is held to a slew of 1.0 ns or less at every corner, in both modes. The standard
+cells' Liberty tables allow 2.5 ns, and until release 2.0 no tighter rule applied: run G has a
+601 um engine net driven by an ``xnor2_1`` (the path ending at ``u_core.u_engine.mask_seen_a[2]``)
+with 1.9 ns of slew and 1.8 ns of delay. Sign-off has no crosstalk analysis, and a long, slow,
+weakly driven net is the one that it cannot judge, since a neighbour that switches beside a slow
+edge moves it most. The limit of 1.0 ns is about 12% of the CORE_CLK period and the SRAM views'
+default limit; the SRAM inputs are held to 0.595 ns by their own views already.
+
+The rule is set on the design, ``set_max_transition 1.0 [current_design]``, in the constraints
+of both modes, so that the repair steps and sign-off read the same limit, and the sign-off
+configuration of ``redbox`` sets ``max_slew_ns = 1.0`` under ``[timing]``, so that sign-off's
+constraint check requires it. The repair steps keep a slew margin under it (section 11.6).
+
+What the rule leaves out:
+
+* the board side of the output pads: each output pad's pad pin and its bond pad carry the slew of
+  the 10 pF board load (about 1.3 ns fast and 2.8 ns slow at the bond pad), and both are listed
+  under ``[[timing.macro_pin]]`` in the sign-off configuration, so that sign-off does not judge
+  their slew;
+* the input ports, which read about 0.4 ns from the board's driver;
+* fanout, which stays at the library's limit of 8, and capacitance, which stays at Liberty's
+  limits; sign-off holds both already.
+
+Sign-off's electrical check with these constraints on release 2.0's routed layout, before the
+layout of release 2.1, is given in the run record "Release 2.1".
+
+11.8 Estimates fitted to the extraction
+---------------------------------------
+
+The repair steps judge wires by estimates: the resistance and capacitance per micron of each
+routing layer and the resistance of each via, times the wires that placement or global routing
+foresees. Until release 2.0 the flow and the project's timing scripts used the platform's stock
+values, which were never fitted to sign-off's extraction. The values are now fitted by
+``scripts/fit_rc.py`` to sign-off's extraction of release 2.0's routed layout (run G): for every
+routed net of 20 um or more, the routed DEF's wire length on each layer and its vias on each via
+layer against the SPEF's total capacitance (ground and coupling) and the sum of its resistors,
+by least squares in which every net's relative error counts alike, with no value below zero.
+Sign-off extracts once and scales capacitance by 1.12 for its slow corner and 0.88 for its fast
+one, so the fit gives one set of values for each corner, and each set goes to that corner's scenes
+in both modes. The router starts at Metal2, so Metal1 takes Metal2's values.
+
+The values stand in ``flow/layer_rc.tcl``, which names its generator. The flow reads them through
+its platform's ``setRC.tcl`` (the flow runs on a folder of links to the installed platform, whose
+``setRC.tcl`` reads the fitted file), and ``make repair-compare``, the project's timing scripts
+and the ECO scripts read the same file. The fit and its residuals are kept in
+``runs/fit-rc-2.0.txt``.
+
+The fit is judged on the layout of release 2.1, not on the one that it was fitted on, from the
+flow's own global-route estimate of each net after the global-route repairs (written by the flow
+as ``5_1_grt_net_caps.tsv``), against sign-off's extraction at the slow and at the fast corner
+(``make fit-check``). The targets are: for signal nets of more than 100 um, the estimate within
+5% of the extracted capacitance in the median and within 20% for 90% of the nets; and a load
+ratio of 0.9 or more on the nets that sign-off loads to half their limit or more. The nets outside
+20% are listed with their cause.
+
+The flow's final report read 1.6 to 1.9 pF on each port net, where sign-off reads about 0.24 pF.
+The 48 signal port nets join a pad's pad pin to its bond pad and carry no wire; the flow's
+extraction gave each of them the capacitance of the two pin shapes, which sign-off's extraction
+leaves out, since its parasitics hold only nets with wires (the same 38,524 nets on run G's
+layout). The final report now writes its parasitics for the nets with wires alone, and times the
+port nets with their pin capacitance, as sign-off does.
+
 =================
 12 Functional ECO
 =================
