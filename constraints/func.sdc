@@ -49,6 +49,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # ------------------------------------------------------------------------------
+# Design rules
+# ------------------------------------------------------------------------------
+
+# Every data net is held to 1.0 ns of slew at every corner, against the
+# 2.5 ns of the standard cells' tables: about 12% of the CORE_CLK period and
+# the SRAM views' default limit (RedBox Specification, section 11.7). The
+# limit is set on the design, so that the repair and sign-off read the same
+# one. The board-side pins of the output pads, which drive the listed board
+# load, are not judged by it. Fanout and capacitance stay at Liberty's limits.
+set_max_transition 1.0 [current_design]
+
+# ------------------------------------------------------------------------------
 # MII, port A
 # ------------------------------------------------------------------------------
 

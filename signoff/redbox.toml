@@ -11,6 +11,15 @@ def   = "build/layout/results/ihp-sg13g2/redbox/base/6_final.def"
 gds   = "build/layout/results/ihp-sg13g2/redbox/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Design rules
+# ------------------------------------------------------------------------------
+
+# Every data net at 1.0 ns of slew or less; the constraints of both modes set
+# the same limit on the design (RedBox Specification, section 11.7).
+[timing]
+max_slew_ns = 1.0
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
