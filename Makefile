@@ -84,25 +84,38 @@ LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/redbox/base
 PLACED_DEF  := $(LAYOUT_RESULTS)/3_5_place_dp.def
 LAYOUT_TCL  := $(filter-out flow/eco.tcl flow/eco_patch.tcl,$(wildcard flow/*.tcl))
 
+# The flow reads its wire values from the platform's setRC.tcl. It runs on a
+# platform folder of links to the installed one, whose setRC.tcl reads the
+# values fitted to sign-off's extraction (flow/layer_rc.tcl) in place of the
+# platform's own.
+FLOW_PLATFORM := $(BUILD)/platform/ihp-sg13g2
+
+$(FLOW_PLATFORM)/setRC.tcl: flow/layer_rc.tcl
+	rm -rf $(FLOW_PLATFORM) && mkdir -p $(FLOW_PLATFORM)
+	for entry in $(FLOW_HOME)/platforms/ihp-sg13g2/*; do \
+	  test "$$(basename $$entry)" = setRC.tcl || ln -s $$entry $(FLOW_PLATFORM)/ || exit 1; \
+	done
+	echo "source $(CURDIR)/flow/layer_rc.tcl" > $@
+
 # The flow's own make runs one stage at a time; it fails on its SDC copies
 # when run in parallel.
 LAYOUT_FLOW  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/redbox.v \
-               NUM_CORES=$(THREADS)
+               PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) NUM_CORES=$(THREADS)
 
 $(BUILD)/stamps/place: $(BUILD)/synth/redbox.v $(LAYOUT_TCL) flow/config.mk flow/regions.txt constraints/func.sdc FORCE
 	$(call stamp)
 
-floorplan: $(BUILD)/synth/redbox.v
+floorplan: $(BUILD)/synth/redbox.v $(FLOW_PLATFORM)/setRC.tcl
 	$(LAYOUT_FLOW) floorplan
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/stamps/place
+$(PLACED_DEF): $(BUILD)/stamps/place | $(FLOW_PLATFORM)/setRC.tcl
 	rm -rf $(LAYOUT_WORK)
 	$(LAYOUT_FLOW) place
 
-groute: $(PLACED_DEF)
+groute: $(PLACED_DEF) $(FLOW_PLATFORM)/setRC.tcl
 	$(LAYOUT_FLOW) global_route
 
 check-floorplan: $(PLACED_DEF)
@@ -132,7 +145,7 @@ $(BUILD)/stamps/finish: $(PLACED_DEF) $(LAYOUT_TCL) $(wildcard flow/*.mk) flow/f
 
 finish: $(FILLED)
 
-$(FILLED): $(BUILD)/stamps/finish
+$(FILLED): $(BUILD)/stamps/finish | $(FLOW_PLATFORM)/setRC.tcl
 	$(LAYOUT_FLOW) finish
 	cp $(FINAL_GDS) $(LAYOUT_RESULTS)/6_final_nofill.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish_fill.py \
@@ -143,7 +156,7 @@ $(FILLED): $(BUILD)/stamps/finish
 # sign-off run's parasitics, as the flow variant eco with its own GDS and fill
 ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/redbox/eco
 
-eco:
+eco: $(FLOW_PLATFORM)/setRC.tcl
 	@test -f $(FILLED) || { echo "eco: run make finish and make signoff first"; exit 1; }
 	@test -f $(SPEF_slow) -a -f $(SPEF_fast) || { echo "eco: run make signoff first"; exit 1; }
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco ECO_DATABASE=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.odb \

@@ -23,7 +23,9 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
 load_modes
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Wire values fitted to sign-off's extraction, one set a corner
+source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 
 # Parasitics of sign-off, one file a corner, are taken where they are given.
 # Otherwise the routed wires are extracted here.

@@ -20,7 +20,9 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DATABASE)
 load_modes
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Wire values fitted to sign-off's extraction, one set a corner
+source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

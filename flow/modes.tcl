@@ -2,6 +2,10 @@
 # modes.tcl  Functional and shift modes at both corners
 # ------------------------------------------------------------------------------
 
+# Fitted wire values of every corner, which the flow's sessions read first
+# through the platform's setRC.tcl (see the Makefile)
+set ::layer_rc_file [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
+
 # Repairs then see the shift mode beside the functional one, so that scan
 # paths, which the functional mode holds off by case analysis, get their hold
 # buffers too. The functional mode takes over the flow's scenes, and the shift
@@ -12,6 +16,9 @@ proc load_modes { } {
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
   define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
   define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+
+  # The shift scenes take the fitted wire values of their corners too.
+  source $::layer_rc_file
 
   foreach mode {shift func} {
     set_mode $mode

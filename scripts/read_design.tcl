@@ -88,7 +88,9 @@ if { [info exists with_timing] && $with_timing } {
     read_spef [input_file SPEF]
     set parasitics "extracted from $::env(SPEF)"
   } else {
-    source $platform/setRC.tcl
+    # Wire values fitted to sign-off's extraction, at this corner
+    set ::layer_rc_corner $corner
+    source $project_dir/flow/layer_rc.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
   }

@@ -23,6 +23,7 @@ try {
   set platform  $flow_home/platforms/ihp-sg13g2
   set kit       $pdk_root/ihp-sg13g2/libs.ref
   set srams     {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+  set layer_rc  [file normalize [file join [file dirname [info script]] .. flow layer_rc.tcl]]
 
   set def_file    [readable DEF]
   set sdc_file    [readable SDC]
@@ -92,7 +93,9 @@ try {
   # load of set_load does not reach a net that was reduced before it.
   switch -- $parasitics {
     placement {
-      source $platform/setRC.tcl
+      # Wire values fitted to sign-off's extraction, at this corner
+      set ::layer_rc_corner $corner
+      source $layer_rc
       estimate_parasitics -placement
     }
     global_route {
@@ -104,7 +107,8 @@ try {
       }
       source [file join [file dirname [info script]] .. flow fastroute.tcl]
       global_route -allow_congestion
-      source $platform/setRC.tcl
+      set ::layer_rc_corner $corner
+      source $layer_rc
       estimate_parasitics -global_routing
     }
     extracted {
