@@ -74,3 +74,34 @@ repair-cells:
 	DEF=$(LAYOUT_RESULTS)/6_final.def $(CHECK_OPENROAD) -exit -no_init scripts/repair_cells.tcl \
 	  > $(REPAIR_WORK)/repair_cells.log 2>&1 || { tail -5 $(REPAIR_WORK)/repair_cells.log; exit 1; }
 	@sed -n '/^repair cells/,/^PASS/p' $(REPAIR_WORK)/repair_cells.log
+
+# ==============================================================================
+# Fitted wire values against sign-off
+# ==============================================================================
+
+# The flow's global-route estimate of each net, at slow and fast, against
+# sign-off's extraction of the routed layout (RedBox Specification, section
+# 11.8). Its fault cases: the same estimate with every wire read at half its
+# value, which misses the targets, and a file cut short, which cannot be read.
+FIT_CAPS  ?= $(BUILD)/layout/reports/ihp-sg13g2/redbox/base/5_1_grt_net_caps.tsv
+FIT_TABLE ?= $(REPAIR_WORK)/fit_check.txt
+FIT_CHECK  = $(CHECK_PYTHON) scripts/fit_check.py --def $(LAYOUT_RESULTS)/6_final.def --rc flow/layer_rc.tcl \
+             --spef slow=$(SPEF_slow) --spef fast=$(SPEF_fast)
+
+.PHONY: fit-check fit-check-fault
+
+fit-check:
+	$(FIT_CHECK) --caps $(FIT_CAPS) --out $(FIT_TABLE)
+
+fit-check-fault:
+	@mkdir -p $(REPAIR_WORK)/fit_cases
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^#/ { print; next } { $$4 = $$4 / 2; $$7 = $$7 / 2; print }' \
+	  $(FIT_CAPS) > $(REPAIR_WORK)/fit_cases/half.tsv
+	$(FIT_CHECK) --caps $(REPAIR_WORK)/fit_cases/half.tsv --out $(REPAIR_WORK)/fit_cases/half.txt \
+	  > $(REPAIR_WORK)/fit_cases/half.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL fit_check: unmet: slow median' $(REPAIR_WORK)/fit_cases/half.log
+	head -c 4000 $(FIT_CAPS) > $(REPAIR_WORK)/fit_cases/cut.tsv
+	$(FIT_CHECK) --caps $(REPAIR_WORK)/fit_cases/cut.tsv --out $(REPAIR_WORK)/fit_cases/cut.txt \
+	  > $(REPAIR_WORK)/fit_cases/cut.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL fit_check: .*unparsed line' $(REPAIR_WORK)/fit_cases/cut.log
+	@echo "PASS fit-check-fault: both fault cases fail"
