@@ -103,3 +103,38 @@ set keepout_file [open $::env(RESULTS_DIR)/6_final_keepout.txt w]
 puts -nonewline $keepout_file [join [concat $boxes {{}}] "\n"]
 close $keepout_file
 utl::info FLW 881 "Wrote [llength $boxes] keep-out boxes for the fill."
+
+# Port nets
+
+# The 48 signal port nets join a pad's pad pin to its bond pad and carry no
+# wire. The flow's extraction gives each of them the capacitance of those two
+# pin shapes (1.3 to 1.6 pF), which sign-off's extraction leaves out: its
+# parasitics hold only nets with wires. The final report's parasitics are
+# written for the nets with wires alone, so that it times the port nets with
+# their pin capacitance, as sign-off does.
+if { [info procs write_spef_all] == "" } {
+  rename write_spef write_spef_all
+
+  proc write_spef { args } {
+    if { [llength $args] != 1 } {
+      return [write_spef_all {*}$args]
+    }
+    set wired {}
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$net getWire] == "NULL" } {
+        incr unwired
+        continue
+      }
+      lappend wired [$net getName]
+    }
+    if { [llength $wired] == 0 } {
+      utl::error FLW 884 "No net of the routed database has a wire."
+    }
+    utl::info FLW 885 "Parasitics written for [llength $wired] nets with wires; $unwired nets without a wire keep their pin capacitance."
+    write_spef_all -nets $wired [lindex $args 0]
+  }
+}
