@@ -32,16 +32,19 @@ export CTS_BUF_DISTANCE = 500
 # Timing repair
 # ==============================================================================
 
-# Margins against the repair's own estimates, set from the differences to
-# sign-off measured on releases 1.0.1 and 2.0 (RedBox Specification, section
-# 11.6). SRAM inputs need the hold margin at the fast corner.
-export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.81
+# Margins against the repair's own estimates, whose wire values are fitted
+# to sign-off's extraction (flow/layer_rc.tcl), set by the rule of the RedBox
+# Specification, section 11.6, from the comparison on release 2.0 with the
+# endpoints of 1 ns or more of sign-off slack left out. The hold margin is
+# raised by what the SRAM write-data inputs spent at the fast corner.
+export HOLD_SLACK_MARGIN  = 0.15
+export SETUP_SLACK_MARGIN = 0.15
 
-# Loads are kept 36% under their limit, because the estimate on global
-# routes read up to 31% of the limit less than sign-off's slow extraction on
-# the nets that it found loaded.
-export CAP_MARGIN = 36
+# Loads are kept 36% under their limit, and slews 20% under the design's
+# 1.0 ns, because the estimate on global routes reads long nets' capacitance
+# below sign-off's extraction.
+export CAP_MARGIN  = 36
+export SLEW_MARGIN = 20
 
 # ==============================================================================
 # Routing
@@ -50,7 +53,8 @@ export CAP_MARGIN = 36
 # Fill cells without decap, which breaks Metal1 spacing next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-export PRE_GLOBAL_ROUTE_TCL = $(BACK_END_DIR)/route_global.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BACK_END_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BACK_END_DIR)/route_global_post.tcl
 
 # ==============================================================================
 # Finishing

@@ -14,6 +14,11 @@ CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 REFERENCE = "signoff"
 WORST_COUNT = 100
 
+# Endpoints with this much sign-off slack or more at their mode and corner
+# are left out of the setup margin, since a margin below it never acts on
+# them (RedBox Specification, section 11.6).
+SETUP_SLACK_KEPT = 1.0
+
 # Loads at or above this share of their limit count as near it
 LOADED_SHARE = 0.5
 
@@ -84,6 +89,9 @@ def slack_rows(estimate, reference):
     ordered = sorted(matched, key=lambda pin: reference[pin])
     worst = ordered[0]
     differences = [estimate[pin] - reference[pin] for pin in ordered[:WORST_COUNT]]
+    near = [estimate[pin] - reference[pin] for pin in ordered[:WORST_COUNT] if reference[pin] < SETUP_SLACK_KEPT]
+    near_pin = max((pin for pin in ordered[:WORST_COUNT] if reference[pin] < SETUP_SLACK_KEPT),
+                   key=lambda pin: estimate[pin] - reference[pin], default=None)
     return {
         "matched": len(matched),
         "total": len(reference),
@@ -93,6 +101,9 @@ def slack_rows(estimate, reference):
         "worst_difference": estimate[worst] - reference[worst],
         "top_max": max(differences),
         "top_mean": statistics.mean(differences),
+        "near_count": len(near),
+        "near_max": max(near) if near else None,
+        "near_pin": near_pin,
     }
 
 
@@ -174,6 +185,9 @@ def main():
 
     for side, title in (("setup", "Setup"), ("hold", "Hold")):
         lines.append(f"{title} slack")
+        if side == "setup":
+            lines.append(f"(near: of the {WORST_COUNT} worst, those under {SETUP_SLACK_KEPT:.1f} ns at sign-off, "
+                         "and their largest difference)")
         lines.append(f"{'step':6} {'mode':5} {'corner':6} {'matched':>13} {'estimate':>9} {'sign-off':>9} "
                      f"{'worst end':>10} {'100 worst':>10} {'100 mean':>9}  worst endpoint")
         for (step, mode, corner), result in results.items():
@@ -182,6 +196,9 @@ def main():
                          f"{row['estimate_worst']:>+9.3f} {row['reference_worst']:>+9.3f} "
                          f"{row['worst_difference']:>+10.3f} {row['top_max']:>+10.3f} {row['top_mean']:>+9.3f}  "
                          f"{row['worst_pin']}")
+            if side == "setup":
+                near = "none" if row["near_max"] is None else f"{row['near_max']:+.3f} ns at {row['near_pin']}"
+                lines.append(f"{'':20} near {row['near_count']:>3}: {near}")
         lines.append("")
 
     lines.append("Load ratio, estimate over sign-off, on all matched nets, on nets loaded at sign-off and on")
@@ -197,17 +214,28 @@ def main():
     lines.append("")
 
     # Largest optimism that each margin must cover
-    setup_worst = max((results[step, mode, corner]["setup"]["top_max"], step, mode, corner)
-                      for step in SETUP_STEPS for mode in MODES for corner in CORNERS)
+    setup_all = max((results[step, mode, corner]["setup"]["top_max"], step, mode, corner)
+                    for step in SETUP_STEPS for mode in MODES for corner in CORNERS)
+    setup_rows = [(results[step, mode, corner]["setup"]["near_max"], step, mode, corner)
+                  for step in SETUP_STEPS for mode in MODES for corner in CORNERS
+                  if results[step, mode, corner]["setup"]["near_max"] is not None]
+    if not setup_rows:
+        raise Failure(f"no endpoint under {SETUP_SLACK_KEPT} ns of sign-off slack among the {WORST_COUNT} worst")
+    setup_worst = max(setup_rows)
     hold_worst = max((results[step, mode, corner]["hold"]["top_max"], step, mode, corner)
                      for step in SETUP_STEPS for mode in MODES for corner in CORNERS)
-    cap_worst = min((results[step, mode, corner]["cap"]["estimated_worst"][0], step, mode, corner)
+    cap_estimated = min((results[step, mode, corner]["cap"]["estimated_worst"][0], step, mode, corner)
+                        for step in CAP_STEPS for mode in MODES for corner in CORNERS)
+    cap_worst = min((results[step, mode, corner]["cap"]["loaded_worst"][0], step, mode, corner)
                     for step in CAP_STEPS for mode in MODES for corner in CORNERS)
     lines.append("Largest optimism of the repair steps")
-    lines.append(f"setup  {setup_worst[0]:+.3f} ns   {' '.join(setup_worst[1:])}   (steps {', '.join(SETUP_STEPS)})")
+    lines.append(f"setup  {setup_worst[0]:+.3f} ns   {' '.join(setup_worst[1:])}   (steps {', '.join(SETUP_STEPS)}, "
+                 f"endpoints under {SETUP_SLACK_KEPT:.1f} ns at sign-off; {setup_all[0]:+.3f} ns over all "
+                 f"{WORST_COUNT} worst, {' '.join(setup_all[1:])})")
     lines.append(f"hold   {hold_worst[0]:+.3f} ns   {' '.join(hold_worst[1:])}   (steps {', '.join(SETUP_STEPS)})")
     lines.append(f"load   {cap_worst[0]:.3f}      {' '.join(cap_worst[1:])}   (steps {', '.join(CAP_STEPS)}, "
-                 f"nets loaded in the estimate), {100 * (1 - cap_worst[0]):.1f}% of the limit")
+                 f"nets loaded at sign-off), {100 * (1 - cap_worst[0]):.1f}% of the limit; "
+                 f"{cap_estimated[0]:.3f} on nets loaded in the estimate, {' '.join(cap_estimated[1:])}")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as stream:
