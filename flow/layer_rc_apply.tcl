@@ -10,9 +10,15 @@
 # environment's CORNER names, for all its scenes. A session that matches
 # neither stops with an error: estimates never fall back to other values.
 proc apply_layer_rc { } {
+  # The timer lists its scenes as objects in some builds and as names in
+  # others.
   set scenes {}
-  foreach scene [sta::corners] {
-    lappend scenes [$scene name]
+  foreach scene [sta::scenes] {
+    if { [llength [info commands $scene]] == 1 } {
+      lappend scenes [$scene name]
+    } else {
+      lappend scenes $scene
+    }
   }
   if { [llength $scenes] == 0 } {
     error "apply_layer_rc: the session has no scene; read Liberty first"
