@@ -186,7 +186,7 @@ FAILED_STEPS := $(BUILD)/signoff/failed_steps
 signoff: $(FILLED)
 	@mkdir -p $(dir $(FAILED_STEPS)) && rm -f $(FAILED_STEPS)
 	$(MAKE) parasitics
-	$(MAKE) clock-check gate-check hold-check utilization-check scan-check placement-regions reset-xcheck || echo checks >> $(FAILED_STEPS)
+	$(MAKE) clock-check gate-check hold-check utilization-check scan-check slew-check placement-regions reset-xcheck || echo checks >> $(FAILED_STEPS)
 	$(MAKE) views || echo views >> $(FAILED_STEPS)
 	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/redbox -j $(THREADS) || echo "whole run" >> $(FAILED_STEPS)
 	$(MAKE) current-check || echo current-check >> $(FAILED_STEPS)

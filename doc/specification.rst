@@ -1374,10 +1374,15 @@ constraint check requires it. The repair steps keep a slew margin under it (sect
 
 What the rule leaves out:
 
-* the board side of the output pads: each output pad's pad pin and its bond pad carry the slew of
-  the 10 pF board load (about 1.3 ns fast and 2.8 ns slow at the bond pad), and both are listed
-  under ``[[timing.macro_pin]]`` in the sign-off configuration, so that sign-off does not judge
-  their slew;
+* the board side of the output pads: each output pad's pad pin and its bond pad (a cover cell on
+  the same net, with no wire between them) carry the slew of the 10 pF board load, about 1.3 ns at
+  the fast corner and 2.8 ns at the slow one. The pad pins are listed under ``[[timing.macro_pin]]``
+  in the sign-off configuration, so that sign-off does not judge their slew. Sign-off refuses the
+  bond pads there ("matches no macro or pad pin") and judges them against the limit, so its slew
+  items stay open in a pending row whose reason starts with "tool:", and the project's
+  ``make slew-check`` stands in for them: it times the routed layout with sign-off's parasitics in
+  both modes at every corner and fails on any pin over 1.0 ns other than the pins on an output
+  port's net and the ports;
 * the input ports, which read about 0.4 ns from the board's driver;
 * fanout, which stays at the library's limit of 8, and capacitance, which stays at Liberty's
   limits; sign-off holds both already.

@@ -27,11 +27,12 @@ SIGNOFF_DIR    ?= $(BUILD)/signoff/redbox
 PARASITICS_RUN ?= $(BUILD)/signoff/parasitics
 SPEF_slow      ?= $(PARASITICS_RUN)/parasitics/slow_1p08V_125C.spef
 SPEF_fast      ?= $(PARASITICS_RUN)/parasitics/fast_1p32V_m40C.spef
+SPEF_typ       ?= $(PARASITICS_RUN)/parasitics/typ_1p20V_25C.spef
 UTILIZATION    ?= 54
 TOLERANCE      ?= 2
 
 .PHONY: checks clock-check gate-check hold-check utilization-check current-check scan-check \
-        check-cases check-faults
+        slew-check check-cases check-faults
 
 # A check passes when its script exits cleanly. The tool's own banner and
 # info lines stay in the log.
@@ -51,7 +52,7 @@ define expect_fail
 	  || { echo "fault case of $(2) was not caught"; exit 1; }
 endef
 
-checks: clock-check gate-check hold-check utilization-check current-check scan-check
+checks: clock-check gate-check hold-check utilization-check current-check scan-check slew-check
 
 # ------------------------------------------------------------------------------
 # Checks on the layout
@@ -76,6 +77,21 @@ current-check:
 
 scan-check:
 	$(call run_check,$(CHECK_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_REPORT) --work $(CHECK_BUILD)/scan_shift,$(CHECK_BUILD)/scan_shift.log)
+
+# Every data net at the design's 1.0 ns slew limit in both modes at every
+# corner, with sign-off's parasitics. It stands in for the items of
+# sign-off's electrical check that a pending row holds open, because
+# sign-off judges the output pads' bond pads against the limit (RedBox
+# Specification, section 11.7). Three sessions at a time.
+SLEW_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECK_BUILD)/slew/$(mode)_$(corner).txt))
+
+$(CHECK_BUILD)/slew/%.txt: FORCE
+	$(call run_check,DEF=$(ROUTED_DEF) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc SPEF=$(SPEF_$(word 2,$(subst _, ,$*))) \
+	  CORNER=$(word 2,$(subst _, ,$*)) SLEW_OUT=$@ $(CHECK_OPENROAD) -exit -no_init scripts/slew_check.tcl,$(CHECK_BUILD)/slew/$*.log)
+
+slew-check:
+	@rm -rf $(CHECK_BUILD)/slew
+	@$(MAKE) --no-print-directory -j 3 $(SLEW_SESSIONS)
 
 # Unit cells inside their placement regions, with centroids, fill and reach.
 # It fails when a unit has less than 85% of its cells inside its region.
@@ -196,6 +212,7 @@ check-cases: $(CASE_INPUTS) $(VIEW_CASE_DEF) $(VIEW_CASE_INPUTS)
 	$(call run_check,DEF=$(VIEW_CASE_DEF) SDC=constraints/func.sdc CORNER=slow CHAINS_OUT=$(CASES)/scan_chains.txt $(CHECK_OPENROAD) -exit -no_init scripts/scan_chains.tcl,$(CASES)/scan_chains.log)
 	$(call run_check,$(CHECK_PYTHON) scripts/check_lef.py $(CASES)/keepout.lef $(VIEW_CASE_DEF),$(CASES)/check_lef.log)
 	$(call run_check,$(CHECK_PYTHON) scripts/compare_arcs.py --views $(CASES)/arcs_good --timed $(CASES)/arcs_good --out $(CASES)/arcs_good/arcs.txt tests/cases/arcs_case.tsv,$(CASES)/compare_arcs.log)
+	$(call run_check,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow SLEW_LIMIT=1.2 SLEW_OUT=$(CASES)/slew_good.txt $(CHECK_OPENROAD) -exit -no_init scripts/slew_check.tcl,$(CASES)/slew_check.log)
 
 check-faults: $(CASE_INPUTS) $(VIEW_CASE_INPUTS)
 	$(call expect_fail,DEF=$(CASES)/clock_bad.def SDC=tests/cases/clock_case.sdc CORNER=slow $(CHECK_OPENROAD) -exit -no_init scripts/clock_tree.tcl,clock_tree,$(CASES)/clock_tree_fault.log)
@@ -212,3 +229,4 @@ check-faults: $(CASE_INPUTS) $(VIEW_CASE_INPUTS)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_lef.py $(CASES)/abstract.lef $(VIEW_CASE_DEF),check_lef,$(CASES)/check_lef_fault.log)
 	$(call expect_fail,DEF=$(CASES)/regions_moved.def REGIONS=$(REGIONS_TABLE) CORE_AREA="$(FLOW_CORE_AREA)" $(CHECK_OPENROAD) -exit -no_init scripts/placement_regions.tcl,placement_regions,$(CASES)/placement_regions_fault.log)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/compare_arcs.py --views $(CASES)/arcs_bad --timed $(CASES)/arcs_bad --out $(CASES)/arcs_bad/arcs.txt tests/cases/arcs_case.tsv,compare_arcs,$(CASES)/compare_arcs_fault.log)
+	$(call expect_fail,DEF=$(CASES)/clock_good.def SDC=tests/cases/clock_case.sdc CORNER=slow SLEW_LIMIT=0.02 SLEW_OUT=$(CASES)/slew_bad.txt $(CHECK_OPENROAD) -exit -no_init scripts/slew_check.tcl,slew_check,$(CASES)/slew_check_fault.log)

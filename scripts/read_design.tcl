@@ -47,7 +47,7 @@ foreach sram $srams {
 
 if { [info exists with_timing] && $with_timing } {
   if { ![info exists ::env(CORNER)] } {
-    error "CORNER is not set (slow or fast)"
+    error "CORNER is not set (slow, typ or fast)"
   }
   set corner $::env(CORNER)
   switch -- $corner {
@@ -56,13 +56,18 @@ if { [info exists with_timing] && $with_timing } {
       set pad_lib  sg13g2_io_slow_1p08V_3p0V_125C
       set sram_lib slow_1p08V_125C
     }
+    typ {
+      set cell_lib sg13g2_stdcell_typ_1p20V_25C
+      set pad_lib  sg13g2_io_typ_1p2V_3p3V_25C
+      set sram_lib typ_1p20V_25C
+    }
     fast {
       set cell_lib sg13g2_stdcell_fast_1p32V_m40C
       set pad_lib  sg13g2_io_fast_1p32V_3p6V_m40C
       set sram_lib fast_1p32V_m55C
     }
     default {
-      error "unknown corner $corner (slow or fast)"
+      error "unknown corner $corner (slow, typ or fast)"
     }
   }
   read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib

@@ -163,19 +163,3 @@ name = [
 ]
 reason = "the 10 pF board load lies above the output pad's Liberty limit of about 2 pF but inside its delay tables"
 
-# Each output pad's bond pad sits on the same net as the pad's pad pin and the
-# port, with no wire between them, and so carries the board load's slew. The
-# design's 1.0 ns slew limit (RedBox Specification, section 11.7) leaves the
-# board side of the output pads out, as it does the pad pins above.
-[[timing.macro_pin]]
-name = [
-    "IO_BOND_pad_mii_a_txd0/pad", "IO_BOND_pad_mii_a_txd1/pad", "IO_BOND_pad_mii_a_txd2/pad",
-    "IO_BOND_pad_mii_a_txd3/pad", "IO_BOND_pad_mii_a_tx_en/pad", "IO_BOND_pad_mii_a_tx_er/pad",
-    "IO_BOND_pad_mii_b_txd0/pad", "IO_BOND_pad_mii_b_txd1/pad", "IO_BOND_pad_mii_b_txd2/pad",
-    "IO_BOND_pad_mii_b_txd3/pad", "IO_BOND_pad_mii_b_tx_en/pad", "IO_BOND_pad_mii_b_tx_er/pad",
-    "IO_BOND_pad_rmii_c_txd0/pad", "IO_BOND_pad_rmii_c_txd1/pad", "IO_BOND_pad_rmii_c_tx_en/pad",
-    "IO_BOND_pad_scan_out0/pad", "IO_BOND_pad_scan_out1/pad", "IO_BOND_pad_scan_out2/pad",
-    "IO_BOND_pad_scan_out3/pad",
-]
-reason = "the bond pad of an output pad faces the board and carries the 10 pF board load's slew, as its pad pin does"
-
