@@ -120,16 +120,16 @@ def cap_rows(estimate, reference):
         raise Failure("no net matched by name, driver and loads")
     loaded = [ratio for ratio in ratios if ratio[1] >= LOADED_SHARE]
     estimated = [ratio for ratio in ratios if ratio[3] >= LOADED_SHARE * ratio[5]]
-    if not loaded or not estimated:
-        raise Failure(f"no matched net is loaded to {LOADED_SHARE:.0%} of its limit")
+    # With the slew rule few nets come near their capacitance limit, so a
+    # step may have none; its figure is then left empty, not zero.
     return {
         "matched": len(ratios),
         "total": len(reference),
         "worst": min(ratios),
         "loaded": len(loaded),
-        "loaded_worst": min(loaded),
+        "loaded_worst": min(loaded) if loaded else None,
         "estimated": len(estimated),
-        "estimated_worst": min(estimated),
+        "estimated_worst": min(estimated) if estimated else None,
     }
 
 
@@ -207,10 +207,15 @@ def main():
                  f"{'estim.':>6} {'worst':>6}  worst net loaded in the estimate (estimate, sign-off, limit in fF)")
     for (step, mode, corner), result in results.items():
         row = result["cap"]
-        ratio, share, name, estimate_load, load, limit = row["estimated_worst"]
+        loaded_worst = "  none" if row["loaded_worst"] is None else f"{row['loaded_worst'][0]:>6.3f}"
+        if row["estimated_worst"] is None:
+            estimated_worst = "  none  no net loaded in the estimate"
+        else:
+            ratio, share, name, estimate_load, load, limit = row["estimated_worst"]
+            estimated_worst = f"{ratio:>6.3f}  {name} ({estimate_load:.1f}, {load:.1f}, {limit:.0f})"
         lines.append(f"{step:6} {mode:5} {corner:6} {row['matched']:>6}/{row['total']:<6} "
-                     f"{row['worst'][0]:>6.3f} {row['loaded']:>6} {row['loaded_worst'][0]:>6.3f} "
-                     f"{row['estimated']:>6} {ratio:>6.3f}  {name} ({estimate_load:.1f}, {load:.1f}, {limit:.0f})")
+                     f"{row['worst'][0]:>6.3f} {row['loaded']:>6} {loaded_worst} "
+                     f"{row['estimated']:>6} {estimated_worst}")
     lines.append("")
 
     # Largest optimism that each margin must cover
@@ -224,18 +229,25 @@ def main():
     setup_worst = max(setup_rows)
     hold_worst = max((results[step, mode, corner]["hold"]["top_max"], step, mode, corner)
                      for step in SETUP_STEPS for mode in MODES for corner in CORNERS)
-    cap_estimated = min((results[step, mode, corner]["cap"]["estimated_worst"][0], step, mode, corner)
-                        for step in CAP_STEPS for mode in MODES for corner in CORNERS)
-    cap_worst = min((results[step, mode, corner]["cap"]["loaded_worst"][0], step, mode, corner)
-                    for step in CAP_STEPS for mode in MODES for corner in CORNERS)
+    cap_estimated = min(((results[step, mode, corner]["cap"]["estimated_worst"][0], step, mode, corner)
+                         for step in CAP_STEPS for mode in MODES for corner in CORNERS
+                         if results[step, mode, corner]["cap"]["estimated_worst"] is not None), default=None)
+    cap_worst = min(((results[step, mode, corner]["cap"]["loaded_worst"][0], step, mode, corner)
+                     for step in CAP_STEPS for mode in MODES for corner in CORNERS
+                     if results[step, mode, corner]["cap"]["loaded_worst"] is not None), default=None)
     lines.append("Largest optimism of the repair steps")
     lines.append(f"setup  {setup_worst[0]:+.3f} ns   {' '.join(setup_worst[1:])}   (steps {', '.join(SETUP_STEPS)}, "
                  f"endpoints under {SETUP_SLACK_KEPT:.1f} ns at sign-off; {setup_all[0]:+.3f} ns over all "
                  f"{WORST_COUNT} worst, {' '.join(setup_all[1:])})")
     lines.append(f"hold   {hold_worst[0]:+.3f} ns   {' '.join(hold_worst[1:])}   (steps {', '.join(SETUP_STEPS)})")
-    lines.append(f"load   {cap_worst[0]:.3f}      {' '.join(cap_worst[1:])}   (steps {', '.join(CAP_STEPS)}, "
-                 f"nets loaded at sign-off), {100 * (1 - cap_worst[0]):.1f}% of the limit; "
-                 f"{cap_estimated[0]:.3f} on nets loaded in the estimate, {' '.join(cap_estimated[1:])}")
+    if cap_worst is None:
+        lines.append(f"load   none       (steps {', '.join(CAP_STEPS)}: no net that sign-off loads to "
+                     f"{LOADED_SHARE:.0%} of its limit was matched)")
+    else:
+        lines.append(f"load   {cap_worst[0]:.3f}      {' '.join(cap_worst[1:])}   (steps {', '.join(CAP_STEPS)}, "
+                     f"nets loaded at sign-off), {100 * (1 - cap_worst[0]):.1f}% of the limit")
+    if cap_estimated is not None:
+        lines.append(f"       {cap_estimated[0]:.3f} on nets loaded in the estimate, {' '.join(cap_estimated[1:])}")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as stream:
