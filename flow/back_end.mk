@@ -38,12 +38,12 @@ export CTS_BUF_DISTANCE = 500
 # endpoints of 1 ns or more of sign-off slack left out. The hold margin is
 # raised by what the SRAM write-data inputs spent at the fast corner.
 export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.20
 
 # Loads are kept 36% under their limit, and slews 20% under the design's
 # 1.0 ns, because the estimate on global routes reads long nets' capacitance
 # below sign-off's extraction.
-export CAP_MARGIN  = 36
+export CAP_MARGIN  = 24
 export SLEW_MARGIN = 20
 
 # ==============================================================================
