@@ -14,11 +14,10 @@ proc apply_layer_rc { } {
   # others.
   set scenes {}
   foreach scene [sta::scenes] {
-    if { [llength [info commands $scene]] == 1 } {
-      lappend scenes [$scene name]
-    } else {
-      lappend scenes $scene
+    if { [catch { $scene name } name] } {
+      set name $scene
     }
+    lappend scenes $name
   }
   if { [llength $scenes] == 0 } {
     error "apply_layer_rc: the session has no scene; read Liberty first"

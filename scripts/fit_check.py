@@ -15,7 +15,8 @@ section 11.8:
   within 20%;
 - nets that sign-off loads to half their limit or more (extracted wire plus
   pin capacitance, against the driver's Liberty limit): the estimate's total
-  load at 0.9 of sign-off's or more, on every one of them.
+  load at 0.9 of sign-off's or more, on every one of them; a layout without
+  such a net is said to have none.
 
 Each net outside 20% is listed with its cause. The cause is read from the
 fitted model on the routed wires (the fit's layer values times the routed
@@ -166,28 +167,36 @@ def main():
                     cause = ("global route shorter or on other layers than the detailed route" if wire < model
                              else "global route longer or on other layers than the detailed route")
                 outside.append((corner, name, length, wire, extracted, model, ratio, cause))
-        if not ratios or not loads:
-            fail("corner %s: no signal net over %g um or no loaded net matched" % (corner, LONG_UM))
+        if not ratios:
+            fail("corner %s: no signal net over %g um matched" % (corner, LONG_UM))
         ratios = np.array(ratios)
         median = float(np.median(ratios))
         within = float(np.mean(np.abs(ratios - 1) <= BAND))
-        worst = min(loads)
-        low = sum(1 for load in loads if load[0] < LOAD_RATIO)
         verdicts = [
             ("median of estimate over extraction", "%.3f" % median, abs(median - 1) <= MEDIAN_TOLERANCE,
              "within %.0f%% of 1" % (100 * MEDIAN_TOLERANCE)),
             ("nets within %.0f%%" % (100 * BAND), "%.1f%%" % (100 * within), within >= BAND_SHARE,
              "%.0f%% or more" % (100 * BAND_SHARE)),
-            ("lowest load ratio", "%.3f" % worst[0], worst[0] >= LOAD_RATIO,
-             "%.1f or more on %d loaded nets; %d below it" % (LOAD_RATIO, len(loads), low)),
         ]
+        # With the slew rule a layout may have no net that sign-off loads to
+        # half its limit; the load target then has nothing to judge, and the
+        # table says so.
+        if loads:
+            worst = min(loads)
+            low = sum(1 for load in loads if load[0] < LOAD_RATIO)
+            verdicts.append(("lowest load ratio", "%.3f" % worst[0], worst[0] >= LOAD_RATIO,
+                             "%.1f or more on %d loaded nets; %d below it" % (LOAD_RATIO, len(loads), low)))
         lines.append("corner %s: %d signal nets over %g um, 10%% / 90%% of the ratio %.3f / %.3f" % (
             corner, len(ratios), LONG_UM, np.percentile(ratios, 10), np.percentile(ratios, 90)))
         for title, value, met, target in verdicts:
             lines.append("  %-36s %8s  %-5s (target %s)" % (title, value, "met" if met else "UNMET", target))
             if not met:
                 unmet.append("%s %s" % (corner, title))
-        lines.append("  worst loaded net: %s (estimate %.1f fF, sign-off %.1f fF, limit %.0f fF)" % worst[1:])
+        if loads:
+            lines.append("  worst loaded net: %s (estimate %.1f fF, sign-off %.1f fF, limit %.0f fF)" % worst[1:])
+        else:
+            lines.append("  lowest load ratio: no net is loaded to %.0f%% of its limit at sign-off, "
+                         "so the target has nothing to judge" % (100 * LOADED_SHARE))
         lines.append("")
 
     lines.append("Nets outside %.0f%%, by cause and corner" % (100 * BAND))
