@@ -34,15 +34,19 @@ export CTS_BUF_DISTANCE = 500
 
 # Margins against the repair's own estimates, whose wire values are fitted
 # to sign-off's extraction (flow/layer_rc.tcl), set by the rule of the RedBox
-# Specification, section 11.6, from the comparison on release 2.0 with the
-# endpoints of 1 ns or more of sign-off slack left out. The hold margin is
-# raised by what the SRAM write-data inputs spent at the fast corner.
+# Specification, section 11.6, from the comparisons on the trial layouts of
+# release 2.1, with endpoints of 1 ns or more of sign-off slack left out of
+# the setup margin: the largest setup optimism, +0.185 ns at the clock tree
+# step (layout H2), plus a guard of 0.05 ns. The hold margin is raised from
+# 0.1 ns by what the SRAM write-data inputs spent at the fast corner in
+# release 2.0 (their estimate read +0.120 ns where sign-off read +0.030 ns).
 export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.20
+export SETUP_SLACK_MARGIN = 0.24
 
-# Loads are kept 36% under their limit, and slews 20% under the design's
-# 1.0 ns, because the estimate on global routes reads long nets' capacitance
-# below sign-off's extraction.
+# Loads are kept 24% under their limit: the lowest load ratio on global
+# routes of a net that sign-off loads to half its limit or more was 0.811
+# (layout H1), plus 5 points. Slews are kept 20% under the design's 1.0 ns
+# for the same reason, since a net's slew follows its load.
 export CAP_MARGIN  = 24
 export SLEW_MARGIN = 20
 

@@ -245,9 +245,12 @@ detailed_placement
 # of distant logic. In the first release 2.0 layout two gates whose loads
 # spanned 303 and 232 um (half perimeter) put 195 ps of slew on their clock
 # pins at the typical corner, over the limit of 150 ps, while spans of 150 um
-# stayed under it. A gate whose net spans more than 180 um drives its loads
-# through a buffer at their centre.
-set bank_span_max 180.0                     ;# um
+# stayed under it. In the second release 2.1 layout (H2) a gate 129 um from
+# its four loads, a span of 174 um, put 150.12 ps on them at the typical
+# corner, since the fitted wire values let the tree builder place its leaves
+# with less wire resistance in hand. A gate whose net spans more than 150 um
+# drives its loads through a buffer at their centre.
+set bank_span_max 150.0                     ;# um
 
 set spread_gates 0
 foreach inst [$block getInsts] {
