@@ -20,7 +20,11 @@ release 2.0, 802.1Q-tagged frames in HSR and PRP with a new layout, gave V1 to V
 found the tag offsets, the sizes L - 12 and N - 22, the tagged frame from C classed as own when it
 comes back round the ring, both HSR tag orders, the decision latency after byte 21, the 12-bit
 size field, the buffer words, the longer cut-through lead, the word alignment of the insertion at
-byte 16 and the throughput with tagged minimum frames sound.
+byte 16 and the throughput with tagged minimum frames sound. A single review of the plan for
+release 2.1, design rules and a flow whose estimates agree with sign-off, gave W1 to W5, all
+adopted. It found the figures of the plan against the records, the locked RTL and testbench, the
+frozen outline, the utilization and pad order, the power goal and the port nets' extraction rules
+sound.
 
 ==========
 1 Findings
@@ -270,4 +274,41 @@ V4        A 1,529-byte PRP frame with a valid   Low       A frame over its limit
           against "requests nothing" and the                                                    bytes with no
           382-word budget.                                                                      request), the ring
                                                                                                 port unit bench
+W1        A slew rule scoped to clock data      Medium    set_max_transition 1.0 on the         sign-off electrical
+          paths covers CORE_CLK only, since               design in both modes' constraints     and sdc checks;
+          every port clock's data reaches a               and max_slew_ns = 1.0 in the          electrical check with
+          board-side pin; the rmii_c_tx_en                sign-off configuration (11.7). The    the new constraints
+          path through its hold cells to the              output pads' bond pads, which         on release 2.0's
+          pad stays at the pad's 2.5 ns. The              sign-off judges and cannot list,      layout (flags the
+          repair reads no clock-scoped                    stay open in a tool: row, with make   1.9 ns net); make
+          limit, and sign-off's max_slew_ns               slew-check standing in.               slew-check with its
+          bar reads only a limit set on the                                                     fault case
+          design.
+W2        The repair comparison, the timing     High      One committed file of fitted values   make fit-check on the
+          scripts and the ECO scripts sourced             (flow/layer_rc.tcl, from              2.1 layout at slow
+          the platform's stock layer RC (and              scripts/fit_rc.py), read by the       and fast, with its
+          the comparison routes global routes             flow, the repair comparison, the      fault cases; make
+          again), so the 601 um net would                 timing scripts and the ECO scripts;   repair-compare on the
+          still read about 57 fF against 148              the fit is judged on the flow's own   2.1 layout
+          fF whatever the flow estimated.                 global-route estimate (11.8).
+W3        Sign-off extracts once and scales     Medium    One set of values for each corner;    make fit-check (both
+          capacitance by 1.12 and 0.88, so                each figure at slow and fast; the     corners, loaded nets
+          one set of layer values reads one               load ratio taken on nets that         at sign-off), make
+          corner about 27% off the other; the             sign-off loads to half their limit    repair-compare
+          load ratio on nets loaded in the                or more (11.6, 11.8).
+          estimate never sees a net that the
+          estimate under-reads.
+W4        The 0.81 ns setup margin came from    Medium    Endpoints with 1 ns or more of        make repair-compare
+          the clock tree step's optimism on               sign-off slack at their mode and      on the 2.1 layout
+          the RMII receive flops at the fast              corner are left out of the setup      (margin derivation in
+          corner, caused by hold cells that               margin (11.6).                        11.6)
+          global route adds later on
+          endpoints with nanoseconds of
+          slack, not by wire RC.
+W5        The hold target of +0.05 ns had no    Medium    The hold margin is raised to 0.15     sign-off slack (worst
+          lever: the rule fixed the hold                  ns, where the comparison showed the   hold at fast in both
+          margin at 0.1 ns, and at run G's                SRAM write-data inputs spent it,      modes), make
+          worst pin the estimate read +0.120              with the hold cells reported          hold-check (hold
+          ns, so the repair saw nothing to                against the 8% limit (11.6).          cells against 8%)
+          fix.
 ========  ====================================  ========  ====================================  ======================

@@ -1238,9 +1238,10 @@ between two copies of a frame.
 -------------------
 
 Timing repair after the clock tree and on global routes, and load repair at placement and on
-global routes, judge the layout by their own estimates: placement or global-route parasitics at
-nominal RC, where sign-off's slow extraction takes 1.12 times the nominal wire capacitance. Each
-repair therefore keeps a margin in hand. The margins are set from the differences between every
+global routes, judge the layout by their own estimates: placement or global-route parasitics,
+until release 2.0 at the platform's nominal RC, where sign-off's slow extraction takes 1.12 times
+the nominal wire capacitance, and from release 2.1 with the values fitted to sign-off's extraction
+at each corner (section 11.8). Each repair therefore keeps a margin in hand. The margins are set from the differences between every
 repair step's estimate and sign-off's timing of the final layout, on the same endpoints and nets,
 as ``make repair-compare`` measures them. Endpoints are matched by name and nets by name, driver
 and load pins, so cells added by a later step are left out of the earlier steps' figures.
@@ -1335,6 +1336,63 @@ release 2.0. Its cause, the global-route estimate of a long net's capacitance, w
 0.35 of sign-off in release 1.0.1 and is not fixed. The load ratio of run G, 0.758 (24.2% of a
 limit), is inside the capacitance margin.
 
+Release 2.1 changes both the estimates and the rule. The repair steps now read wire values fitted
+to sign-off's extraction at each corner (section 11.8) and hold every data net to 1.0 ns of slew
+(section 11.7). The rule takes two changes. Endpoints whose sign-off slack at their mode and corner
+is 1 ns or more are left out of the setup margin, since a margin under 1 ns never acts on them:
+the 0.81 ns of release 2.0 came from the clock tree step's optimism on the RMII receive flops at
+the fast corner (+0.755 ns in G1, +0.743 ns in G), endpoints with nanoseconds of slack whose input
+paths the global-route step later gives hold cells, not from wire RC. The load figure is taken on
+the nets that sign-off loads to half their limit or more, since a ratio taken on the nets that
+the estimate loads never sees a net that the estimate under-reads (run G: 0.345 on a net loaded at
+sign-off). The hold margin may be raised where the comparison shows it spent: at run G's worst
+hold pin, an SRAM write-data input (``link_in`` A_DIN[26]), the estimate read +0.120 ns where
+sign-off read +0.030 ns, so the repair saw nothing to fix with a margin of 0.1 ns.
+
+The comparisons on the three layouts of release 2.1 (run record "Release 2.1") are given in the
+following table. H1 was laid out with a setup margin of 0.15 ns, a hold margin of 0.15 ns, a
+capacitance margin of 36% and a slew margin of 20%; H2 with the setup margin of 0.20 ns and the
+capacitance margin of 24% that H1's comparison gave by the rule; H3, the layout of release 2.1,
+with the setup margin of 0.24 ns that H2's gave. "Near" is the largest setup difference over
+those of the 100 worst endpoints that have less than 1 ns of sign-off slack.
+
+==============================================  ==========  ==========  ==========  ==========  ==========  ==========
+Difference, release 2.1                         H1, tree    H1, routes  H2, tree    H2, routes  H3, tree    H3, routes
+==============================================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup, 100 worst endpoints, largest             +0.534 ns   +0.046 ns   +0.787 ns   +0.044 ns   +0.549 ns   +0.042 ns
+Setup, near endpoints, largest                  +0.152 ns   +0.046 ns   +0.185 ns   +0.044 ns   +0.111 ns   +0.042 ns
+Setup, worst endpoint (func, slow)              +0.077 ns   -0.005 ns   +0.043 ns   -0.022 ns   +0.019 ns   -0.031 ns
+Hold, 100 worst endpoints, largest              +0.254 ns   +0.353 ns   +0.165 ns   +0.185 ns   +0.286 ns   +0.129 ns
+Load ratio, nets loaded at sign-off, lowest     0.567       0.811       none        none        none        0.713
+==============================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The margins of release 2.1 are given in the following table against those of release 2.0.
+
+==============  ===========  ===========  ==================================================================
+Margin          Release 2.0  Release 2.1  Source
+==============  ===========  ===========  ==================================================================
+Setup slack     0.81 ns      0.24 ns      H2's largest optimism on near endpoints, +0.185 ns at the clock
+                                          tree step (``u_core.u_engine.tie_pointer[0]``), plus the guard of
+                                          0.05 ns
+Hold slack      0.1 ns       0.15 ns      raised by what the SRAM write-data inputs spent at the fast corner
+                                          in release 2.0 (0.09 ns)
+Capacitance     36%          24%          H1's lowest load ratio on global routes of a net loaded at
+                                          sign-off, 0.811 (18.9% of a limit), plus 5 points
+Slew            none         20%          the same ratio, since a net's slew follows its load
+==============  ===========  ===========  ==================================================================
+
+On H3, the layout of release 2.1, the setup margin covers every near endpoint's optimism with the
+guard: the rule gives 0.16 ns there (+0.111 ns plus 0.05 ns), under the 0.24 ns in use, and the
+setup optimism over all 100 worst endpoints (+0.549 ns, at the fast corner) falls on endpoints
+with more than 3.9 ns of sign-off slack. The capacitance margin does not cover one net by the
+rule: ``net12873``, the only net that sign-off loads to half its limit (150.9 of 300 fF at the
+slow corner), read 0.713 of it on global routes, which by the rule asks 34%. It was kept at 24%,
+because the slew margin binds before it on every net (the net's sign-off slew stays under
+1.0 ns and its load at 50.3% of its limit); by the rule the next layout takes 34%. Worst hold at
+the fast corner is +0.115 ns in both modes, at ``ring_b`` A_ADDR[2], and the 0.15 ns hold margin
+costs 600 hold cells (1.08% of cell area, against the limit of 8%), where release 2.0 had 420
+(0.73%) with 0.1 ns.
+
 The repair cells of release 1.0.1 (run D, ``make repair-cells``) are given in the following
 table, against 688,148 um2 of standard cells without taps, fill and antenna diodes. Most of the
 rebuffer cells date from before the clock tree: 1,066 after the floorplan's repair and 5,289
@@ -1418,6 +1476,46 @@ as ``5_1_grt_net_caps.tsv``), against sign-off's extraction at the slow and at t
 5% of the extracted capacitance in the median and within 20% for 90% of the nets; and a load
 ratio of 0.9 or more on the nets that sign-off loads to half their limit or more. The nets outside
 20% are listed with their cause.
+
+The fit's figures are given in the following table: on release 2.0's layout (run G, the layout
+that the values were fitted on, from the global routes of its flow, estimated again with the stock
+and with the fitted values), and on the layout of release 2.1 (H3), from the flow's own estimate
+after its global-route repairs. Signal nets of more than 100 um are counted; the ratio is estimate
+over sign-off's extraction.
+
+============================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                                        G, stock,   G, stock,   G, fitted,  G, fitted,  H3,         H3,
+                                              slow        fast        slow        fast        slow        fast
+============================================  ==========  ==========  ==========  ==========  ==========  ==========
+Nets over 100 um                              4,447       4,447       4,447       4,447       4,535       4,535
+Median ratio (target within 5% of 1)          0.805       1.024       0.969       0.969       0.994       0.994
+Within 20% (target 90%)                       44.4%       51.2%       60.6%       60.6%       62.4%       62.4%
+10% and 90% of the ratio                      0.56, 1.13  0.72, 1.43  0.72, 1.30  0.72, 1.30  0.74, 1.31  0.74, 1.31
+Nets loaded to half their limit at sign-off   229         54          229         54          1           none
+Lowest load ratio (target 0.9)                0.373       0.474       0.571       0.573       0.667       none
+============================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The fitted values meet the median at both corners, where the stock values read the median net
+19.5% low at the slow corner, and they read both corners alike, since each corner has its own set.
+They do not meet the share within 20% (62.4% against 90%) nor the load ratio (0.667 on the one
+loaded net of H3, ``net12873``, 100.7 fF against 150.9 fF). The nets outside 20% on H3, 1,706 of
+4,535, are listed with their cause by ``make fit-check`` (``runs/fit-check-2.1.txt``): 771 crowded
+wires, whose extracted capacitance per micron lies above their layers' mean by the coupling to
+neighbours on both sides; 650 lone wires, below it; and 285 whose global route differs from the
+detailed route in length or layers by more than 15% (273 longer, 12 shorter). The first two
+are the cause of the miss: on run G, the extracted capacitance per micron of nets of more than
+100 um routed 90% on one layer spans 0.08 to 0.26 fF/um on Metal3 and Metal5 alike, by the
+neighbours around each wire, and no value per layer can follow that; the median per micron does
+not change with length (0.14 to 0.16 fF/um from 20 um to over 1,000 um). The nets that sign-off
+loads to half their limit are selected by their high extraction, so the lowest ratio among them
+falls with the estimate's scatter whatever the values. Three other fits were judged on run G's
+global routes and none reached the targets: weighting each femtofarad alike in place of each
+net's relative error (median 1.079, 57.5% within 20%, lowest load ratio 0.671), fitting only the
+nets of 100 um or more (0.998, 59.0%, 0.579), and the flow's own estimate from sign-off's
+extraction rules in place of fitted values (0.905 slow and 1.152 fast, since those rules hold one
+corner; 76.8% and 61.2% within 20%; 0.483 and 0.790). An estimate that reads each net's
+neighbours would be needed; the installed flow's estimates take one value per layer. The targets
+stay open.
 
 The flow's final report read 1.6 to 1.9 pF on each port net, where sign-off reads about 0.24 pF.
 The 48 signal port nets join a pad's pad pin to its bond pad and carry no wire; the flow's
