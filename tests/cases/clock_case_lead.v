@@ -149,8 +149,8 @@ module redbox (core_clk, mii_a_rx_clk, mii_a_tx_clk, mii_b_rx_clk, mii_b_tx_clk,
         .A_DLY(tie_high), .A_DOUT(sram_data));
     sg13g2_buf_1 \u_core.state.read_clock_0  (.A(clk_engine), .X(clk_read_0));
     sg13g2_buf_1 \u_core.state.read_clock_1  (.A(clk_read_0), .X(clk_read));
-    sg13g2_dfrbpq_1 \u_core.state.read_data[0]$_DFFE_PN0P_  (.CLK(clk_read_0), .D(sram_data[0]), .RESET_B(reset_n), .Q(read_0));
-    sg13g2_dfrbpq_1 \u_core.state.read_data[1]$_DFFE_PN0P_  (.CLK(clk_read_0), .D(sram_data[1]), .RESET_B(reset_n), .Q(read_1));
+    sg13g2_dfrbpq_1 \u_core.state.read_data[0]$_DFFE_PN0P_  (.CLK(clk_engine), .D(sram_data[0]), .RESET_B(reset_n), .Q(read_0));
+    sg13g2_dfrbpq_1 \u_core.state.read_data[1]$_DFFE_PN0P_  (.CLK(clk_engine), .D(sram_data[1]), .RESET_B(reset_n), .Q(read_1));
 
     // Port clocks
     sg13g2_mux2_1 \u_core.u_clocks.u_mux_rx_a.u_cell  (.A0(mii_a_rx_clk_core), .A1(core_clk_core), .S(test_core), .X(clk_rx_a_mux));
