@@ -50,6 +50,12 @@ LOADED_SHARE = 0.5
 LOAD_RATIO = 0.9
 SAME_ROUTE = 0.15
 CORNERS = ["slow", "fast"]
+CAUSES = {
+    "crowded": "crowded wire: more coupling than the layers' mean",
+    "lone": "lone wire: less coupling than the layers' mean",
+    "longer": "global route longer or on other layers than the detailed route",
+    "shorter": "global route shorter or on other layers than the detailed route",
+}
 
 
 def fail(message):
@@ -161,11 +167,9 @@ def main():
             if abs(ratio - 1) > BAND:
                 model = sum(rc[corner][layer] * net["len"].get(layer, 0.0) for layer in fit_rc.LAYERS)
                 if model > 0 and abs(wire / model - 1) <= SAME_ROUTE:
-                    cause = ("crowded wire: more coupling than the layers' mean" if ratio < 1
-                             else "lone wire: less coupling than the layers' mean")
+                    cause = "crowded" if ratio < 1 else "lone"
                 else:
-                    cause = ("global route shorter or on other layers than the detailed route" if wire < model
-                             else "global route longer or on other layers than the detailed route")
+                    cause = "shorter" if wire < model else "longer"
                 outside.append((corner, name, length, wire, extracted, model, ratio, cause))
         if not ratios:
             fail("corner %s: no signal net over %g um matched" % (corner, LONG_UM))
@@ -204,11 +208,20 @@ def main():
     for corner, _, _, _, _, _, _, cause in outside:
         counts[corner, cause] = counts.get((corner, cause), 0) + 1
     for (corner, cause), count in sorted(counts.items()):
-        lines.append("  %-5s %5d  %s" % (corner, count, cause))
+        lines.append("  %-5s %5d  %-8s %s" % (corner, count, cause, CAUSES[cause]))
     lines.append("")
+    lines.append("Nets outside %.0f%% at the slow corner, with their fast corner figures where the net is" % (100 * BAND))
+    lines.append("outside there too for the same cause (else listed again under fast)")
     lines.append("%-5s %-60s %8s %9s %9s %9s %6s  %s" % ("corner", "net", "um", "est. fF", "sign-off",
                                                        "model fF", "ratio", "cause"))
-    for row in sorted(outside, key=lambda row: (row[0], row[6])):
+    fast_rows = {row[1]: row for row in outside if row[0] == "fast"}
+    for row in sorted((row for row in outside if row[0] == "slow"), key=lambda row: row[6]):
+        lines.append("%-5s %-60s %8.1f %9.2f %9.2f %9.2f %6.3f  %s" % row)
+        twin = fast_rows.get(row[1])
+        if twin is not None and twin[7] == row[7]:
+            lines.append("%-5s %-60s %8s %9.2f %9.2f %9.2f %6.3f" % ("fast", "", "", twin[3], twin[4], twin[5], twin[6]))
+            del fast_rows[row[1]]
+    for row in sorted(fast_rows.values(), key=lambda row: row[6]):
         lines.append("%-5s %-60s %8.1f %9.2f %9.2f %9.2f %6.3f  %s" % row)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
