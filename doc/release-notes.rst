@@ -5,8 +5,8 @@ RedBox Release Notes
 These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
 seal ring, together with the netlists, constraints and timing views that an integrator needs.
 Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
-use on a board and in test in the RedBox Integration Notes. Version 2.0 is the current release;
-section 9 gives it, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
+use on a board and in test in the RedBox Integration Notes. Version 2.1 is the current release;
+section 10 gives it, section 9 gives version 2.0, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
 version 1.0.1, and sections 1 to 5 give version 1.0 as it was released.
 
 Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
@@ -14,8 +14,9 @@ sign-off run, made from a clean checkout of its release commit (run record "Clos
 and a whole sign-off run"), or from the release run on the same checkout. Those of version 1.0.1
 come from run D and its release run (run record "Release run of version 1.0.1"), those of
 version 1.1 from run E and its release run (run record "Release 1.1"), those of version 1.2
-from run F and its release run (run record "Release 1.2"), and those of version 2.0 from run G
-and its release run (run record "Release 2.0").
+from run F and its release run (run record "Release 1.2"), those of version 2.0 from run G and
+its release run (run record "Release 2.0"), and those of version 2.1 from run H and its release
+run (run record "Release 2.1").
 
 =========
 1 Release
@@ -707,6 +708,164 @@ Setup margin of the repair             The 0.81 ns margin covers the optimism of
 Power in the repair                    As in version 1.1 (section 7).
 Standard cell count                    28,154 against about 31,000, as since version 1.1 (section 7).
 Flow timing report on the pads         As in version 1.0 (section 5).
+Liberty views                          As in version 1.1 (section 7).
+TopVia1 over the keep-out              As in version 1.0.1 (section 6).
+=====================================  ========================================================================
+
+=================
+10 Version 2.1
+=================
+
+Version 2.1 lays version 2.0's RTL out anew on the same plan, with every data net held to 1.0 ns
+of slew, the flow's wire estimates fitted to sign-off's extraction at each corner and repair
+margins taken again from the comparison with sign-off (RedBox Specification, sections 11.6 to
+11.8). Its function, pins, registers and ID (0x52420200) are those of version 2.0. Its release is
+identified by the items in the following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            2.1
+Release commit                     ``ff13fb5``
+Sign-off verdict, closing run      SIGNOFF OPEN (run H): every check passed but the slew items
+                                   of the electrical check, held in ``signoff/pending`` with a
+                                   reason that starts with "tool:"
+Sign-off verdict, release run      SIGNOFF FAIL: the same slew items, which the release bars do
+                                   not let stand open; 30 checks passed
+=================================  ==============================================================
+
+What changed is given in the following table.
+
+==================================  ===============================  ===============================
+Item                                Version 2.0                      Version 2.1
+==================================  ===============================  ===============================
+Slew limit of data nets             Liberty's 2.5 ns                 1.0 ns on the design, both
+                                                                     modes, and ``max_slew_ns``
+                                                                     in the sign-off configuration
+Wire values of the estimates        the platform's stock values,     fitted to sign-off's
+                                    one set                          extraction, one set a corner
+                                                                     (``flow/layer_rc.tcl``)
+Readers of the wire values          the flow                         the flow, the repair
+                                                                     comparison, the timing and
+                                                                     ECO scripts
+Setup margin of the repair          0.81 ns                          0.24 ns, endpoints with 1 ns
+                                                                     of sign-off slack left out
+Hold margin                         0.1 ns                           0.15 ns
+Capacitance margin                  36%                              24%, on nets loaded at
+                                                                     sign-off
+Slew margin                         none                             20%
+Scan enable's tree                  not repaired (constant in both   repaired on global routes
+                                    modes)                           with scan_en free
+Bank gates buffered                 spanning more than 180 um        spanning more than 150 um
+Port nets in the flow's report      1.6 to 1.9 pF (pin shapes        their pin capacitance, as in
+                                    extracted)                       sign-off
+==================================  ===============================  ===============================
+
+The timing of both versions and the other figures that changed are given in the following
+table, from run G and run H. Setup and hold are the worst slacks of each mode and corner.
+
+=========================================  ========================  ===========================
+Figure                                     Version 2.0               Version 2.1
+=========================================  ========================  ===========================
+Setup and hold, func, slow                 +0.807 ns, +0.223 ns      +0.661 ns, +0.366 ns
+Setup and hold, func, typical              +3.752 ns, +0.104 ns      +3.662 ns, +0.222 ns
+Setup and hold, func, fast                 +3.921 ns, +0.030 ns      +3.908 ns, +0.115 ns
+Setup and hold, shift, slow                +2.364 ns, +0.223 ns      +2.042 ns, +0.366 ns
+Setup and hold, shift, typical             +4.630 ns, +0.104 ns      +4.427 ns, +0.222 ns
+Setup and hold, shift, fast                +5.928 ns, +0.030 ns      +5.808 ns, +0.115 ns
+Data-net slew, worst, slow corner          1.902 ns, 733 pins over   0.96 ns, none over 1.0 ns
+                                           1.0 ns
+Power, typical corner, workload            31.09 mW                  29.95 mW
+Power without the pads                     26.13 mW                  24.99 mW
+Pads                                       4.96 mW                   4.96 mW
+Clock power                                9.982 mW                  8.927 mW
+Standard cells, synthesis                  28,154                    28,154, the same netlist
+Placed cells, fill excluded                41,040                    41,123
+Cell area                                  707,101 um2               705,128 um2
+Repair buffers                             6,353, 48,853 um2         6,651, 50,814 um2
+Hold cells, share of cell area             420, 0.73%                600, 1.08%
+Signal wire length                         3.045 m                   2.982 m
+Vias                                       299,877                   289,682
+CORE_CLK insertion, slow                   1.948 to 2.402 ns         1.769 to 2.258 ns
+CORE_CLK skew, slow and fast               0.453 and 0.218 ns        0.489 and 0.189 ns
+Trunk spread, slow and fast                0.060 and 0.037 ns        0.035 and 0.018 ns
+SRAM clock lead, slow and fast             0.193 and 0.089 ns        0.149 and 0.062 ns
+Static IR drop in %, VDD and VSS           0.20 and 0.19             0.21 and 0.19
+DC current density, worst segment, in %    27.3                      28.0
+of the limit
+DRC rules run in the closing run           863                       863
+=========================================  ========================  ===========================
+
+The views of version 2.1 are given in the following table with the checksums from
+``SHA256SUMS`` of run H.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  29a1524eac0afd50e191ede498da5f060c6cd6f7b781a859a97474741e74ba2d
+Netlist                        ``redbox.v``                    dab9bdc8060f8d3e6581fb18ab90c3cad665838f22484e3d14f13629113c5c5d
+Netlist with supply pins       ``redbox_supply.v``             572e154101f5a53a278fd2372a2546eb0b812834b457ce6f59edf7a76803bc85
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        687804ca3d573c0251c8fe7e2701decfe3530c8959a1e3f9e62fb7116aa734f2
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    69dcd3f8a0e4d5fde3d0aef735fb8a2b3b9bb5890cb9904e1201801601d65f07
+Liberty, func, fast            ``redbox_func_fast.lib``        b2c3465ec9189b5e76baa1bb558d6ea217a8d482c8349c9f723d63e865df394f
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    ad94bf8b7d0df3392d5d117b13e6391e5de6317fa57c54fda401098ded5b57df
+Liberty, shift, slow           ``redbox_shift_slow.lib``       6da12c03ea22e4032d5b9dde671bdece8db6a1462e51b71fb487687400dd7048
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   bb5284866b8b87065f7dedee184687966a4110b8b3f72d9f12b16985ba4dee5c
+Liberty, shift, fast           ``redbox_shift_fast.lib``       550123259adcfb752ecc5c504fc87fa0b4a3e9f79839dc3f98d4674e60f73f22
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   198c6c71b52ad92b57384aa8eb62889449f4def6e858c56e7f8d5e28ee528a3e
+SPEF, slow                     ``redbox_slow.spef``            d4b2605233edfc28c99efc4691f6e51eee086aec177114c5a3506961c06b4af8
+SPEF, fast                     ``redbox_fast.spef``            a93b71e3b5b7b57fd2640a6dc7a5b704effe2e35096fc9e0ce48cc64f46fd167
+SDC, func                      ``func.sdc``                    0307b118cac59774a31a5359de4f935d7af62a2ba2f5b08439d1c73a0452a6b8
+SDC, shift                     ``shift.sdc``                   16a8f3fb49a19c28640634b9236b1c4112a5a788e0708e28cd85978c933057fe
+=============================  ==============================  ================================================================
+
+The LEF, the pad order and the scan chains are those of version 2.0 byte for byte, since the
+outline, the pads, their pins, the keep-out and the placement up to the scan stitching did not
+change. The gate arrivals, the arc comparison and every other view change with the new layout.
+
+``make signoff`` now lays out version 2.1 with the configuration ``redbox``, and ``make views``
+and ``make handoff`` build and commit its views. The hand-off is rebuilt from a clean checkout of
+the release commit with ``make signoff views`` and checked with ``signoff run
+signoff/redbox.toml --release --out build/signoff/release``. Its routed DEF has the SHA-256
+``3f62fee937ef153abb7e6a9a9f22125718515817ffede01f67dcdca61dca53e4``, the same in two builds
+(layout H3 and run H).
+
+The earlier versions are rebuilt from their own commits, each in a clean checkout beside the
+locked limits with an empty build folder, at the default of four threads:
+
+- Version 2.0: ``git checkout 3bd9374``, then ``make signoff views``, whose views repeat the
+  checksums of section 9 and whose routed DEF has the SHA-256 given there. Its sign-off run's
+  routed DEF and SPEF files are the inputs of ``scripts/fit_rc.py``, which regenerates
+  ``flow/layer_rc.tcl`` (README, section 4).
+- Version 1.2: ``git checkout cd20838``, then ``make signoff views``, which rebuilds release
+  1.1's layout, the ECO of section 8 and its views with the checksums given there.
+- Version 1.1: ``git checkout 5f6a964``, then ``make signoff views``, whose views repeat the
+  checksums of section 7.
+
+The items still open for version 2.1 are given in the following table.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Slew items of sign-off (pending)       Sign-off judges the 1.0 ns limit on the 19 output pads' bond pads, which
+                                       carry the board load's slew (1.30 ns fast to 2.81 ns slow), and refuses
+                                       them under ``[[timing.macro_pin]]``. The row ``redbox:electrical:slew/*``
+                                       holds the items open with a "tool:" reason, and ``make slew-check``
+                                       stands in for them: no other pin is over 1.0 ns in run H (worst
+                                       0.96 ns, slow). No run of version 2.1 ends in SIGNOFF PASS.
+Fit of the wire values                 62.4% of the signal nets over 100 um within 20% of sign-off's
+                                       extraction (target 90%) and a load ratio of 0.667 on the one loaded
+                                       net (target 0.9); the median, 0.994, is met. The coupling to
+                                       neighbours, which one value per layer cannot follow, is the cause
+                                       (RedBox Specification, section 11.8).
+Capacitance margin                     By the rule, H3's one loaded net asks 34% where 24% is in use; the
+                                       slew margin binds first (RedBox Specification, section 11.6).
+Repair cells                           6,651 repair buffers and 600 hold cells against 6,353 and 420 in
+                                       version 2.0: the slew rule and the higher hold margin cost more than
+                                       the lower setup margin saves.
+Power in the repair                    As in version 1.1 (section 7).
+Standard cell count                    28,154 against about 31,000, as since version 1.1 (section 7).
 Liberty views                          As in version 1.1 (section 7).
 TopVia1 over the keep-out              As in version 1.0.1 (section 6).
 =====================================  ========================================================================

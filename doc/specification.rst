@@ -1522,7 +1522,9 @@ The 48 signal port nets join a pad's pad pin to its bond pad and carry no wire; 
 extraction gave each of them the capacitance of the two pin shapes, which sign-off's extraction
 leaves out, since its parasitics hold only nets with wires (the same 38,524 nets on run G's
 layout). The final report now writes its parasitics for the nets with wires alone, and times the
-port nets with their pin capacitance, as sign-off does.
+port nets with their pin capacitance, as sign-off does: on the layout of release 2.1 it reads
+0.19 to 0.24 pF on the port nets (``core_clk`` and ``rmii_c_ref_clk`` at either corner), against
+sign-off's about 0.24 pF, where release 2.0's read 1.88 pF on ``rmii_c_ref_clk``.
 
 =================
 12 Functional ECO

@@ -41,6 +41,11 @@ release-2.0_ (G1)           dffe955    GDS, partial checks  +0.553   0.00     +0
 release-2.0_ (G2)           ed4814e    GDS, partial checks  +0.413   0.00     +0.037    3         0       n/a
 release-2.0_ (G)            3bd9374    GDS, whole sign-off  +0.807   0.00     +0.030    1         0       707,101
 release-2.0_                3bd9374    release bars         +0.807   0.00     +0.030    1         0       707,101
+release-2.1_ (H1)           c46731d    GDS, partial checks  +0.512   0.00     +0.071    1         0       n/a
+release-2.1_ (H2)           4d61c18    GDS, partial checks  +0.628   0.00     +0.115    1         0       n/a
+release-2.1_ (H3)           49015a7    GDS, partial checks  +0.661   0.00     +0.115    2         0       705,128
+release-2.1_ (H)            ff13fb5    GDS, whole sign-off  +0.661   0.00     +0.115    2         0       705,128
+release-2.1_                ff13fb5    release bars         +0.661   0.00     +0.115    2         0       705,128
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -77,8 +82,17 @@ electrical and power checks run alone and the project's checks, G1 failing the S
 and G2 the clock slew at the typical corner, and run G, from a clean checkout of the release
 commit, ran the whole sign-off on layout G3. Their DRC column is the router's count; the overflow
 is the global route's count of congested Metal2 edges.
+Release 2.1 was laid out anew from release 2.0's netlist: layouts H1 and H2 were checked with
+sign-off's slack, electrical and clock checks run alone, the project's slew check, the repair
+comparison and the fit check, H1 failing the slew check on the scan enable's tree and H2 the clock
+slew at the typical corner, and H3 passed them and the project's checks; run H, from a clean
+checkout of the release commit, ran the whole sign-off on the same layout (the same routed DEF)
+and ended in SIGNOFF OPEN, its electrical check's slew items held by a "tool:" row of
+``signoff/pending``. H1 and H2 were built from the working tree of the commits named, whose
+later commits changed comments only; their overflow is the global route's count of congested
+gcell edges.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of run G of release 2.0 under
+(``--record``), and it holds the figures of run H of release 2.1 under
 ``redbox`` and those of run F of release 1.2 under ``redbox-eco1``, against
 which later runs are compared.
 
@@ -95,3 +109,4 @@ which later runs are compared.
 .. _release-1.1: release-1.1.rst
 .. _release-1.2: release-1.2.rst
 .. _release-2.0: release-2.0.rst
+.. _release-2.1: release-2.1.rst
