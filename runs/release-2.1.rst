@@ -66,6 +66,14 @@ parasitics in both modes at every corner and fails on any pin over 1.0 ns but th
 output port's net and the ports (it fails on its case design at a limit of 0.02 ns, and on layout
 H1 below).
 
+On the layout of release 2.1 (run H) the repair works to the rule as follows, from the flow's
+own logs and reports. At placement, ``repair_design`` with the 20% slew margin found 142 slew, 868
+fanout and 15 capacitance violations and left none (``Remaining 0``). The flow's report after
+detailed placement, on its placement estimate, reads 126 data pins over 1.0 ns (1.39 ns at most),
+since legalization moves cells after the repair. The global-route repair, the last that acts on the rule, leaves 4 data pins over
+1.0 ns in its estimate (1.10 to 1.16 ns). Sign-off's extraction of the routed layout reads none
+over 1.0 ns (0.96 ns at worst, slow corner; ``make slew-check``).
+
 2 Fitted estimates
 ==================
 
