@@ -108,8 +108,8 @@ utl::info FLW 881 "Wrote [llength $boxes] keep-out boxes for the fill."
 
 # The 48 signal port nets join a pad's pad pin to its bond pad and carry no
 # wire. The flow's extraction gives each of them the capacitance of those two
-# pin shapes (1.3 to 1.6 pF), which sign-off's extraction leaves out: its
-# parasitics hold only nets with wires. The final report's parasitics are
+# pin shapes (1.64 pF on each in release 2.0), which sign-off's extraction
+# leaves out: its parasitics hold only nets with wires. The final report's parasitics are
 # written for the nets with wires alone, so that it times the port nets with
 # their pin capacitance, as sign-off does.
 if { [info procs write_spef_all] == "" } {
