@@ -15,7 +15,7 @@ REPAIR_WORK    ?= $(BUILD)/repair_compare
 REPAIR_TABLE   ?= $(REPAIR_WORK)/repair_margins.txt
 REPAIR_SESSION  = $(CHECK_OPENROAD) -exit -no_init -threads 1 scripts/stage_timing.tcl
 
-.PHONY: repair-compare repair-cells
+.PHONY: repair-compare repair-cells repair-trace
 
 # ==============================================================================
 # Stages
@@ -74,6 +74,17 @@ repair-cells:
 	DEF=$(LAYOUT_RESULTS)/6_final.def $(CHECK_OPENROAD) -exit -no_init scripts/repair_cells.tcl \
 	  > $(REPAIR_WORK)/repair_cells.log 2>&1 || { tail -5 $(REPAIR_WORK)/repair_cells.log; exit 1; }
 	@sed -n '/^repair cells/,/^PASS/p' $(REPAIR_WORK)/repair_cells.log
+
+# Each repair buffer and hold cell traced to the step that inserted it, with
+# its sign-off slack, slew and load (RedBox Specification, section 11.9).
+LAYOUT_LOGS ?= $(BUILD)/layout/logs/ihp-sg13g2/redbox/base
+TRACE_TABLE ?= $(REPAIR_WORK)/repair_trace.txt
+TRACE_CELLS ?= $(REPAIR_WORK)/repair_trace_cells.tsv
+
+repair-trace:
+	$(CHECK_PYTHON) scripts/repair_trace.py --results $(LAYOUT_RESULTS) --logs $(LAYOUT_LOGS) \
+	  --signoff-parasitics $(PARASITICS_RUN)/parasitics --work $(REPAIR_WORK)/trace \
+	  --out $(TRACE_TABLE) --cells $(TRACE_CELLS) --jobs $(THREADS) --openroad $(CHECK_OPENROAD)
 
 # ==============================================================================
 # Fitted wire values against sign-off
