@@ -116,7 +116,7 @@ $(PLACED_DEF): $(BUILD)/stamps/place | $(FLOW_PLATFORM)/setRC.tcl
 	$(LAYOUT_FLOW) place
 
 groute: $(PLACED_DEF) $(FLOW_PLATFORM)/setRC.tcl
-	$(LAYOUT_FLOW) global_route
+	$(LAYOUT_FLOW) grt
 
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
