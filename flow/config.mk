@@ -66,6 +66,15 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
 # Pads drive the ports, so the flow adds no port buffers.
 export DONT_BUFFER_PORTS = 1
 
+# The floorplan's timing repair is dropped: it timed a netlist without wires
+# at the setup margin and, although asked only to unbuffer, size up and swap,
+# inserted 1,068 buffers and resized 254 cells in release 2.1 (run H: 281 of
+# its inverter pairs and all its sizing stood at sign-off, every one on paths
+# with 1 ns or more of setup slack; runs/repair-trace-2.1.txt). Synthesis'
+# buffers are removed instead, as the timing-driven placement would remove
+# them anyway.
+export REMOVE_ABC_BUFFERS = 1
+
 # ==============================================================================
 # Macros, scan and grid
 # ==============================================================================
@@ -80,8 +89,16 @@ export PDN_TCL     = $(LAYOUT_DIR)/pdn.tcl
 # Placement
 # ==============================================================================
 
+# The timing-driven placement weighs its nets by a virtual repair of design
+# rules and setup, made on unfinished placements without the project's
+# margins, and keeps none of it (keep below an overflow of 0, which it never
+# reaches): in release 2.1 it kept 4,732 of the 6,651 repair buffers, all on
+# paths with 1 ns or more of setup slack at sign-off (run H,
+# runs/repair-trace-2.1.txt). Design rules are repaired after placement, setup
+# from the clock tree on.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Each logic unit is held in its region from global to detailed placement.
