@@ -18,6 +18,12 @@ export SHIFT_SDC_FILE      ?= $(PROJECT_ROOT)/constraints/shift.sdc
 # Clock tree
 # ==============================================================================
 
+# Setup and hold are first repaired after the trees are built, with their
+# latencies, by post_cts.tcl in both modes (the flow's own repair at this step
+# is skipped, since it would run before the tree balance and in one mode).
+# Setup buffering starts here: placement repairs design rules alone, because
+# its estimate read setup 0.47 ns (func) and 1.23 ns (shift) and hold 0.33 ns
+# worse than sign-off on layout H3 (runs/repair-margins-2.1.txt).
 export PRE_CTS_TCL            = $(BACK_END_DIR)/cts_trunk.tcl
 export POST_CTS_TCL           = $(BACK_END_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -34,20 +40,27 @@ export CTS_BUF_DISTANCE = 500
 
 # Margins against the repair's own estimates, whose wire values are fitted
 # to sign-off's extraction (flow/layer_rc.tcl), set by the rule of the RedBox
-# Specification, section 11.6, from the comparisons on the trial layouts of
-# release 2.1, with endpoints of 1 ns or more of sign-off slack left out of
-# the setup margin: the largest setup optimism, +0.185 ns at the clock tree
-# step (layout H2), plus a guard of 0.05 ns. The hold margin is raised from
-# 0.1 ns by what the SRAM write-data inputs spent at the fast corner in
-# release 2.0 (their estimate read +0.120 ns where sign-off read +0.030 ns).
+# Specification, section 11.6, from the comparison on the first layout of
+# release 2.2 (I1, laid out with release 2.1's margins), with endpoints of 1 ns
+# or more of sign-off slack left out of the setup margin: the largest setup
+# optimism, +0.068 ns at the clock tree step, plus a guard of 0.05 ns. The
+# hold margin stays at 0.15 ns, raised in release 2.1 by what the SRAM
+# write-data inputs spent at the fast corner in release 2.0 (their estimate
+# read +0.120 ns where sign-off read +0.030 ns); I1's estimate read its worst
+# fast hold pin 0.006 ns below sign-off.
 export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.24
+export SETUP_SLACK_MARGIN = 0.12
 
-# Loads are kept 24% under their limit: the lowest load ratio on global
-# routes of a net that sign-off loads to half its limit or more was 0.811
-# (layout H1), plus 5 points. Slews are kept 20% under the design's 1.0 ns
-# for the same reason, since a net's slew follows its load.
-export CAP_MARGIN  = 24
+# Loads are kept 34% under their limit: the lowest load ratio on global
+# routes of a net that sign-off loads to half its limit or more was 0.713
+# (layout H3, net12873), plus 5 points, which release 2.1 deferred to the next
+# layout; the first layout of release 2.2 (I1) matched no such net. Slews are
+# kept 20% under the design's 1.0 ns, from layout H1's ratio of 0.811, since a
+# net's slew follows its load: the worst data net at sign-off read 0.96 ns on
+# release 2.1's layout (run H), and on I1 only a hold cell put on a net after
+# the last design repair went over (1.040 ns), which a design repair after the
+# timing repair now covers.
+export CAP_MARGIN  = 34
 export SLEW_MARGIN = 20
 
 # ==============================================================================
@@ -59,6 +72,32 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export PRE_GLOBAL_ROUTE_TCL  = $(BACK_END_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACK_END_DIR)/route_global_post.tcl
+
+# The global-route repairs run in route_global_post.tcl, design rules with
+# scan_en and test_mode free, then setup and hold, then the recovery, in place
+# of the flow's own, which would repair design rules under the modes' case
+# analysis and leave the trees of both inputs unjudged.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ==============================================================================
+# Recovery
+# ==============================================================================
+
+# After the global-route repairs the recovery (recover.tcl) removes buffers
+# and sizes cells down where no path and no design rule needs them. It holds
+# the clock network, the nets into SRAMs, the trees of scan_en and test_mode
+# and every net whose global route is longer than 100 um: long links with
+# setup slack to spare are held only by design rules, and would read about
+# 8% over the 1.0 ns rule at sign-off if recovered down to the margins in use
+# (design review X1). Each net that it changes keeps its slew and load under
+# their limits times 0.713, the lowest ratio of estimated to extracted load
+# on nets loaded at sign-off that the repair comparison has shown with the
+# fitted wire values (layout H3 and run H, global routes,
+# runs/repair-margins-2.1.txt). A round that breaks that on any net is taken
+# back and run again with those nets held, at most three times.
+export RECOVER_NET_MAX    = 100
+export RECOVER_LOAD_RATIO = 0.713
+export RECOVER_ROUNDS     = 3
 
 # ==============================================================================
 # Finishing
