@@ -624,9 +624,17 @@ utl::info FLW 859 "$bank_gates bank clock gates hang as leaves of the regional t
 # makes.
 set tree_skew_max 0.15                    ;# ns
 
+# Left to itself the tree builder aims its leaves at the libraries' pace,
+# 83.6 ps at the registers, where sign-off allows 150 ps at the typical
+# corner. On two trial layouts of release 2.2 that differ in this aim alone,
+# 120 ps took the clock network from 10.093 to 8.536 mW at the typical corner
+# and the cell area from 707,231 to 701,420 um2 (sign-off's figures).
+set tree_slew_aim 0.12                    ;# ns
+
 set ::env(CTS_ARGS) [list \
   -clk_nets $leaf_nets \
   -max_skew $tree_skew_max \
+  -max_slew $tree_slew_aim \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
