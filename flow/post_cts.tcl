@@ -768,6 +768,7 @@ proc stage_above { net } {
 # fanout limit is passed over for the next one up, at most twice, since an
 # SRAM whose leaf buffer hangs from a full net could otherwise never gain its
 # lead.
+set ::sram_delay_index 0
 proc hang_higher { entry max_fanout lead_max } {
   global block tree_cells
   lassign $entry inst_name pin_name
@@ -798,12 +799,41 @@ proc hang_higher { entry max_fanout lead_max } {
     }
   }
 
+  set old_lead [lead_at $entry]
   move_pin $iterm $upper_net
   estimate_parasitics -placement
-  if { [lead_at $entry] > $lead_max } {
+
+  # A pin moved over a long leaf net can gain more lead than the maximum in
+  # one stage: on a trial layout of release 2.2 ring_b's SRAM stayed at a lead
+  # of 0.023 ns for that reason and led its read registers by 0.008 ns at
+  # sign-off. One or two small buffers before the pin then take the excess
+  # back, and the move stands if the lead ends within the maximum and above
+  # what it was.
+  set padding {}
+  while { [lead_at $entry] > $lead_max && [llength $padding] < 2 } {
+    set buffer [buffer_before $iterm clock_sram_delay_[incr ::sram_delay_index] sg13g2_buf_2]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    lappend padding $buffer
+    estimate_parasitics -placement
+  }
+  set lead [lead_at $entry]
+  if { $lead > $lead_max || $lead <= $old_lead } {
+    foreach buffer [lreverse $padding] {
+      set upper [[$buffer findITerm A] getNet]
+      set out_net [output_net $buffer]
+      move_pin $iterm $upper
+      set tree_cells [lsearch -all -inline -not -exact $tree_cells $buffer]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+    }
     move_pin $iterm $net
     estimate_parasitics -placement
     return 0
+  }
+  if { [llength $padding] } {
+    detailed_placement
+    estimate_parasitics -placement
   }
   foreach cell $removed {
     set tree_cells [lsearch -all -inline -not -exact $tree_cells $cell]
