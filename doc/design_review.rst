@@ -24,7 +24,11 @@ byte 16 and the throughput with tagged minimum frames sound. A single review of 
 release 2.1, design rules and a flow whose estimates agree with sign-off, gave W1 to W5, all
 adopted. It found the figures of the plan against the records, the locked RTL and testbench, the
 frozen outline, the utilization and pad order, the power goal and the port nets' extraction rules
-sound.
+sound. A single review of the plan for release 2.2, repair buffers from the plan, gave X1 to X5,
+all adopted. It found the setup and hold optimism on global routes against the margins, the
+placement regions, the clock trunk and SRAM clock lead, run H's figures against the record, and
+the count of 4,000 repair buffers against run H's design-rule and clock-tree-repair buffers sound;
+the last did not hold (X6 of the table, found in the release's own accounting).
 
 ==========
 1 Findings
@@ -311,4 +315,48 @@ W5        The hold target of +0.05 ns had no    Medium    The hold margin is rai
           worst pin the estimate read +0.120              with the hold cells reported          hold-check (hold
           ns, so the repair saw nothing to                against the 8% limit (11.6).          cells against 8%)
           fix.
+X1        Recovery down to the margins in use   High      The recovery holds nets over 100 um   make slew-check and
+          would leave long links (3.5 ns of               (global route), SRAM input nets and   sign-off electrical
+          setup slack, held only by design                the clock network, and keeps each     at every corner;
+          rules) at 0.8 ns of estimated slew              net that it changes under its         the recovery's own
+          and SRAM inputs at 0.476 ns; at a               limits times 0.713, the lowest load   check of every
+          load ratio of 0.74 they read about              ratio of the repair comparison with   changed net (rounds
+          1.08 ns and 0.64 ns at sign-off,                the fitted values (11.9).             taken back in the
+          over the 1.0 ns rule and the SRAM's                                                   flow log)
+          0.595 ns, and nothing repairs the
+          layout after detailed routing.
+X2        The placement estimate reads setup    Medium    Placement repairs design rules        make repair-trace
+          0.47 ns (func) and 1.23 ns (shift)              alone; setup buffering starts at      (cells by step, no
+          and hold 0.33 ns worse than                     the clock tree repair, with the       repair cell of a
+          sign-off (H3); a setup repair there             trees' latencies; no hold repair      timing step before
+          would buffer paths that sign-off                before the trees (11.9).              the clock tree);
+          does not need, and a hold repair                                                      make repair-compare
+          there adds cells that the buffer
+          count never sees.
+X3        Both modes hold scan_en and           Medium    The global-route repair and the       make slew-check
+          test_mode constant, so a recovery               recovery judge design rules with      (every pin), sign-off
+          judged by paths and timed slews                 scan_en and test_mode free; the       electrical in both
+          would downsize or remove the scan               recovery holds both trees and the     modes, scan shift
+          enable's tree (H1 left 1.870 ns on              clock network (11.9).                 simulation
+          scan_out_gate0/B).
+X4        The plan misread the flow: the        Medium    Each cell is traced by instance       make repair-trace on
+          timing-driven placer removes every              (make repair-trace); the floorplan's  run H and on the 2.2
+          buffer before it starts, and the                sizing is dropped; the placer keeps   layout (table before
+          floorplan repair only unbuffers,                none of its virtual repair (11.9).    and after)
+          sizes up and swaps, so dropping its
+          buffers removes nothing while its
+          upsizing stays uncounted.
+X5        Run H already reads 24.987 mW         Low       Power is held no higher than run      sign-off power by
+          without pads, so "below 24.99 mW"               H's and any change is explained by    group against run H
+          is met by a rebuild of release 2.1,             group; the buffer count, placed       (release record
+          and trial layouts of one netlist                cells and cell area measure the       "Release 2.2")
+          differed by 1.25 mW.                            job.
+X6        The target of 4,000 repair buffers    Medium    None in the flow: the target stays    make repair-trace and
+          assumed that run H's design-rule                open with its best figure and its     the fanout floor in
+          buffers were 1,113; its placer's                floor (11.9), and the placer and      the release record
+          virtual repair had built the                    floorplan repairs are still dropped
+          fanout trees. Liberty's fanout                  as the plan asks.
+          limit of 8 alone asks for 3,080
+          buffers on 627 nets of the placed
+          netlist before any repair.
 ========  ====================================  ========  ====================================  ======================

@@ -1393,6 +1393,47 @@ the fast corner is +0.115 ns in both modes, at ``ring_b`` A_ADDR[2], and the 0.1
 costs 600 hold cells (1.08% of cell area, against the limit of 8%), where release 2.0 had 420
 (0.73%) with 0.1 ns.
 
+Release 2.2 takes the margins again by the same rule. Its first layout, I1, was laid out with
+release 2.1's margins and the new flow (section 11.9); I2, I3 and I4, the layout of release 2.2,
+with the setup margin that I1's comparison gave and the capacitance margin that H3's had asked
+for, since I1 matched no net that sign-off loads to half its limit. The comparisons are given in
+the following table (``runs/repair-margins-2.2-i1.txt`` and ``runs/repair-margins-2.2.txt``).
+
+==============================================  ==========  ==========  ==========  ==========
+Difference, release 2.2                         I1, tree    I1, routes  I4, tree    I4, routes
+==============================================  ==========  ==========  ==========  ==========
+Setup, 100 worst endpoints, largest             +0.497 ns   +0.027 ns   +0.496 ns   +0.065 ns
+Setup, near endpoints, largest                  +0.068 ns   +0.026 ns   +0.227 ns   +0.065 ns
+Setup, worst endpoint (func, slow)              +0.014 ns   -0.020 ns   +0.109 ns   +0.023 ns
+Hold, 100 worst endpoints, largest              +0.083 ns   +0.128 ns   +0.117 ns   +0.161 ns
+Load ratio, nets loaded at sign-off, lowest     none        none        0.677       0.770
+==============================================  ==========  ==========  ==========  ==========
+
+The margins are given in the following table: those of release 2.1, those that release 2.2 was
+laid out with, and those that I4's comparison gives by the rule for the next layout.
+
+==============  ===========  ===========  ===========  ==============================================
+Margin          Release 2.1  Release 2.2  By I4's      Source of release 2.2's value
+                                          comparison
+==============  ===========  ===========  ===========  ==============================================
+Setup slack     0.24 ns      0.12 ns      0.28 ns      I1's largest optimism on near endpoints,
+                                                       +0.068 ns at the clock tree step, plus the
+                                                       guard of 0.05 ns
+Hold slack      0.15 ns      0.15 ns      0.15 ns      unchanged: I1's estimate read its worst fast
+                                                       hold pin 0.006 ns below sign-off
+Capacitance     24%          34%          28%          H3's lowest load ratio of a net loaded at
+                                                       sign-off, 0.713 (28.7% of a limit), plus 5
+                                                       points, which release 2.1 deferred
+Slew            20%          20%          25%          unchanged (H1's 0.811): the worst data net
+                                                       read 0.96 ns at sign-off on run H
+==============  ===========  ===========  ===========  ==============================================
+
+On I4 the setup margin in use does not cover the clock tree step's optimism on near endpoints by
+the rule (+0.227 ns at ``u_core.u_port_c.u_copy.final_byte``, which asks 0.28 ns), although
+sign-off's worst setup slack is +0.682 ns at the slow corner and the global-route step's optimism
+(+0.065 ns) stays under it: the clock tree repair met 0.12 ns on an estimate that the global-route
+repair read again. The next layout takes 0.28 ns, 28% and 25% by the rule.
+
 The repair cells of release 1.0.1 (run D, ``make repair-cells``) are given in the following
 table, against 688,148 um2 of standard cells without taps, fill and antenna diodes. Most of the
 rebuffer cells date from before the clock tree: 1,066 after the floorplan's repair and 5,289
@@ -1525,6 +1566,129 @@ layout). The final report now writes its parasitics for the nets with wires alon
 port nets with their pin capacitance, as sign-off does: on the layout of release 2.1 it reads
 0.19 to 0.24 pF on the port nets (``core_clk`` and ``rmii_c_ref_clk`` at either corner), against
 sign-off's about 0.24 pF, where release 2.0's read 1.88 pF on ``rmii_c_ref_clk``.
+
+11.9 Repair buffers by step
+---------------------------
+
+Every repair buffer and hold cell of a layout is traced by ``make repair-trace``
+(``scripts/repair_trace.py``) to the step that inserted it. The flow writes a DEF beside each stage
+database; a cell is taken as inserted by the first stage from which the same instance name drives
+the same net name in every later stage, so that a name that one step frees and a later step gives
+to a new cell is told apart by its net. The timing-driven placer removes every buffer before it
+starts (its log line RSZ-0026, whose count the trace checks against the buffers standing before
+it), so every buffer after that step is counted as its own. For each cell the trace gives the worst
+setup slack (slow corner) and hold slack (fast corner) of the paths through its output, the largest
+slew on the net that it drives and that net's load, timed by OpenSTA on sign-off's extraction with
+the project's constraints in both modes. Cells whose master changed between two stages under the
+same name and output net are counted as sized by that step.
+
+On release 2.1 (run H, ``runs/repair-trace-2.1.txt``) the 6,651 repair buffers and 600 hold cells
+came from these steps:
+
+=====================================  ===========  ==========  =====================================
+Step                                   Buffers      Hold cells  Setup slack at sign-off
+=====================================  ===========  ==========  =====================================
+Floorplan repair                       281          none        1.146 ns or more, every one
+Global placement (its virtual repair)  4,732        none        1.146 ns or more, every one
+Placement repair (design rules)        729          none        0.639 ns or more, 727 over 1 ns
+Clock tree repair                      525          540         0.655 ns or more, 521 over 1 ns
+Global-route repair                    384          60          0.640 ns or more, 377 over 1 ns
+Routed repair                          none         none
+=====================================  ===========  ==========  =====================================
+
+The floorplan's repair, asked only to unbuffer, size up and swap, inserted 1,068 buffers (inverter
+pairs among them), sized 254 cells (6 up, 248 down) and removed 815 of synthesis' buffers; its 281 inverter pairs
+stood at sign-off, since the placer removes only buffers. The placer kept the buffers of its own
+virtual repair. No step that the plan's margins govern inserted those 5,013 cells, and all of
+them lie on paths with more than 1 ns of setup slack at sign-off.
+
+From release 2.2 each step repairs what the plan gives it, with its reason beside its setting in
+the flow:
+
+=====================  ==========================================================================
+Step                   Repair
+=====================  ==========================================================================
+Floorplan              none: synthesis' buffers are removed (``REMOVE_ABC_BUFFERS``)
+Global placement       nets weighed by its virtual repair, none of it kept (``GPL_KEEP_OVERFLOW``
+                       of 0)
+Placement              design rules only: slew, capacitance and fanout, at the slew and
+                       capacitance margins of section 11.6
+Clock tree             setup and hold, in both modes at both corners, with the trees' latencies,
+                       at the setup and hold margins; the first setup buffering and the first hold
+                       cells of the flow
+Global routes          design rules with ``scan_en`` and ``test_mode`` free; setup and hold; design
+                       rules again, since the timing repair keeps no slew margin; then the recovery
+Detailed routes        none
+=====================  ==========================================================================
+
+The recovery (``flow/recover.tcl``) runs after the global-route repairs. It gives the setup slack
+above the setup margin back as area: it removes buffers and sizes cells down, and keeps the hold
+margin (the repair's own power recovery, ``repair_timing -recover_power``, with pin swaps and logic rebuilding off, under the
+project's holds). It never changes a cell on the clock network, on a net whose global route is
+longer than 100 um, on a net into an SRAM input, or on the trees behind ``scan_en`` and
+``test_mode``: those cells are held while it runs. Every net that it changes is then judged with
+``scan_en`` and ``test_mode`` free in both modes at both corners, and must keep its slew and load
+under its limits times 0.713, the lowest ratio of estimated to extracted load on a net loaded at
+sign-off that the repair comparison has shown with the fitted wire values (H3, global routes), and
+its fanout within the limit; a round that breaks this on any net is taken back whole and run again
+with that net's cells held, at most three times. Long nets are held because a link with
+nanoseconds of setup slack is held only by the design rules: recovered down to the margins in use
+it would read about 8% over the 1.0 ns rule at a load ratio of 0.74, and nothing repairs the layout
+after detailed routing.
+
+The layout of release 2.2 (run I) carries 5,917 repair buffers and 598 hold cells, traced by
+step in the following table against run H (``runs/repair-trace-2.2.txt``).
+
+=====================================  ====================  ====================
+Step                                   Run H: buffers, hold  Run I: buffers, hold
+=====================================  ====================  ====================
+Floorplan repair                       281, none             none, none
+Global placement (its virtual repair)  4,732, none           none, none
+Placement repair (design rules)        729, none             4,324, none
+Clock tree repair                      525, 540              1,306, 522
+Global-route repairs and recovery      384, 60               287, 76
+Routed repair                          none, none            none, none
+All steps                              6,651, 600            5,917, 598
+Area, repair buffers and hold cells    50,814 and 7,410 um2  49,112 and 7,648 um2
+=====================================  ====================  ====================
+
+The recovery of run I held the cells on 13,025 nets (1,432 of the clock network, 7,986 over
+100 um, 2,372 into SRAMs and 1,235 of the two constant trees), removed 21 buffers and sized 56
+cells (45 down), and its one round kept all 124 nets that it changed within 71% of their limits.
+With the ratio set to 0.05 on a trial layout's global routes, the same check took the first round
+back (215 of 221 changed nets over) and kept nothing in the second.
+
+The placement repair now builds the fanout trees that the placer's virtual repair had built, and
+the clock tree repair rebuilds some of them for setup as before. The target of at most 4,000
+repair buffers is not met. Liberty's fanout limit of 8 alone asks for 3,080 buffers on the 627
+nets of the placed netlist that drive more than eight loads, counted before any repair as
+``ceil((F - 8) / 7)`` for a net of F loads, clock nets and tie cells' nets left out: the scan
+enable's 6,555 loads ask for 936 of them and the reset nets that the clocks and resets unit drives for 822. Three
+attempts at the count besides the plan's own flow were judged on trial layouts (run record
+"Release 2.2", section 3), and none came closer:
+
+===============================================================  =========================  ==================
+Attempt                                                          Repair buffers             Layout
+===============================================================  =========================  ==================
+The plan's flow: no floorplan repair, no virtual repair kept,    5,973 routed               I1
+global-route repairs and recovery in the flow's hook
+Timing repairs that remove no buffer, so that the placement's    6,787 on global routes     trial at global
+trees stand (``SKIP_BUFFER_REMOVAL``)                                                       route
+Drivers sized up ahead of buffering where that meets the slew    4,887 at placement,        trials at global
+target at placement                                              6,186 (6,451 with the      route
+                                                                 above) on global routes
+The clock tree repair on failing paths alone (``-few_cells``),   7,011 on global routes     trial at global
+so that it sizes and rebuffers nothing that met                                             route
+===============================================================  =========================  ==================
+
+Without buffer removal the trees that placement built for ``scan_en`` and the resets were
+buffered again on global routes (603 and 220 more on the two largest), where the clock tree
+repair's rebuffering had replaced them once; sizing the drivers saved 398 buffers at placement
+and lost them to the same repairs later; the clock tree repair on failing paths alone left four
+endpoints at -1.444 ns, and the global-route repair then buffered more. The lowest count on a
+layout that passed every check is run I's, 5,917 (I3, which failed the SRAM clock lead, had
+5,801); what limits it is the fanout floor above with the trees' routing, and the long links
+between the units and the SRAMs, whose weak drivers need a buffer for the slew rule.
 
 =================
 12 Functional ECO
