@@ -3,20 +3,20 @@ redbox,bench_cycles,443766
 redbox,bench_decisions_per_ms,446.4
 redbox,bench_delivery_latency_ns,14683.1
 redbox,bench_forward_latency_ns,407.9
-redbox,cell_area_um2,705128
+redbox,cell_area_um2,703107
 redbox,core_area_um2,2.97135e+06
-redbox,core_power_mw,24.9869
+redbox,core_power_mw,24.5654
 redbox,die_area_um2,6.88366e+06
-redbox,excepted_endpoints,27186
+redbox,excepted_endpoints,27184
 redbox,exceptions,23
-redbox,hold_slack_ns,0.115435
+redbox,hold_slack_ns,0.091534
 redbox,max_delays_ns,8.333
 redbox,period_ns,8.333
-redbox,power_mw,29.9458
-redbox,setup_slack_ns,0.66078
+redbox,power_mw,29.5233
+redbox,setup_slack_ns,0.682207
 redbox,synth_cells,28202
-redbox,timed_endpoints,38667
-redbox,wire_length_um,2.98235e+06
+redbox,timed_endpoints,38666
+redbox,wire_length_um,2.9276e+06
 redbox-eco1,bench_cycles,443718
 redbox-eco1,bench_decisions_per_ms,446.4
 redbox-eco1,bench_delivery_latency_ns,14683.1
