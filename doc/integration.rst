@@ -40,7 +40,14 @@ checkout of commit ``ff13fb5``. Release 2.1 keeps release 2.0's RTL and function
 anew on the same plan, with every data net held to 1.0 ns of slew, wire estimates fitted to
 sign-off's extraction and new repair margins (RedBox Specification, sections 11.6 to 11.8). Its
 figures are marked H. The LEF, the pad order view and the scan chains view equal those of release
-2.0 byte for byte. Every figure measured on the layout is that of run H.
+2.0 byte for byte.
+
+Run I is the closing run of release 2.2 (run record "Release 2.2"), signed off from a clean
+checkout of commit ``a11a02e``. Release 2.2 keeps release 2.1's RTL, netlist and function and lays
+it out anew on the same plan, with every repair buffer the work of a step that the plan governs
+(RedBox Specification, section 11.9). Its figures are marked I. The LEF, the pad order view and
+the scan chains view equal those of release 2.1 byte for byte. Every figure measured on the layout
+is that of run I.
 
 ================
 1 Hand-off views
@@ -111,7 +118,7 @@ Bond pads                   70 x 70 um, one outside each pad cell      C
 Bond pad centres            x = 105.00 west, 2,860.00 east,            C
                             y = 105.00 south, 2,215.00 north
 Standard cells              28,154 from the synthesis of release 2.0   G
-Placed cells                41,123 without fill, 705,128 um2           H
+Placed cells                40,579 without fill, 703,107 um2           I
 ==========================  =========================================  =====
 
 ====================
@@ -174,15 +181,15 @@ activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop in %, VDD, from all 8 pads    0.21 (0.20 in G)                          H
-Static IR drop in %, VSS, from all 8 pads    0.19 (0.19 in G)                          H
+Static IR drop in %, VDD, from all 8 pads    0.18 (0.21 in H)                          I
+Static IR drop in %, VSS, from all 8 pads    0.19 (0.19 in H)                          I
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
-Power                                        29.95 mW, of which 4.96 mW in the pads    H
-DC current density, worst grid segment, in   28.0 (27.3 in G, 37.6 in D, 92.0     H
+Power                                        29.52 mW, of which 4.96 mW in the pads    I
+DC current density, worst grid segment, in   29.3 (28.0 in H, 37.6 in D, 92.0          I
 % of the technology LEF's limit              from one pad in C)
 ===========================================  ========================================  =====
 
-The power and the drops of run H come from sign-off's power and IR checks on its layout, and the
+The power and the drops of run I come from sign-off's power and IR checks on its layout, and the
 current density from the project's check on the currents of that IR analysis.
 
 =======================
@@ -202,17 +209,17 @@ routed layout and extracted parasitics of the run.
 ==============  ========  ========  ==============================  ==============  ==============  =====
 Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
 ==============  ========  ========  ==============================  ==============  ==============  =====
-core_clk        CORE_CLK  120 MHz   board oscillator                1.769 to 2.258  0.765 to 0.953  H
-mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.711 to 0.724  0.317 to 0.333  H
-mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.779 to 0.791  0.337 to 0.353  H
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.981 to 0.999  0.411 to 0.434  H
-mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.749 to 0.761  0.324 to 0.341  H
-rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.133 to 1.153  0.479 to 0.502  H
+core_clk        CORE_CLK  120 MHz   board oscillator                1.890 to 2.342  0.806 to 1.030  I
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.784 to 0.811  0.336 to 0.350  I
+mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.763 to 0.777  0.318 to 0.334  I
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.993 to 1.006  0.391 to 0.407  I
+mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.801 to 0.812  0.329 to 0.349  I
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.001 to 1.017  0.420 to 0.434  I
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
-Insertion delays are in ns. The CORE_CLK skew of run H is 0.489 ns at the slow corner and 0.189 ns
-at the fast corner, and no port clock is skewed by more than 0.023 ns. CORE_CLK must run for any function. A stopped port
+Insertion delays are in ns. The CORE_CLK skew of run I is 0.452 ns at the slow corner and 0.224 ns
+at the fast corner, and no port clock is skewed by more than 0.027 ns. CORE_CLK must run for any function. A stopped port
 clock is tolerated. Its port goes down after 160 core cycles of work without progress and comes
 back once the clock has been seen running again, while the other ports go on.
 
@@ -228,14 +235,14 @@ parasitics of the run.
 ==============  ========  ================================================  ========  =======  =====
 Pins            Clock     The board must meet                               Setup ns  Hold ns  Run
 ==============  ========  ================================================  ========  =======  =====
-mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.852     10.146   H
+mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.880     10.204   I
                           edge
-mii_b inputs    RXCLK_B   as mii_a inputs                                   7.140     10.109   H
-mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.466    1.974    H
+mii_b inputs    RXCLK_B   as mii_a inputs                                   7.132     10.122   I
+mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.404    1.948    I
                           next edge (outputs change 0 to 25 ns after it)
-mii_b outputs   TXCLK_B   as mii_a outputs                                  17.308    1.949    H
-rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.811     1.932    H
-rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     1.877     0.864    H
+mii_b outputs   TXCLK_B   as mii_a outputs                                  17.391    1.969    I
+rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.674     2.124    I
+rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     2.481     0.887    I
                           after the next (outputs change 2 to 12 ns after
                           it)
 ==============  ========  ================================================  ========  =======  =====
@@ -264,12 +271,12 @@ following table. The trunk must reach every gate within 1.6 ns and within 0.15 n
 ====================================  ============  ============  =====
 Gate                                  Slow ns       Fast ns       Run
 ====================================  ============  ============  =====
-``u_core.u_clocks.u_gate_port_a``     1.039         0.439         H
-``u_core.u_clocks.u_gate_port_b``     1.034         0.433         H
-``u_core.u_clocks.u_gate_port_c``     1.004         0.420         H
-``u_core.u_clocks.u_gate_engine``     1.008         0.428         H
-``u_core.u_clocks.u_gate_config``     1.015         0.433         H
-Spread                                0.035         0.018         H
+``u_core.u_clocks.u_gate_port_a``     1.053         0.444         I
+``u_core.u_clocks.u_gate_port_b``     1.028         0.432         I
+``u_core.u_clocks.u_gate_port_c``     0.990         0.416         I
+``u_core.u_clocks.u_gate_engine``     1.015         0.435         I
+``u_core.u_clocks.u_gate_config``     1.014         0.432         I
+Spread                                0.062         0.027         I
 ====================================  ============  ============  =====
 
 The trunk is built by the same script as in release 1.1 on the new placement, so the arrivals
@@ -303,19 +310,19 @@ uncertainty and board delays. Pins that the constraints bound only with ``set_ma
 -ignore_clock_latency`` have no arc: ``rst_n`` in both modes and ``scan_in`` in ``func``. The
 constraint files bound them. ``scan_out`` has no arc in ``func`` for another reason. It is held
 low there by its gate with ``scan_en`` (section 7), so no timing path reaches it, and the
-functional constraints no longer bound it. In run H the functional views hold 118 arcs, none of
+functional constraints no longer bound it. In run I the functional views hold 118 arcs, none of
 them on ``scan_out``, and in run E flat timing of the layout at the slow corner found no path to
 any ``scan_out`` in ``func``, constrained or not.
 
 ``make views`` reads every view back with the timer, times each pair of views in a harness that
 brings every pin of ``redbox`` out (``scripts/time_views.tcl``), and compares every arc, as read
 and as timed, with its flat figure (``redbox_arcs.txt``). No figure may be more than 10 ps
-optimistic or 3% pessimistic. In run H all 960 arcs of the eight views equal their flat figures
+optimistic or 3% pessimistic. In run I all 960 arcs of the eight views equal their flat figures
 to the five decimals in ns that both carry, since the views are written from them; the
 comparison checks that they are written, read and timed as meant, and is not a second
-calculation of the flat figures. Against the views of release 2.0 (run G), 958 of the 960 arcs
-moved with the new layout, the most the clock-to-output of ``scan_out[0]`` in ``shift`` at the
-slow corner, which is 1.107 ns earlier.
+calculation of the flat figures. Against the views of release 2.1 (run H), all 960 arcs moved
+with the new layout, the most the clock-to-output of ``scan_out[0]`` in ``shift`` at the slow
+corner, which is 1.270 ns later.
 
 ====================
 6 Reset and power-up
@@ -361,13 +368,13 @@ following table.
 ======  ===========  ============  =====  =====
 Chain   From         To            Flops  Run
 ======  ===========  ============  =====  =====
-0       scan_in[0]   scan_out[0]   1,522  H
-1       scan_in[1]   scan_out[1]   1,521  H
-2       scan_in[2]   scan_out[2]   1,522  H
-3       scan_in[3]   scan_out[3]   1,521  H
+0       scan_in[0]   scan_out[0]   1,522  I
+1       scan_in[1]   scan_out[1]   1,521  I
+2       scan_in[2]   scan_out[2]   1,522  I
+3       scan_in[3]   scan_out[3]   1,521  I
 ======  ===========  ============  =====  =====
 
-The 6,086 flops are joined by 10 lockup latches in run H, as in run G. The scan chains view gives each chain's
+The 6,086 flops are joined by 10 lockup latches in run I, as in runs G and H. The scan chains view gives each chain's
 runs of flops by clock tree and the place of every latch. The pin settings of each phase of a scan
 test are given in the following table.
 
@@ -395,9 +402,9 @@ The measured shift figures are given in the following table.
 ===========================================  =====================================  =====
 Figure                                       Measured                               Run
 ===========================================  =====================================  =====
-Worst setup slack in shift, slow corner      +2.042 ns                              H
-Worst hold slack in shift, fast corner       +0.115 ns                              H
-Shift simulation through the four chains     256 of 256 bits in each chain          H
+Worst setup slack in shift, slow corner      +2.162 ns                              I
+Worst hold slack in shift, fast corner       +0.092 ns                              I
+Shift simulation through the four chains     256 of 256 bits in each chain          I
 ===========================================  =====================================  =====
 
 The slacks come from sign-off's slack check and the shift simulation from the project's scan
@@ -411,7 +418,7 @@ to ``u_port_b.u_requester.state[1]``.
 The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82), is
 left for the process monitor and its ESD clamp. In runs C and E it held no cells, no signal wires
 and no supply shapes below TopMetal1. Run G is laid out with the same placement and routing
-blockages over it, which ``scripts/check_lef.py`` finds in its routed DEF, and so is run H. The rows stop at its edge, so the Metal1 rails do not enter it. The density
+blockages over it, which ``scripts/check_lef.py`` finds in its routed DEF, and so are runs H and I. The rows stop at its edge, so the Metal1 rails do not enter it. The density
 fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while TopMetal1 and TopMetal2
 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes, 3.6 um
 wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north
@@ -448,37 +455,37 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to H
-                                           releases 1.0 to 2.0. Release 2.1 has SIGNOFF OPEN in run H,
-                                           whose one open row holds sign-off's slew items on the output
-                                           pads' bond pads with a reason that starts with "tool:", and
-                                           SIGNOFF FAIL in its release run on the same items; ``make
-                                           slew-check`` stands in for those items (RedBox Release
-                                           Notes).
-RMII outputs                               The smallest pin margins, setup 1.877 ns at the slow corner     H
-                                           and hold 0.864 ns at the fast corner. Delay cells sit between
+Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to I
+                                           releases 1.0 to 2.0. Releases 2.1 and 2.2 have SIGNOFF OPEN
+                                           in runs H and I, whose one open row holds sign-off's slew
+                                           items on the output pads' bond pads with a reason that
+                                           starts with "tool:", and SIGNOFF FAIL in their release runs
+                                           on the same items; ``make slew-check`` stands in for those
+                                           items (RedBox Release Notes).
+RMII outputs                               The smallest pin margins, setup 2.481 ns at the slow corner     I
+                                           and hold 0.887 ns at the fast corner. Delay cells sit between
                                            each output flop and its pad, to hold the outputs 2 ns after
                                            REF_CLK at the fast corner.
-SRAM read                                  The SRAM clocks lead their read-data flops by 0.149 ns or       H
-                                           more at the slow corner and 0.062 ns or more at the fast
+SRAM read                                  The SRAM clocks lead their read-data flops by 0.124 ns or       I
+                                           more at the slow corner and 0.049 ns or more at the fast
                                            corner.
 Fast-corner SRAM models                    The kit characterizes the SRAMs fast at -55 C, so the fast
                                            corner times them slightly faster than the cells at -40 C.
 Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
-Slew                                       Every data net inside the chip at 1.0 ns or less at every       H
-                                           corner (0.96 ns at worst, slow). The output pads drive the
+Slew                                       Every data net inside the chip at 1.0 ns or less at every       I
+                                           corner (1.000 ns at worst, slow). The output pads drive the
                                            board load with its own slew, 1.30 ns at the fast corner to
                                            2.81 ns at the slow one into 10 pF, which the rule leaves
                                            out (RedBox Specification, section 11.7).
 Capture                                    Not constrained as a mode. It must be clocked no faster
                                            than the shift.
-Liberty views                              Written from flat timing, so they cannot be more exact than     H
+Liberty views                              Written from flat timing, so they cannot be more exact than     I
                                            it. Setup and hold are scalars at the board driver's slew
                                            only, and rst_n, and scan_in in ``func``, have no arcs,
                                            since the constraint files bound them. scan_out has no arc
                                            in ``func`` because it is held low there and no timing path
                                            reaches it (section 5.4).
-Placement                                  Each logic unit is held in its placement region (RedBox         H
+Placement                                  Each logic unit is held in its placement region (RedBox         I
                                            Specification, section 10.7), with 99.9% or more of its
                                            cells inside in the routed layout. Port A writes
                                            ``ring_b``, port B writes ``ring_a`` and port C reads both,

@@ -46,6 +46,12 @@ release-2.1_ (H2)           4d61c18    GDS, partial checks  +0.628   0.00     +0
 release-2.1_ (H3)           49015a7    GDS, partial checks  +0.661   0.00     +0.115    2         0       705,128
 release-2.1_ (H)            ff13fb5    GDS, whole sign-off  +0.661   0.00     +0.115    2         0       705,128
 release-2.1_                ff13fb5    release bars         +0.661   0.00     +0.115    2         0       705,128
+release-2.2_ (I1)           cd61434    GDS, partial checks  +0.446   0.00     +0.122    2         0       n/a
+release-2.2_ (I2)           f19bb6a    GDS, partial checks  +0.758   0.00     +0.129    1         0       707,231
+release-2.2_ (I3)           9fc4fff    GDS, partial checks  +0.535   0.00     +0.115    0         0       701,420
+release-2.2_ (I4)           c50a174    GDS, partial checks  +0.682   0.00     +0.092    1         0       703,107
+release-2.2_ (I)            a11a02e    GDS, whole sign-off  +0.682   0.00     +0.092     1         0       703,107
+release-2.2_                a11a02e    release bars         +0.682   0.00     +0.092     1         0       703,107
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -91,8 +97,18 @@ and ended in SIGNOFF OPEN, its electrical check's slew items held by a "tool:" r
 ``signoff/pending``. H1 and H2 were built from the working tree of the commits named, whose
 later commits changed comments only; their overflow is the global route's count of congested
 gcell edges.
+Release 2.2 was laid out anew from release 2.1's netlist: layouts I1 to I4 were checked with
+sign-off's slack, electrical, power and placement checks run alone and the project's checks, I1
+failing the slew check on a hold cell's input, I2 reading more power and cell area than run H and
+I3 failing the SRAM clock lead, and I4 passed them; run I, from a clean checkout of the release
+commit, ran the whole sign-off on the same layout. I1 was built from the working tree over commit
+``cd61434`` with the flow changes that ``5d23ed4`` and ``f19bb6a`` hold, less the second design
+repair and with release 2.1's margins; I2 to I4 were built from the working tree of the commits
+named, with the same flow (I3 with the clock leaves' aim written in the tree builder's options
+in place of the variable that the commit names). The overflow is the global route's count of congested gcell
+edges.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of run H of release 2.1 under
+(``--record``), and it holds the figures of run I of release 2.2 under
 ``redbox`` and those of run F of release 1.2 under ``redbox-eco1``, against
 which later runs are compared.
 
@@ -110,3 +126,4 @@ which later runs are compared.
 .. _release-1.2: release-1.2.rst
 .. _release-2.0: release-2.0.rst
 .. _release-2.1: release-2.1.rst
+.. _release-2.2: release-2.2.rst
