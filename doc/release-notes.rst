@@ -5,8 +5,8 @@ RedBox Release Notes
 These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
 seal ring, together with the netlists, constraints and timing views that an integrator needs.
 Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
-use on a board and in test in the RedBox Integration Notes. Version 2.1 is the current release;
-section 10 gives it, section 9 gives version 2.0, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
+use on a board and in test in the RedBox Integration Notes. Version 2.2 is the current release;
+section 11 gives it, section 10 gives version 2.1, section 9 gives version 2.0, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
 version 1.0.1, and sections 1 to 5 give version 1.0 as it was released.
 
 Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
@@ -15,8 +15,9 @@ and a whole sign-off run"), or from the release run on the same checkout. Those 
 come from run D and its release run (run record "Release run of version 1.0.1"), those of
 version 1.1 from run E and its release run (run record "Release 1.1"), those of version 1.2
 from run F and its release run (run record "Release 1.2"), those of version 2.0 from run G and
-its release run (run record "Release 2.0"), and those of version 2.1 from run H and its release
-run (run record "Release 2.1").
+its release run (run record "Release 2.0"), those of version 2.1 from run H and its release
+run (run record "Release 2.1"), and those of version 2.2 from run I and its release run (run
+record "Release 2.2").
 
 =========
 1 Release
@@ -864,6 +865,161 @@ Capacitance margin                     By the rule, H3's one loaded net asks 34%
 Repair cells                           6,651 repair buffers and 600 hold cells against 6,353 and 420 in
                                        version 2.0: the slew rule and the higher hold margin cost more than
                                        the lower setup margin saves.
+Power in the repair                    As in version 1.1 (section 7).
+Standard cell count                    28,154 against about 31,000, as since version 1.1 (section 7).
+Liberty views                          As in version 1.1 (section 7).
+TopVia1 over the keep-out              As in version 1.0.1 (section 6).
+=====================================  ========================================================================
+
+=================
+11 Version 2.2
+=================
+
+Version 2.2 lays version 2.1's RTL out anew on the same plan, with every repair buffer and every
+sizing the work of a step that the plan governs and a recovery of what sign-off does not need
+(RedBox Specification, section 11.9). Its synthesized netlist is version 2.1's byte for byte, and
+its function, pins, registers and ID (0x52420200) are those of version 2.0. Its release is
+identified by the items in the following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            2.2
+Release commit                     ``a11a02e``
+Sign-off verdict, closing run      SIGNOFF OPEN (run I): every check passed but the slew items
+                                   of the electrical check, held in ``signoff/pending`` with a
+                                   reason that starts with "tool:"
+Sign-off verdict, release run      SIGNOFF FAIL: the same slew items, which the release bars do
+                                   not let stand open; 30 checks passed
+=================================  ==============================================================
+
+What changed is given in the following table.
+
+==================================  ===============================  ===============================
+Item                                Version 2.1                      Version 2.2
+==================================  ===============================  ===============================
+Floorplan repair                    timing repair on a netlist       none; synthesis' buffers
+                                    without wires (1,068 buffers,    removed
+                                    254 cells sized)
+Timing-driven placement             kept its virtual repair (4,732   keeps none of it
+                                    buffers at sign-off)
+Global-route repairs                the flow's own, design rules     in the flow's hook: design
+                                    under the modes' case analysis,  rules with scan_en and
+                                    then ours with scan_en free      test_mode free, setup and
+                                                                     hold, design rules again
+Recovery                            none                             buffers removed and cells
+                                                                     sized down off long, clock,
+                                                                     SRAM and constant nets, each
+                                                                     changed net under 0.713 of
+                                                                     its limits
+Setup margin of the repair          0.24 ns                          0.12 ns
+Capacitance margin                  24%                              34%
+Clock leaves aimed at               83.6 ps (the libraries')         120 ps
+SRAM clock pins                     hung higher in the tree          also one or two small buffers
+                                                                     before the pin where a move
+                                                                     overshoots its lead
+==================================  ===============================  ===============================
+
+The timing of both versions and the other figures that changed are given in the following
+table, from run H and run I. Setup and hold are the worst slacks of each mode and corner.
+
+=========================================  ========================  ===========================
+Figure                                     Version 2.1               Version 2.2
+=========================================  ========================  ===========================
+Setup and hold, func, slow                 +0.661 ns, +0.366 ns      +0.682 ns, +0.377 ns
+Setup and hold, func, typical              +3.662 ns, +0.222 ns      +3.598 ns, +0.224 ns
+Setup and hold, func, fast                 +3.908 ns, +0.115 ns      +3.874 ns, +0.121 ns
+Setup and hold, shift, slow                +2.042 ns, +0.366 ns      +2.162 ns, +0.377 ns
+Setup and hold, shift, typical             +4.427 ns, +0.222 ns      +4.488 ns, +0.222 ns
+Setup and hold, shift, fast                +5.808 ns, +0.115 ns      +5.827 ns, +0.092 ns
+Data-net slew, worst, slow corner          0.96 ns                   1.000 ns
+Power, typical corner, workload            29.95 mW                  29.52 mW
+Power without the pads                     24.99 mW                  24.57 mW
+Clock, sequential, combinational           8.927, 10.380, 0.708 mW   8.543, 10.340, 0.711 mW
+Placed cells, fill excluded                41,123                    40,579
+Cell area                                  705,128 um2               703,107 um2
+Repair buffers                             6,651, 50,814 um2         5,917, 49,112 um2
+Hold cells, share of cell area             600, 1.08%                598, 1.11%
+Signal wire length                         2.982 m                   2.928 m
+Vias                                       289,682                   285,733
+CORE_CLK insertion, slow                   1.769 to 2.258 ns         1.890 to 2.342 ns
+CORE_CLK skew, slow and fast               0.489 and 0.189 ns        0.452 and 0.224 ns
+Trunk spread, slow and fast                0.035 and 0.018 ns        0.062 and 0.027 ns
+SRAM clock lead, slow and fast             0.149 and 0.062 ns        0.124 and 0.049 ns
+Static IR drop in %, VDD and VSS           0.21 and 0.19             0.18 and 0.19
+DC current density, worst segment, in %    28.0                      29.3
+of the limit
+=========================================  ========================  ===========================
+
+The views of version 2.2 are given in the following table with the checksums from
+``SHA256SUMS`` of run I.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  df38d91e1fa931648c61fceda709b5334bf6a8118d79fb6a81f8909f158c18af
+Netlist                        ``redbox.v``                    bf7d3f82f2893d9fcbd48fab7e9901bfb05b77ece4c6e48ca89172aaed64c24d
+Netlist with supply pins       ``redbox_supply.v``             69873ab3356977115d403405a058456b8156158d093f0ecfc525f8cf810c0028
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        e60d068d66da7c07c4aaae0880dafcbe37c4a75fa0cda47f0cc21d0e718c78be
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    8fc209dabe94dcd33e6167f01a588a6aba3d7e74685a1aa8ee42ff342b46d40f
+Liberty, func, fast            ``redbox_func_fast.lib``        7caa76c00c5dd2bd767e51066ecf81b54782ccb2791e053f7dd349c50821791f
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    017886da4c314d5e38c8d15eae2700ee0dbdcd781a9c032f399328f7cab55ded
+Liberty, shift, slow           ``redbox_shift_slow.lib``       cc503be98dc8706fc83c4420699714966cf0cfdaa2f7da5d033b7c2201479c44
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   e7e87a23a3a34cf0a95601dffcf1436734e488781cd663a141f40dd6674b936a
+Liberty, shift, fast           ``redbox_shift_fast.lib``       833c4a8cf354ff6a0e0db384e21e2a9d5cdbe19d6ce54bc0789bf8f16aacaa1c
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   bbff1ef741de29fce76c7e662a6629c0cecea0555c76bfe742d62732619e024d
+SPEF, slow                     ``redbox_slow.spef``            ce332484d766aa05e45971f942e2e82fd47fdaa6fabcf2b9a761e50a5eb49f72
+SPEF, fast                     ``redbox_fast.spef``            c8ef58fea8c4ac022444350eadf3e84f641af941932e0bcc76745c18235bcf6d
+SDC, func                      ``func.sdc``                    0307b118cac59774a31a5359de4f935d7af62a2ba2f5b08439d1c73a0452a6b8
+SDC, shift                     ``shift.sdc``                   16a8f3fb49a19c28640634b9236b1c4112a5a788e0708e28cd85978c933057fe
+=============================  ==============================  ================================================================
+
+The LEF, the pad order and the scan chains are those of version 2.1 byte for byte, since the
+outline, the pads, their pins, the keep-out and the placement up to the scan stitching did not
+change. The gate arrivals, the arc comparison and every other view change with the new layout.
+
+``make signoff`` now lays out version 2.2 with the configuration ``redbox``, and ``make views``
+and ``make handoff`` build and commit its views. The hand-off is rebuilt from a clean checkout of
+the release commit with ``make signoff views`` and checked with ``signoff run
+signoff/redbox.toml --release --out build/signoff/release``. Its routed DEF has the SHA-256
+``092eb78b2ddc08ef43522d6e5db8fa859453bcc2b194f7dbfc6b08dc1d4914b3``, the same in two builds
+(layout I4 and run I).
+
+The earlier versions are rebuilt from their own commits, each in a clean checkout beside the
+locked limits with an empty build folder, at the default of four threads:
+
+- Version 2.1: ``git checkout ff13fb5``, then ``make signoff views``, whose views repeat the
+  checksums of section 10 and whose routed DEF has the SHA-256 given there.
+- Version 2.0: ``git checkout 3bd9374``, then ``make signoff views``, whose views repeat the
+  checksums of section 9 and whose routed DEF has the SHA-256 given there. Its sign-off run's
+  routed DEF and SPEF files are the inputs of ``scripts/fit_rc.py``, which regenerates
+  ``flow/layer_rc.tcl`` (README, section 4).
+- Version 1.2: ``git checkout cd20838``, then ``make signoff views``, which rebuilds release
+  1.1's layout, the ECO of section 8 and its views with the checksums given there.
+- Version 1.1: ``git checkout 5f6a964``, then ``make signoff views``, whose views repeat the
+  checksums of section 7.
+
+The items still open for version 2.2 are given in the following table.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Slew items of sign-off (pending)       As in version 2.1: the row ``redbox:electrical:slew/*`` holds the
+                                       items on the output pads' bond pads open with a "tool:" reason, tried
+                                       again with sign-off 1.6d, and ``make slew-check`` stands in: no other
+                                       pin is over 1.0 ns in run I (worst 1.000 ns, slow). No run of version
+                                       2.2 ends in SIGNOFF PASS; version 2.0 is the last whose runs did.
+Repair buffers                         5,917 against the target of 4,000 (6,651 in version 2.1). Liberty's
+                                       fanout limit of 8 alone asks for 3,080 on the placed netlist; three
+                                       other attempts came out higher (RedBox Specification, section 11.9).
+Slew at the rule                       The worst data net reads 1.000 ns at the slow corner; by I4's
+                                       comparison the slew margin for the next layout is 25% (20% in use).
+Setup margin                           0.12 ns in use; I4's comparison asks 0.28 ns by the rule, with
+                                       +0.682 ns of setup slack at sign-off (RedBox Specification, 11.6).
+Fit of the wire values                 65.0% of the signal nets over 100 um within 20% (target 90%) and a
+                                       load ratio of 0.782 on the one loaded net (target 0.9); the median,
+                                       0.994, is met (RedBox Specification, section 11.8).
 Power in the repair                    As in version 1.1 (section 7).
 Standard cell count                    28,154 against about 31,000, as since version 1.1 (section 7).
 Liberty views                          As in version 1.1 (section 7).
