@@ -10,7 +10,6 @@
     "rtl/config_reply.v",
     "rtl/config_unit.v",
     "rtl/copy_engine.v",
-    "rtl/crc32_byte.v",
     "rtl/crc32_dibit.v",
     "rtl/crc32_nibble.v",
     "rtl/egress_scheduler.v",
