@@ -343,9 +343,10 @@ Hold-off          ``AGE_LIMIT`` x ``AGE_PERIOD``  Frames from C dropped and coun
 Normal operation  after the hold-off              Frames from C tagged and sent on A and B.
 ================  ==============================  ===========================================================
 
-``STATUS`` shows the end of the table clear (bit 3) and of the hold-off (bit 4). The first
-``tx_en`` of a port after its release rises no earlier than the sixth rising edge of its transmit
-clock. The node address resets to 02:00:00:00:00:01 and is written with a configuration frame on
+``STATUS`` shows the end of the table clear (bit 3) and of the hold-off (bit 4). A port's transmit
+MAC leaves reset into a 12-byte interframe gap, so the first ``tx_en`` of a port after its release
+rises no earlier than the 28th rising edge of its transmit clock (the 52nd of REFCLK_C on C). A
+frame that a receive MAC sees in progress when it leaves reset is ignored. The node address resets to 02:00:00:00:00:01 and is written with a configuration frame on
 C.
 
 The hold-off keeps the RedBox from reusing sequence numbers that ring nodes may still hold from

@@ -267,7 +267,8 @@ synchronizers. Port A writes ``ring_b`` and reads ``ring_a``, and port B the rev
 ----------------
 
 The MII receive MAC assembles bytes from nibbles, checks the CRC and writes each byte with its
-end and error flags into the receive FIFO (``async_fifo``, 8 words). The core side reads at most
+end and error flags into the receive FIFO (``async_fifo``, 8 words). A frame is marked bad when
+``rx_er`` is high in any nibble from the first with ``rx_dv`` high, preamble included. The core side reads at most
 one word per cycle, and a byte arrives every 9.6 core cycles. The parser latches the mode and
 node address with the frame's first byte, and notes whether bytes 12 and 13 hold 0x8100. In HSR
 mode it checks the tag at byte 12 or, in a tagged frame, at byte 16, forms the key with byte 17 or
@@ -372,7 +373,8 @@ the parser, the ``link_in`` writer and manager, the sequence counter, the copy e
 ----------------
 
 The RMII receive MAC takes dibits on REFCLK_C at 100 Mb/s only, using ``crs_dv`` and ``rx_er``,
-and writes bytes with end and error flags into the receive FIFO. The parser passes a
+and writes bytes with end and error flags into the receive FIFO. A frame is marked bad when
+``rx_er`` is high in any dibit from the first with ``crs_dv`` high, preamble included. The parser passes a
 configuration frame to the configuration unit byte by byte (``cfg_rx_*``) with a pulse for each
 SA byte, and writes all other frames into ``link_in``.
 
@@ -825,18 +827,21 @@ When ``port_reset_X`` falls, the core side of X takes a word from its receive FI
 cycle, and its egress may start a frame from its ring buffer or from ``link_in`` in the first
 cycle. Frames queued in ``link_in`` while X was in reset have been skipped by X. The receive MAC
 leaves reset two edges of its own clock later and takes the next frame whose start it sees after
-``rx_dv`` (``crs_dv`` on C) has been low, so a frame in progress at the release is ignored. A
-request raised in the first cycle after ``table_clear_done`` rises is granted as usual.
+``rx_dv`` (``crs_dv`` on C) has been low, so a frame in progress at the release is ignored. On C
+``crs_dv`` counts as low only in two REF_CLK cycles in a row, since it toggles at the end of a
+frame. A request raised in the first cycle after ``table_clear_done`` rises is granted as usual.
 
 The transmit MAC of X also leaves reset at the second rising edge of its own clock (TX_CLK on A and
-B, REF_CLK on C) after ``port_reset_X`` falls. Its copy of the transmit FIFO's write pointer passes
-a two-flop synchronizer that is reset with the MAC, so a word written while the MAC is in reset is
-seen at the second edge after the MAC leaves reset, and a word written later at the second edge
-after the write. The MAC leaves its idle state at the next edge and raises ``tx_en`` one edge after
-that. The first ``tx_en`` after a release therefore rises no earlier than the sixth rising edge of
-the transmit clock after ``port_reset_X`` falls, exactly at the sixth when its first word was
-written before the MAC left reset, and never earlier than the fourth edge after that word is
-written. Each edge in these counts is a settling time of a crossing and must not be
+B, REF_CLK on C) after ``port_reset_X`` falls. It leaves reset into its interframe gap, because the
+reset may have cut a frame on the line, and holds ``tx_en`` low for the next 24 edges (48 on C).
+Its copy of the transmit FIFO's write pointer passes a two-flop synchronizer that is reset with the
+MAC, so a word written while the MAC is in reset is seen at the second edge after the MAC leaves
+reset, and a word written later at the second edge after the write. Once the gap has ended, the MAC
+leaves its idle state at the edge after it sees a word and raises ``tx_en`` one edge after that.
+The first ``tx_en`` after a release therefore rises no earlier than the 28th rising edge of the
+transmit clock after ``port_reset_X`` falls (the 52nd on C), exactly then when its first word was
+written by the 24th edge (the 48th on C), and never earlier than the fourth edge after that word is
+written. Each edge of the synchronizers is a settling time of a crossing and must not be
 shortened.
 
 9.5 Modes
