@@ -159,9 +159,9 @@ AGE_LIMIT     3:0    age in ticks at which an entry stops matching, 1 to 14
 
 The reset node address is 02:00:00:00:00:01. A soft reset holds the port in reset for 16 core
 cycles after the write, and then until its clock domains have left reset. SOFT_RESET reads 0. A
-write of ``AGE_PERIOD`` restarts the count toward the next tick. ``AGE_LIMIT`` 0 makes no entry
-match. The default forget time is 400 ms. The hold-off after ``rst_n`` lasts ``AGE_LIMIT`` ticks
-and ends at once while ``AGE_PERIOD`` is 0.
+write of ``AGE_PERIOD`` restarts the count toward the next tick. A write of 0 to ``AGE_LIMIT`` is
+taken as 1, and a write of 15 as 14. The default forget time is 400 ms. The hold-off after
+``rst_n`` lasts ``AGE_LIMIT`` ticks and ends at once while ``AGE_PERIOD`` is 0.
 
 2.3 Statistics counters
 -----------------------
@@ -195,8 +195,9 @@ n   Ring port A or B                                Port C
     other ring port (HSR).
 9   Frame received here and copied completely into  Frame sent on C, replies included.
     link_out.
-10  Frame without HSR tag discarded (HSR).          Frame from link_in skipped by a ring port in
-                                                    reset, once per port.
+10  Frame without HSR tag discarded (HSR) that      Frame from link_in skipped by a ring port in
+    goes on past byte 13, or past byte 17 behind    reset, once per port.
+    an 802.1Q tag.
 11  Frame sent here with a wrong FCS and tx_er.     Reserved, reads 0.
 12  ERASE requests sent.                            Reserved, reads 0.
 13  Frames rewound in the ring buffer this port     Reserved, reads 0.

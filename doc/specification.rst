@@ -159,15 +159,21 @@ Circular                LOOKUP              circular      no                    
 Own, seen from C        LOOKUP              own           no                    no                    rewound
 SA is the node address  LOOKUP              taken as own  no                    no                    rewound
 First copy, CRC fails   LOOKUP, then ERASE  first         ended with a wrong    no                    released when
-                                                          FCS and tx_er                               sent
+                                                          FCS and tx_er if Q                          sent, otherwise
+                                                          has started it,                             rewound
+                                                          otherwise not sent
 Ends before its key     none                none          no                    no                    rewound
-Over 1,528 bytes        LOOKUP, then ERASE  first         cut at 1,528 bytes,   no                    released when
-                                                          wrong FCS and tx_er                         sent
+Over 1,528 bytes        LOOKUP, then ERASE  first         ended with a wrong    no                    released when
+                                                          FCS and tx_er if Q                          sent, otherwise
+                                                          has started it,                             rewound
+                                                          otherwise not sent
 ======================  ==================  ============  ====================  ====================  ================
 
 A frame ends before its key when it is shorter than 18 bytes, or, with its HSR tag behind an 802.1Q
-tag, shorter than 22 bytes. The rows after the first copy show only a first copy's outcome. A
-duplicate, circular or own frame that fails or is too long is rewound like any other of its class.
+tag, shorter than 22 bytes. A frame without HSR tag that ends with byte 13, or with byte 17 behind
+an 802.1Q tag, also ends before its key. The rows after the first copy show only a first copy's
+outcome. A duplicate, circular or own frame that fails or is too long is rewound like any other of
+its class.
 
 Every tagged frame makes exactly one LOOKUP, issued when its key is complete, whatever becomes
 of the frame afterwards. An ERASE, when needed, is a second request for the same key. A first
@@ -334,13 +340,15 @@ When a forwarded frame of N bytes fails at its end (CRC error, ``rx_er`` or a le
 bytes), the egress sends bytes 0 to N - 5 and then the complement of the correct FCS over them,
 with ``tx_er`` asserted during those four bytes, so the frame leaves exactly as long as it came.
 The transmit MAC asserts ``tx_er`` from the last byte before them, as it did in release 1.2. A
-frame cut before its end (over 1,528 bytes, a port reset of its writer or a watchdog trip) is
-aborted. It leaves with the whole words stored up to the cut, the last four bytes
-of them replaced by the complement of the correct FCS over the bytes before them, again with
-``tx_er``. A cut frame's length is therefore a multiple of four, and a frame over the limit leaves
-with exactly 1,528 bytes. A frame that meets a full receive FIFO loses the bytes that do not fit
-and is ended by the receive MAC with an error at its real end, so it leaves with the bytes that were
-stored, the last four replaced in the same way.
+first copy that fails, or reaches byte 1,528, before its egress has started it is rewound instead
+and counts in counter 13. A frame cut before its end (over 1,528 bytes, a port reset of its writer
+or a watchdog trip) is aborted. It leaves with the whole words stored up to the cut, the last four
+bytes of them replaced by the complement of the correct FCS over the bytes before them, again with
+``tx_er``. A cut frame's length is therefore a multiple of four unless its transmit FIFO ran empty
+first, as when the writer's receive clock stops. A frame over the limit leaves with exactly 1,528
+bytes. A frame that meets a full receive FIFO loses the bytes that do not fit and is ended by the
+receive MAC with an error at its real end, so it leaves with the bytes that were stored, the last
+four replaced in the same way.
 
 A frame from ``link_in`` gets its tag or trailer inserted on the fly, with the sequence number from
 ``linkq_sequence_X``, and a new FCS. The egress reads bytes 12 and 13 of the frame before it must
@@ -598,9 +606,10 @@ link_out  copy engine  u_port_c reader     Frames for C without tag and FCS,   T
 RX FIFOs  receive MAC  core side of the    8 words of a byte and its flags.    Cannot fill while the core side runs.
                        port                                                    A frame that meets a full FIFO ends as
                                                                                bad.
-TX FIFOs  core side    transmit MAC        8 words of a byte and its flags.    The core side waits. A FIFO that runs
-          of the port                                                          empty within a frame ends it with
-                                                                               tx_er.
+TX FIFOs  core side    transmit MAC        8 words of a byte and its flags.    The core side waits. While the FIFO is
+          of the port                                                          empty within a frame, the MAC sends
+                                                                               tx_er, and the frame ends with a wrong
+                                                                               FCS.
 ========  ===========  ==================  ==================================  ======================================
 
 The sizes of the nine SRAMs are fixed. The figures below are derived from the limits of
