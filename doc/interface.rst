@@ -148,7 +148,8 @@ SOFT_RESET    0      writing 1 resets port A
 SOFT_RESET    1      writing 1 resets port B
 SOFT_RESET    2      writing 1 resets port C, after the reply to the frame that wrote it
                      has been sent
-STATUS        0      port A up: neither reset nor down
+STATUS        0      port A up: not held in reset by a soft reset, the table clear or its
+                     watchdog
 STATUS        1      port B up
 STATUS        2      port C up
 STATUS        3      table clear done
@@ -161,7 +162,8 @@ The reset node address is 02:00:00:00:00:01. A soft reset holds the port in rese
 cycles after the write, and then until its clock domains have left reset. SOFT_RESET reads 0. A
 write of ``AGE_PERIOD`` restarts the count toward the next tick. A write of 0 to ``AGE_LIMIT`` is
 taken as 1, and a write of 15 as 14. The default forget time is 400 ms. The hold-off after
-``rst_n`` lasts ``AGE_LIMIT`` ticks and ends at once while ``AGE_PERIOD`` is 0.
+``rst_n`` lasts ``AGE_LIMIT`` ticks and ends at once while ``AGE_PERIOD`` is 0. Once ended, it
+stays ended until the next ``rst_n``.
 
 2.3 Statistics counters
 -----------------------
@@ -176,23 +178,24 @@ n   Ring port A or B                                Port C
 0   Frame received, counted when its end is read    Frame received, configuration frames included.
     from the receive FIFO.
 1   Frame with a CRC error, rx_er or a length       Frame with a CRC error, rx_er or a length
-    outside 64 to 1,528 bytes, and in PRP mode a    outside 64 to 1,522 bytes.
-    frame without a valid trailer over 1,522
+    outside 64 to 1,528 bytes, and in PRP mode a    outside 64 to 1,522 bytes, configuration
+    frame without a valid trailer over 1,522        frames included.
     bytes.
 2   Response to its LOOKUP or PROBE (decided        Response to its INSERT_C (decided frame).
     frame).
 3   LOOKUP answered first, SA not the node          Frame numbered and queued to the ring.
     address.
-4   LOOKUP answered duplicate.                      Frame dropped for lack of room in link_in or
-                                                    during the hold-off.
+4   LOOKUP answered duplicate, SA not the node      Frame dropped for lack of room in link_in or
+    address.                                        during the hold-off.
 5   LOOKUP answered circular or own, or SA equal    Frame from link_out sent on C.
     to the node address.
 6   Frame sent on this port, aborted ones           Copy dropped before it started, on the ring
-    included.                                       writer's request or while C was in reset.
+    included. Whether one cut by a reset of this    writer's request or while C was in reset.
+    port counts is free.
 7   Frame received here and dropped for lack of     Configuration frame served.
     room in the ring buffer it is written to.
-8   Frame received here and sent whole on the       Configuration frame with a CRC error.
-    other ring port (HSR).
+8   Frame received here and sent whole, with its    Configuration frame with a CRC error.
+    own FCS, on the other ring port (HSR).
 9   Frame received here and copied completely into  Frame sent on C, replies included.
     link_out.
 10  Frame without HSR tag discarded (HSR) that      Frame from link_in skipped by a ring port in
@@ -207,7 +210,8 @@ n   Ring port A or B                                Port C
     dropped because the other port was in reset.
 ==  ==============================================  ==============================================
 
-The decided frames of the workload are the sum of counter 2 over the three ports.
+The decided frames of the workload are the sum of counter 2 over the three ports. Whether a
+configuration frame's reads of C-0 and C-7 count that frame itself is free.
 
 ======================
 3 Configuration frames
@@ -241,18 +245,18 @@ For every served frame the configuration unit sends one reply on C with the fiel
 following table. The reply is padded with zeros to 60 bytes, and port C appends the FCS. With
 eight commands the reply is 63 bytes before its FCS.
 
-==================  ================================================================
+==================  =========================================================================
 Bytes               Field
-==================  ================================================================
+==================  =========================================================================
 0 to 5              DA, the SA of the request
-6 to 11             SA, the node address
+6 to 11             SA, the node address after the frame's commands
 12 to 13            EtherType 0x88B5
 14 + 6i             operation of command i with bit 7 set (0x81, 0x82)
 15 + 6i             register address of command i
-16 + 6i to 19 + 6i  value read, or the value written, most significant byte first
+16 + 6i to 19 + 6i  value read, or the data of the write command, most significant byte first
 14 + 6n             0x00 after the last of n commands
 up to 59            zeros
-==================  ================================================================
+==================  =========================================================================
 
 For example, a request whose first command is 01 00 00 00 00 00 gets a reply whose bytes 14 to
 19 are 81 00 52 42 02 00 in release 2.0.
@@ -287,12 +291,14 @@ Aging scan and a request on one bucket                 One waits for the other's
                                                        victim may differ, and the order is free.
 age_tick in the cycle of a compare                     The compare uses the epoch before the tick.
 AGE_LIMIT write and a compare                          Compares in the cycles after the write use the new limit.
-CONTROL or NODE_ADDR write and a frame start           A port latches both with the frame's first byte, so a write
-                                                       takes effect for frames whose first byte is read in a later
-                                                       cycle. A frame that starts between the writes of NODE_ADDR_HI
-                                                       and NODE_ADDR_LO latches old and new bytes together.
+CONTROL or NODE_ADDR write and a frame start           A ring port latches both with the frame's first byte, so a
+                                                       write takes effect for frames whose first byte is read in a
+                                                       later cycle. A frame that starts between the writes of
+                                                       NODE_ADDR_HI and NODE_ADDR_LO latches old and new bytes
+                                                       together.
 Mode change and a frame in flight                      A first copy is forwarded only if its port latched HSR and the
-                                                       engine saw HSR at its compare.
+                                                       engine saw HSR at its compare. Each egress takes the mode for a
+                                                       frame from link_in when it starts sending it.
 Counter read and its increment in one cycle            The read returns the old value and the increment is kept.
 Counter write and its increment in one cycle           The clear wins and the counter reads 0 afterwards.
 Two commands on one address in one frame               Executed in order.

@@ -199,6 +199,8 @@ Case                                        Request  Class            Delivered 
 PRP frame, CRC good, not seen before        LOOKUP   first            yes
 PRP frame, CRC good, seen on the other LAN  LOOKUP   duplicate        no
 PRP frame, CRC good, seen on P or from C    LOOKUP   circular or own  no
+PRP frame, CRC good, SA is the node         LOOKUP   taken as own     no
+address
 PRP frame, CRC bad                          PROBE    from the lookup  no
 No valid trailer, CRC good, 1,522 bytes or  none     none             yes, without duplicate check
 fewer
@@ -592,17 +594,17 @@ The buffers and their drop policies are given in the following table. The four f
 ========  ===========  ==================  ==================================  ======================================
 Buffer    Writer       Readers             Holds                               When it has no room
 ========  ===========  ==================  ==================================  ======================================
-ring_a    u_port_b     u_port_a egress,    Frames from B, DA to FCS, until     Copy of the head frame dropped if not
-                       copy engine         forwarded on A and copied to C.     started, else the incoming frame
-                                                                               dropped (section 4.2).
-ring_b    u_port_a     u_port_b egress,    Frames from A, as ring_a.           As ring_a.
-                       copy engine
-link_in   u_port_c     egresses of A and   Frames from C without FCS until     Incoming frame rewound after its
-                       B                   both ring ports have sent or        request and counted.
-                                           skipped them.
-link_out  copy engine  u_port_c reader     Frames for C without tag and FCS,   The copy waits. A copy not yet started
-                                           and their descriptors.              is dropped only on the ring writer's
-                                                                               request.
+ring_a    u_port_b     u_port_a egress,    At most eight frames from B, DA to  Copy of the head frame dropped if not
+                       copy engine         FCS, until forwarded on A and       started, else the incoming frame
+                                           copied to C.                        dropped (section 4.2).
+ring_b    u_port_a     u_port_b egress,    At most eight frames from A, as     As ring_a.
+                       copy engine         ring_a.
+link_in   u_port_c     egresses of A and   At most eight frames from C         Incoming frame rewound after its
+                       B                   without FCS until both ring ports   request and counted.
+                                           have sent or skipped them.
+link_out  copy engine  u_port_c reader     At most four frames for C without   The copy waits. A copy not yet started
+                                           tag and FCS, and their              is dropped only on the ring writer's
+                                           descriptors.                        request.
 RX FIFOs  receive MAC  core side of the    8 words of a byte and its flags.    Cannot fill while the core side runs.
                        port                                                    A frame that meets a full FIFO ends as
                                                                                bad.
