@@ -40,28 +40,23 @@ export CTS_BUF_DISTANCE = 500
 
 # Margins against the repair's own estimates, whose wire values are fitted
 # to sign-off's extraction (flow/layer_rc.tcl), set by the rule of the RedBox
-# Specification, section 11.6, from the comparison on the first layout of
-# release 2.2 (I1, laid out with release 2.1's margins), with endpoints of 1 ns
-# or more of sign-off slack left out of the setup margin: the largest setup
-# optimism, +0.068 ns at the clock tree step, plus a guard of 0.05 ns. The
-# hold margin stays at 0.15 ns, raised in release 2.1 by what the SRAM
-# write-data inputs spent at the fast corner in release 2.0 (their estimate
-# read +0.120 ns where sign-off read +0.030 ns); I1's estimate read its worst
-# fast hold pin 0.006 ns below sign-off.
+# Specification, section 11.6, from the comparison on release 2.2's layout
+# (I4, whose routed DEF is run I's), with endpoints of 1 ns or more of
+# sign-off slack left out of the setup margin: the largest setup optimism,
+# +0.227 ns at the clock tree step, plus a guard of 0.05 ns. The hold margin
+# stays at 0.15 ns, raised in release 2.1 by what the SRAM write-data inputs
+# spent at the fast corner in release 2.0 (their estimate read +0.120 ns
+# where sign-off read +0.030 ns).
 export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.12
+export SETUP_SLACK_MARGIN = 0.28
 
-# Loads are kept 34% under their limit: the lowest load ratio on global
-# routes of a net that sign-off loads to half its limit or more was 0.713
-# (layout H3, net12873), plus 5 points, which release 2.1 deferred to the next
-# layout; the first layout of release 2.2 (I1) matched no such net. Slews are
-# kept 20% under the design's 1.0 ns, from layout H1's ratio of 0.811, since a
-# net's slew follows its load: the worst data net at sign-off read 0.96 ns on
-# release 2.1's layout (run H), and on I1 only a hold cell put on a net after
-# the last design repair went over (1.040 ns), which a design repair after the
-# timing repair now covers.
-export CAP_MARGIN  = 34
-export SLEW_MARGIN = 20
+# Loads are kept 28% under their limit: the lowest load ratio on global
+# routes of a net that sign-off loads to half its limit or more was 0.770 on
+# I4, plus 5 points. Slews are kept 25% under the design's 1.0 ns by the same
+# ratio, since a net's slew follows its load: the worst data net at sign-off
+# read 1.000 ns on run I with 20%.
+export CAP_MARGIN  = 28
+export SLEW_MARGIN = 25
 
 # ==============================================================================
 # Routing
