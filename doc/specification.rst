@@ -1450,6 +1450,14 @@ sign-off's worst setup slack is +0.682 ns at the slow corner and the global-rout
 (+0.065 ns) stays under it: the clock tree repair met 0.12 ns on an estimate that the global-route
 repair read again. The next layout takes 0.28 ns, 28% and 25% by the rule.
 
+Release 2.3 is laid out with 0.28 ns, 0.15 ns, 28% and 25% (run J, run record "Release 2.3"). Its
+comparison (``runs/repair-margins-2.3.txt``) reads +0.256 ns of setup optimism on near endpoints at
+the clock tree step (at ``u_core.u_port_c.u_copy.end_zone``), which asks 0.31 ns by the rule, +0.054
+ns on global routes and +0.145 ns of hold optimism on global routes, under the hold margin. It
+matches no net that sign-off loads to half its limit, so the capacitance and slew margins are not
+measured on it, and the worst data net reads 0.850 ns at sign-off. Sign-off's worst setup slack is
++0.681 ns at the slow corner. The next layout takes 0.31 ns, 0.15 ns, 28% and 25% by the rule.
+
 The repair cells of release 1.0.1 (run D, ``make repair-cells``) are given in the following
 table, against 688,148 um2 of standard cells without taps, fill and antenna diodes. Most of the
 rebuffer cells date from before the clock tree: 1,066 after the floorplan's repair and 5,289
@@ -1706,6 +1714,11 @@ layout that passed every check is run I's, 5,917 (I3, which failed the SRAM cloc
 5,801); what limits it is the fanout floor above with the trees' routing, and the long links
 between the units and the SRAMs, whose weak drivers need a buffer for the slew rule.
 
+Release 2.3 is laid out on its own netlist with the larger margins of section 11.6 (0.28 ns of
+setup, 28% of capacitance and 25% of slew against 0.12 ns, 34% and 20%), and has 6,290 repair
+buffers and 667 hold cells (run J, ``make repair-cells``). On the same netlist with release 2.2's
+margins (layout J1) the repair placed 656 fewer cells (run record "Release 2.3").
+
 =================
 12 Functional ECO
 =================
@@ -1713,8 +1726,9 @@ between the units and the SRAMs, whose weak drivers need a buffer for the slew r
 A change of a few gates can be made as a functional ECO on the routed database, with every other
 cell in place, where a new layout would move the whole design. The flow below is the block's ECO
 flow. It served release 1.2, which was made on the routed database of release 1.1 (run E, run
-record "Release 1.1"), and release 2.0 is a new layout instead, because its change is pipeline
-state in three units. Release 1.2 changed the three constants given in the following table. Every latency, the
+record "Release 1.1"), and releases 2.0 and 2.3 are new layouts instead, because their changes
+are state in several units: pipeline state in three units for 2.0, and for 2.3 the reset state and
+sequence of the four MACs and the counting of three counters. Release 1.2 changed the three constants given in the following table. Every latency, the
 throughput, the buffers and their drop policies, the ports, the nine SRAMs, ``STAT_COUNTERS`` = 9,
 the outline, the pad ring, the six clocks and the modes ``func`` and ``shift`` stay as they are.
 
