@@ -308,6 +308,7 @@ equivalence-place: $(PLACED_DEF)
 # cases.
 ci:
 	$(MAKE) -j2 ci-function place
+	$(MAKE) unit
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) equivalence-place
