@@ -46,8 +46,16 @@ Run I is the closing run of release 2.2 (run record "Release 2.2"), signed off f
 checkout of commit ``a11a02e``. Release 2.2 keeps release 2.1's RTL, netlist and function and lays
 it out anew on the same plan, with every repair buffer the work of a step that the plan governs
 (RedBox Specification, section 11.9). Its figures are marked I. The LEF, the pad order view and
-the scan chains view equal those of release 2.1 byte for byte. Every figure measured on the layout
-is that of run I.
+the scan chains view equal those of release 2.1 byte for byte.
+
+Run J is the closing run of release 2.3 (run record "Release 2.3"), laid out and signed off from a
+clean checkout of commit ``06ff505``. Release 2.3 mends six faults of release 2.2's RTL, in the
+receive MACs at their release and on ``rx_er`` in the preamble, in the transmit MACs' gap after a
+reset, and in counters C-7, 9 and C-10. Its chip is laid out anew on the same plan with repair
+margins of 0.28 ns for setup, 0.15 ns for hold, 28% for capacitance and 25% for slew (RedBox
+Specification, section 11.6), and its netlist holds 6,080 flops in place of 6,086. Its figures are
+marked J. The LEF and the pad order view equal those of release 2.2 byte for byte. Every figure
+measured on the layout is that of run J.
 
 ================
 1 Hand-off views
@@ -117,8 +125,8 @@ Pad cell centres            x = 230.00 west, 2,735.00 east,            C
 Bond pads                   70 x 70 um, one outside each pad cell      C
 Bond pad centres            x = 105.00 west, 2,860.00 east,            C
                             y = 105.00 south, 2,215.00 north
-Standard cells              28,154 from the synthesis of release 2.0   G
-Placed cells                40,579 without fill, 703,107 um2           I
+Standard cells              27,877 from the synthesis of release 2.3   J
+Placed cells                40,853 without fill, 705,087 um2           J
 ==========================  =========================================  =====
 
 ====================
@@ -181,15 +189,15 @@ activity of the workload test.
 ===========================================  ========================================  =====
 Figure                                       Measured                                  Run
 ===========================================  ========================================  =====
-Static IR drop in %, VDD, from all 8 pads    0.18 (0.21 in H)                          I
-Static IR drop in %, VSS, from all 8 pads    0.19 (0.19 in H)                          I
+Static IR drop in %, VDD, from all 8 pads    0.19 (0.18 in I)                          J
+Static IR drop in %, VSS, from all 8 pads    0.18 (0.19 in I)                          J
 Static IR drop, VDD and VSS, from one pad    1.11% (13.3 mV) and 1.00% (12.0 mV)       C
-Power                                        29.52 mW, of which 4.96 mW in the pads    I
-DC current density, worst grid segment, in   29.3 (28.0 in H, 37.6 in D, 92.0          I
+Power                                        29.20 mW, of which 4.96 mW in the pads    J
+DC current density, worst grid segment, in   27.8 (29.3 in I, 37.6 in D, 92.0          J
 % of the technology LEF's limit              from one pad in C)
 ===========================================  ========================================  =====
 
-The power and the drops of run I come from sign-off's power and IR checks on its layout, and the
+The power and the drops of run J come from sign-off's power and IR checks on its layout, and the
 current density from the project's check on the currents of that IR analysis.
 
 =======================
@@ -209,17 +217,17 @@ routed layout and extracted parasitics of the run.
 ==============  ========  ========  ==============================  ==============  ==============  =====
 Pin             Clock     Rate      Source                          Insertion slow  Insertion fast  Run
 ==============  ========  ========  ==============================  ==============  ==============  =====
-core_clk        CORE_CLK  120 MHz   board oscillator                1.890 to 2.342  0.806 to 1.030  I
-mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.784 to 0.811  0.336 to 0.350  I
-mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.763 to 0.777  0.318 to 0.334  I
-mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.993 to 1.006  0.391 to 0.407  I
-mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.801 to 0.812  0.329 to 0.349  I
-rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.001 to 1.017  0.420 to 0.434  I
+core_clk        CORE_CLK  120 MHz   board oscillator                1.980 to 2.432  0.819 to 1.035  J
+mii_a_rx_clk    RXCLK_A   25 MHz    PHY A, recovered                0.716 to 0.742  0.298 to 0.321  J
+mii_a_tx_clk    TXCLK_A   25 MHz    PHY A                           0.752 to 0.769  0.311 to 0.333  J
+mii_b_rx_clk    RXCLK_B   25 MHz    PHY B, recovered                0.943 to 0.960  0.388 to 0.407  J
+mii_b_tx_clk    TXCLK_B   25 MHz    PHY B                           0.838 to 0.857  0.355 to 0.372  J
+rmii_c_ref_clk  REFCLK_C  50 MHz    board oscillator that also      1.051 to 1.075  0.448 to 0.473  J
                                     clocks PHY C
 ==============  ========  ========  ==============================  ==============  ==============  =====
 
-Insertion delays are in ns. The CORE_CLK skew of run I is 0.452 ns at the slow corner and 0.224 ns
-at the fast corner, and no port clock is skewed by more than 0.027 ns. CORE_CLK must run for any function. A stopped port
+Insertion delays are in ns. The CORE_CLK skew of run J is 0.452 ns at the slow corner and 0.217 ns
+at the fast corner, and no port clock is skewed by more than 0.026 ns. CORE_CLK must run for any function. A stopped port
 clock is tolerated. Its port goes down after 160 core cycles of work without progress and comes
 back once the clock has been seen running again, while the other ports go on.
 
@@ -235,14 +243,14 @@ parasitics of the run.
 ==============  ========  ================================================  ========  =======  =====
 Pins            Clock     The board must meet                               Setup ns  Hold ns  Run
 ==============  ========  ================================================  ========  =======  =====
-mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.880     10.204   I
+mii_a inputs    RXCLK_A   data valid from 10 ns before to 10 ns after the   6.792     10.033   J
                           edge
-mii_b inputs    RXCLK_B   as mii_a inputs                                   7.132     10.122   I
-mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.404    1.948    I
+mii_b inputs    RXCLK_B   as mii_a inputs                                   7.077     9.907    J
+mii_a outputs   TXCLK_A   sampling from 25 ns after the edge up to the      17.293    1.957    J
                           next edge (outputs change 0 to 25 ns after it)
-mii_b outputs   TXCLK_B   as mii_a outputs                                  17.391    1.969    I
-rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.674     2.124    I
-rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     2.481     0.887    I
+mii_b outputs   TXCLK_B   as mii_a outputs                                  17.148    1.981    J
+rmii_c inputs   REFCLK_C  data changing only 2 to 14 ns after the edge      3.695     1.810    J
+rmii_c outputs  REFCLK_C  sampling from 12 ns after the edge up to 2 ns     2.397     0.886    J
                           after the next (outputs change 2 to 12 ns after
                           it)
 ==============  ========  ================================================  ========  =======  =====
@@ -271,17 +279,17 @@ following table. The trunk must reach every gate within 1.6 ns and within 0.15 n
 ====================================  ============  ============  =====
 Gate                                  Slow ns       Fast ns       Run
 ====================================  ============  ============  =====
-``u_core.u_clocks.u_gate_port_a``     1.053         0.444         I
-``u_core.u_clocks.u_gate_port_b``     1.028         0.432         I
-``u_core.u_clocks.u_gate_port_c``     0.990         0.416         I
-``u_core.u_clocks.u_gate_engine``     1.015         0.435         I
-``u_core.u_clocks.u_gate_config``     1.014         0.432         I
-Spread                                0.062         0.027         I
+``u_core.u_clocks.u_gate_port_a``     1.037         0.436         J
+``u_core.u_clocks.u_gate_port_b``     1.040         0.435         J
+``u_core.u_clocks.u_gate_port_c``     1.003         0.420         J
+``u_core.u_clocks.u_gate_engine``     1.014         0.432         J
+``u_core.u_clocks.u_gate_config``     1.031         0.438         J
+Spread                                0.037         0.018         J
 ====================================  ============  ============  =====
 
 The trunk is built by the same script as in release 1.1 on the new placement, so the arrivals
-moved by up to 70 ps against release 2.0's, and their spread fell from 0.060 to 0.035 ns at the
-slow corner.
+moved by up to 17 ps against release 2.2's (run I), and their spread fell from 0.062 to 0.037 ns at
+the slow corner.
 
 5.4 Liberty views
 -----------------
@@ -310,19 +318,20 @@ uncertainty and board delays. Pins that the constraints bound only with ``set_ma
 -ignore_clock_latency`` have no arc: ``rst_n`` in both modes and ``scan_in`` in ``func``. The
 constraint files bound them. ``scan_out`` has no arc in ``func`` for another reason. It is held
 low there by its gate with ``scan_en`` (section 7), so no timing path reaches it, and the
-functional constraints no longer bound it. In run I the functional views hold 118 arcs, none of
+functional constraints no longer bound it. In run J the functional views hold 118 arcs, none of
 them on ``scan_out``, and in run E flat timing of the layout at the slow corner found no path to
 any ``scan_out`` in ``func``, constrained or not.
 
 ``make views`` reads every view back with the timer, times each pair of views in a harness that
 brings every pin of ``redbox`` out (``scripts/time_views.tcl``), and compares every arc, as read
 and as timed, with its flat figure (``redbox_arcs.txt``). No figure may be more than 10 ps
-optimistic or 3% pessimistic. In run I all 960 arcs of the eight views equal their flat figures
+optimistic or 3% pessimistic. In run J all 960 arcs of the eight views equal their flat figures
 to the five decimals in ns that both carry, since the views are written from them; the
 comparison checks that they are written, read and timed as meant, and is not a second
-calculation of the flat figures. Against the views of release 2.1 (run H), all 960 arcs moved
-with the new layout, the most the clock-to-output of ``scan_out[0]`` in ``shift`` at the slow
-corner, which is 1.270 ns later.
+calculation of the flat figures. Against the views of release 2.2 (run I), 956 of the 960 arcs
+moved with the new layout, the most the setup time of a falling ``mii_a_rx_dv`` against
+``core_clk`` in ``shift`` at the slow corner, which is 0.731 ns shorter (-0.057 against
+0.674 ns).
 
 ====================
 6 Reset and power-up
@@ -369,13 +378,13 @@ following table.
 ======  ===========  ============  =====  =====
 Chain   From         To            Flops  Run
 ======  ===========  ============  =====  =====
-0       scan_in[0]   scan_out[0]   1,522  I
-1       scan_in[1]   scan_out[1]   1,521  I
-2       scan_in[2]   scan_out[2]   1,522  I
-3       scan_in[3]   scan_out[3]   1,521  I
+0       scan_in[0]   scan_out[0]   1,520  J
+1       scan_in[1]   scan_out[1]   1,520  J
+2       scan_in[2]   scan_out[2]   1,520  J
+3       scan_in[3]   scan_out[3]   1,520  J
 ======  ===========  ============  =====  =====
 
-The 6,086 flops are joined by 10 lockup latches in run I, as in runs G and H. The scan chains view gives each chain's
+The 6,080 flops are joined by 10 lockup latches in run J, as in runs G to I. The scan chains view gives each chain's
 runs of flops by clock tree and the place of every latch. The pin settings of each phase of a scan
 test are given in the following table.
 
@@ -403,14 +412,14 @@ The measured shift figures are given in the following table.
 ===========================================  =====================================  =====
 Figure                                       Measured                               Run
 ===========================================  =====================================  =====
-Worst setup slack in shift, slow corner      +2.162 ns                              I
-Worst hold slack in shift, fast corner       +0.092 ns                              I
-Shift simulation through the four chains     256 of 256 bits in each chain          I
+Worst setup slack in shift, slow corner      +1.554 ns                              J
+Worst hold slack in shift, fast corner       +0.115 ns                              J
+Shift simulation through the four chains     256 of 256 bits in each chain          J
 ===========================================  =====================================  =====
 
 The slacks come from sign-off's slack check and the shift simulation from the project's scan
 shift check, each on the routed layout of its run. The worst shift setup path runs from ``rst_n``
-to ``u_port_b.u_requester.state[1]``.
+to ``u_port_b.u_requester.state[0]``.
 
 ==================================
 8 Keep-out for the process monitor
@@ -419,7 +428,7 @@ to ``u_port_b.u_requester.state[1]``.
 The square at the core's north-east corner, from (2,305.92, 1,661.82) to (2,605.92, 1,961.82), is
 left for the process monitor and its ESD clamp. In runs C and E it held no cells, no signal wires
 and no supply shapes below TopMetal1. Run G is laid out with the same placement and routing
-blockages over it, which ``scripts/check_lef.py`` finds in its routed DEF, and so are runs H and I. The rows stop at its edge, so the Metal1 rails do not enter it. The density
+blockages over it, which ``scripts/check_lef.py`` finds in its routed DEF, and so are runs H to J. The rows stop at its edge, so the Metal1 rails do not enter it. The density
 fill leaves it free of Activ, GatPoly and Metal1 to Metal5 fill, while TopMetal1 and TopMetal2
 fill may lie in it. The core grid's TopMetal1 and TopMetal2 stripes, 3.6 um
 wide in VDD and VSS pairs at a pitch of 75.6 um, cross it, and the core ring runs along its north
@@ -456,37 +465,38 @@ The known limits and open items are given in the following table.
 =========================================  ==============================================================  =====
 Item                                       State                                                           Run
 =========================================  ==============================================================  =====
-Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to I
-                                           releases 1.0 to 2.0. Releases 2.1 and 2.2 have SIGNOFF OPEN
-                                           in runs H and I, whose one open row holds sign-off's slew
+Sign-off                                   SIGNOFF PASS in the closing runs and the release runs of        C to J
+                                           releases 1.0 to 2.0. Releases 2.1 to 2.3 have SIGNOFF OPEN
+                                           in runs H to J, whose one open row holds sign-off's slew
                                            items on the output pads' bond pads with a reason that
-                                           starts with "tool:", and SIGNOFF FAIL in their release runs
-                                           on the same items; ``make slew-check`` stands in for those
-                                           items (RedBox Release Notes).
-RMII outputs                               The smallest pin margins, setup 2.481 ns at the slow corner     I
-                                           and hold 0.887 ns at the fast corner. Delay cells sit between
+                                           starts with "tool:". Releases 2.1 and 2.2 have SIGNOFF FAIL
+                                           in their release runs on the same items. ``make
+                                           slew-check`` stands in for those items (RedBox Release
+                                           Notes).
+RMII outputs                               The smallest pin margins, setup 2.397 ns at the slow corner     J
+                                           and hold 0.886 ns at the fast corner. Delay cells sit between
                                            each output flop and its pad, to hold the outputs 2 ns after
                                            REF_CLK at the fast corner.
-SRAM read                                  The SRAM clocks lead their read-data flops by 0.124 ns or       I
-                                           more at the slow corner and 0.049 ns or more at the fast
+SRAM read                                  The SRAM clocks lead their read-data flops by 0.154 ns or       J
+                                           more at the slow corner and 0.072 ns or more at the fast
                                            corner.
 Fast-corner SRAM models                    The kit characterizes the SRAMs fast at -55 C, so the fast
                                            corner times them slightly faster than the cells at -40 C.
 Output load                                10 pF, beyond the pad Liberty capacitance limit of 2.1 pF.
-Slew                                       Every data net inside the chip at 1.0 ns or less at every       I
-                                           corner (1.000 ns at worst, slow). The output pads drive the
+Slew                                       Every data net inside the chip at 1.0 ns or less at every       J
+                                           corner (0.850 ns at worst, slow). The output pads drive the
                                            board load with its own slew, 1.30 ns at the fast corner to
                                            2.81 ns at the slow one into 10 pF, which the rule leaves
                                            out (RedBox Specification, section 11.7).
 Capture                                    Not constrained as a mode. It must be clocked no faster
                                            than the shift.
-Liberty views                              Written from flat timing, so they cannot be more exact than     I
+Liberty views                              Written from flat timing, so they cannot be more exact than     J
                                            it. Setup and hold are scalars at the board driver's slew
                                            only, and rst_n, and scan_in in ``func``, have no arcs,
                                            since the constraint files bound them. scan_out has no arc
                                            in ``func`` because it is held low there and no timing path
                                            reaches it (section 5.4).
-Placement                                  Each logic unit is held in its placement region (RedBox         I
+Placement                                  Each logic unit is held in its placement region (RedBox         J
                                            Specification, section 10.7), with 99.9% or more of its
                                            cells inside in the routed layout. Port A writes
                                            ``ring_b``, port B writes ``ring_a`` and port C reads both,
