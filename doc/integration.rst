@@ -469,7 +469,7 @@ Sign-off                                   SIGNOFF PASS in the closing runs and 
                                            releases 1.0 to 2.0. Releases 2.1 to 2.3 have SIGNOFF OPEN
                                            in runs H to J, whose one open row holds sign-off's slew
                                            items on the output pads' bond pads with a reason that
-                                           starts with "tool:". Releases 2.1 and 2.2 have SIGNOFF FAIL
+                                           starts with "tool:". Releases 2.1 to 2.3 have SIGNOFF FAIL
                                            in their release runs on the same items. ``make
                                            slew-check`` stands in for those items (RedBox Release
                                            Notes).

@@ -52,6 +52,10 @@ release-2.2_ (I3)           9fc4fff    GDS, partial checks  +0.535   0.00     +0
 release-2.2_ (I4)           c50a174    GDS, partial checks  +0.682   0.00     +0.092    1         0       703,107
 release-2.2_ (I)            a11a02e    GDS, whole sign-off  +0.682   0.00     +0.092     1         0       703,107
 release-2.2_                a11a02e    release bars         +0.682   0.00     +0.092     1         0       703,107
+release-2.3_ (J1)           ac016f8    GDS, partial checks  +0.714   0.00     +0.117    4         0       699,556
+release-2.3_ (J2)           ac016f8    GDS, partial checks  +0.681   0.00     +0.115    3         0       705,087
+release-2.3_ (J)            06ff505    GDS, whole sign-off  +0.681   0.00     +0.115    3         0       705,087
+release-2.3_                06ff505    release bars         +0.681   0.00     +0.115    3         0       705,087
 ==========================  =========  ===================  =======  =======  ========  ========  ======  ==============
 
 The first placement was timed with ideal clocks and estimated parasitics.
@@ -107,8 +111,15 @@ repair and with release 2.1's margins; I2 to I4 were built from the working tree
 named, with the same flow (I3 with the clock leaves' aim written in the tree builder's options
 in place of the variable that the commit names). The overflow is the global route's count of congested gcell
 edges.
+Release 2.3 was laid out anew from its own netlist: layout J1 with release 2.2's margins and J2
+with those of the specification's rule were checked with sign-off's slack, electrical, power and
+placement checks run alone and the project's slew check, and run J, from a clean checkout of the
+release commit, ran the whole sign-off on J2's layout (the same routed DEF). Both were built from
+commit ``ac016f8``, whose RTL and flow are the release's but for the margins, J2 with the margins
+that ``7c94381`` then committed. The overflow is the global route's last count of congested gcell
+edges.
 ``signoff.csv`` is generated: ``make signoff`` has the sign-off run write it
-(``--record``), and it holds the figures of run I of release 2.2 under
+(``--record``), and it holds the figures of run J of release 2.3 under
 ``redbox`` and those of run F of release 1.2 under ``redbox-eco1``, against
 which later runs are compared.
 
@@ -127,3 +138,4 @@ which later runs are compared.
 .. _release-2.0: release-2.0.rst
 .. _release-2.1: release-2.1.rst
 .. _release-2.2: release-2.2.rst
+.. _release-2.3: release-2.3.rst

@@ -3,20 +3,20 @@ redbox,bench_cycles,443766
 redbox,bench_decisions_per_ms,446.4
 redbox,bench_delivery_latency_ns,14683.1
 redbox,bench_forward_latency_ns,407.9
-redbox,cell_area_um2,703107
+redbox,cell_area_um2,705087
 redbox,core_area_um2,2.97135e+06
-redbox,core_power_mw,24.5654
+redbox,core_power_mw,24.2411
 redbox,die_area_um2,6.88366e+06
-redbox,excepted_endpoints,27184
+redbox,excepted_endpoints,27160
 redbox,exceptions,23
-redbox,hold_slack_ns,0.091534
+redbox,hold_slack_ns,0.115448
 redbox,max_delays_ns,8.333
 redbox,period_ns,8.333
-redbox,power_mw,29.5233
-redbox,setup_slack_ns,0.682207
-redbox,synth_cells,28202
-redbox,timed_endpoints,38666
-redbox,wire_length_um,2.9276e+06
+redbox,power_mw,29.1994
+redbox,setup_slack_ns,0.681462
+redbox,synth_cells,27925
+redbox,timed_endpoints,38629
+redbox,wire_length_um,2.90861e+06
 redbox-eco1,bench_cycles,443718
 redbox-eco1,bench_decisions_per_ms,446.4
 redbox-eco1,bench_delivery_latency_ns,14683.1
