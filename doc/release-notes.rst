@@ -5,8 +5,8 @@ RedBox Release Notes
 These notes give each release of the RedBox chip, ``redbox``: a filled GDS with its pad ring and
 seal ring, together with the netlists, constraints and timing views that an integrator needs.
 Its function is specified in the RedBox Specification, its pins in the RedBox Interface, and its
-use on a board and in test in the RedBox Integration Notes. Version 2.2 is the current release;
-section 11 gives it, section 10 gives version 2.1, section 9 gives version 2.0, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
+use on a board and in test in the RedBox Integration Notes. Version 2.3 is the current release;
+section 12 gives it, section 11 gives version 2.2, section 10 gives version 2.1, section 9 gives version 2.0, section 8 gives version 1.2, section 7 gives version 1.1, section 6 gives
 version 1.0.1, and sections 1 to 5 give version 1.0 as it was released.
 
 Every measured figure of version 1.0 comes from run C, the closing pass to GDS and its whole
@@ -17,7 +17,8 @@ version 1.1 from run E and its release run (run record "Release 1.1"), those of 
 from run F and its release run (run record "Release 1.2"), those of version 2.0 from run G and
 its release run (run record "Release 2.0"), those of version 2.1 from run H and its release
 run (run record "Release 2.1"), and those of version 2.2 from run I and its release run (run
-record "Release 2.2").
+record "Release 2.2"), and those of version 2.3 from run J and its release run (run record
+"Release 2.3").
 
 =========
 1 Release
@@ -1022,6 +1023,146 @@ Fit of the wire values                 65.0% of the signal nets over 100 um with
                                        0.994, is met (RedBox Specification, section 11.8).
 Power in the repair                    As in version 1.1 (section 7).
 Standard cell count                    28,154 against about 31,000, as since version 1.1 (section 7).
+Liberty views                          As in version 1.1 (section 7).
+TopVia1 over the keep-out              As in version 1.0.1 (section 6).
+=====================================  ========================================================================
+
+=================
+12 Version 2.3
+=================
+
+Version 2.3 mends six faults of version 2.2's RTL against the RedBox Interface, the RedBox
+Specification and IEEE 802.3, and lays the chip out anew on the same plan with the repair margins
+that the specification's rule gave for the next layout (RedBox Specification, section 11.6). Its
+pins and registers are those of version 2.2, and ID still reads 0x52420200. Its release is
+identified by the items in the following table.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Version                            2.3
+Release commit                     ``06ff505``
+Sign-off verdict, closing run      SIGNOFF OPEN (run J): every check passed but the slew items
+                                   of the electrical check, held in ``signoff/pending`` with a
+                                   reason that starts with "tool:"
+Sign-off verdict, release run      SIGNOFF FAIL: the same slew items, which the release bars do
+                                   not let stand open; 30 checks passed
+=================================  ==============================================================
+
+What changed at the pins and registers is given in the following table. Each fault is shown by a
+case of the testbench that fails on version 2.2's RTL and passes on version 2.3's (run record
+"Release 2.3", section 1).
+
+==============================================  ===========================================================
+Item                                            Version 2.3
+==============================================  ===========================================================
+Frame in progress when a receive MAC leaves     ignored on A, B and C, and counted nowhere; on C ``crs_dv``
+reset                                           must have been low in two REF_CLK cycles in a row
+``rx_er`` in the preamble                       the frame is a frame with ``rx_er`` (counter 1), on A, B
+                                                and C
+First ``tx_en`` after a port's release          at the 28th rising edge of the transmit clock (52nd of
+                                                REFCLK_C on C) or later, in place of the sixth: the MAC
+                                                leaves reset into its 12-byte gap
+C-7                                             counts configuration frames served, not those discarded
+Counter 9 (``STAT_COUNTERS`` 10 or more)        counts copies finished whole
+C-10 (``STAT_COUNTERS`` 11 or more)             counts a frame once for each ring port that skips it
+==============================================  ===========================================================
+
+The layout's figures against version 2.2 are given in the following table, from run I and run J.
+Setup and hold are the worst slacks of each mode and corner.
+
+=========================================  ========================  ===========================
+Figure                                     Version 2.2               Version 2.3
+=========================================  ========================  ===========================
+Setup and hold, func, slow                 +0.682 ns, +0.377 ns      +0.681 ns, +0.314 ns
+Setup and hold, func, typical              +3.598 ns, +0.224 ns      +3.615 ns, +0.204 ns
+Setup and hold, func, fast                 +3.874 ns, +0.121 ns      +3.862 ns, +0.115 ns
+Setup and hold, shift, slow                +2.162 ns, +0.377 ns      +1.554 ns, +0.314 ns
+Setup and hold, shift, typical             +4.488 ns, +0.222 ns      +4.127 ns, +0.204 ns
+Setup and hold, shift, fast                +5.827 ns, +0.092 ns      +5.598 ns, +0.115 ns
+Data-net slew, worst, slow corner          1.000 ns                  0.850 ns
+Power, typical corner, workload            29.52 mW                  29.20 mW
+Power without the pads                     24.57 mW                  24.24 mW
+Clock, sequential, combinational           8.543, 10.340, 0.711 mW   8.237, 10.315, 0.718 mW
+Flops, cells from synthesis                6,086, 28,154             6,080, 27,877
+Placed cells, fill excluded                40,579                    40,853
+Cell area                                  703,107 um2               705,087 um2
+Repair buffers                             5,917, 49,112 um2         6,290, 52,629 um2
+Hold cells, share of cell area             598, 1.11%                667, 1.19%
+Signal wire length                         2.928 m                   2.909 m
+Vias                                       285,733                   286,278
+CORE_CLK insertion, slow                   1.890 to 2.342 ns         1.980 to 2.432 ns
+CORE_CLK skew, slow and fast               0.452 and 0.224 ns        0.452 and 0.217 ns
+Trunk spread, slow and fast                0.062 and 0.027 ns        0.037 and 0.018 ns
+SRAM clock lead, slow and fast             0.124 and 0.049 ns        0.154 and 0.072 ns
+Static IR drop in %, VDD and VSS           0.18 and 0.19             0.19 and 0.18
+DC current density, worst segment, in %    29.3                      27.8
+of the limit
+Setup margin, capacitance, slew            0.12 ns, 34%, 20%         0.28 ns, 28%, 25%
+=========================================  ========================  ===========================
+
+The views of version 2.3 are given in the following table with the checksums from
+``SHA256SUMS`` of run J.
+
+=============================  ==============================  ================================================================
+View                           File                            SHA-256
+=============================  ==============================  ================================================================
+GDS                            ``redbox.gds``                  1a5b41534149e5e17f14daa461e489c7d29981f11092f8d77e267e50be8ccbec
+Netlist                        ``redbox.v``                    fb2760a273c9590abbe9c6987408afc633fff7801cd2a1086928c08ae1e929fe
+Netlist with supply pins       ``redbox_supply.v``             ea5ee4b9068e26ac310e325cee5a14632cbffc717e5aed73ca4cdc5e1f1d0284
+LEF                            ``redbox.lef``                  191b6b1e19c98896e0a2b6af7ceefb00ae0f3fb6a9fce3b3c3b387b22d7bd2c1
+Liberty, func, slow            ``redbox_func_slow.lib``        8943e2bc5e88dc2a189dc5d90714073338e0badc29a3edc99cc6d9ad27505093
+Liberty, func, slow, early     ``redbox_func_slow_min.lib``    5cb09e78390309a91bfeeff9642febf43a4cbe80e03d20a80bbc050f0f691d9f
+Liberty, func, fast            ``redbox_func_fast.lib``        b400d1025bfcdcccc163c9b22e3f979a720b4d605085c4e6fa69fbe852b4934e
+Liberty, func, fast, early     ``redbox_func_fast_min.lib``    66a712f63f072a0f5dd02473e3d50b2981de5bebb6ba50803b4815f3fdfce955
+Liberty, shift, slow           ``redbox_shift_slow.lib``       fc2f9998aeb3e228a04228dfa466a8d9ac09cd800fabe3459518e49214d7fee2
+Liberty, shift, slow, early    ``redbox_shift_slow_min.lib``   d143c7c60b6310bc75c71b382eb4e2a7a8cf2c838067fd6468c22a046337df5a
+Liberty, shift, fast           ``redbox_shift_fast.lib``       c8d36a2e81b77fbd989c8ee8dc9eca1e518bd4be1fad34f4bda9ce913dcb9ebf
+Liberty, shift, fast, early    ``redbox_shift_fast_min.lib``   9a24ae83c51887f734d44ef46c25c71830ce1141d02ddefcab421aeff95ab319
+SPEF, slow                     ``redbox_slow.spef``            83f7123385617267e962d7dc28e637b133a81ff5a6482e0eb54861c21c96904c
+SPEF, fast                     ``redbox_fast.spef``            6416681a3f6a3ca237ab4e5bccd4063ac0923c4f8c806972b40fb2eddc362f7b
+SDC, func                      ``func.sdc``                    0307b118cac59774a31a5359de4f935d7af62a2ba2f5b08439d1c73a0452a6b8
+SDC, shift                     ``shift.sdc``                   16a8f3fb49a19c28640634b9236b1c4112a5a788e0708e28cd85978c933057fe
+=============================  ==============================  ================================================================
+
+The LEF and the pad order are those of version 2.2 byte for byte. Each scan chain holds 1,520
+flops, since the netlist has 6,080 flops in place of 6,086, and the gate arrivals, the arc
+comparison and every other view change with the new layout.
+
+``make signoff`` lays out version 2.3 with the configuration ``redbox``, and ``make views`` and
+``make handoff`` build and commit its views. The hand-off is rebuilt from a clean checkout of the
+release commit with ``make signoff views`` and checked with ``signoff run signoff/redbox.toml
+--release --out build/signoff/release``. Its routed DEF has the SHA-256
+``9be278a833275bab5b6f64be650f2feabe724f4c55283b4984f2e50a739f05f6``, the same in two builds
+(layout J2 and run J).
+
+The earlier versions are rebuilt from their own commits, each in a clean checkout beside the
+locked limits with an empty build folder, at the default of four threads:
+
+- Version 2.2: ``git checkout a11a02e``, then ``make signoff views``, whose views repeat the
+  checksums of section 11 and whose routed DEF has the SHA-256 given there.
+- Versions 2.1, 2.0, 1.2 and 1.1 as section 11 gives them.
+
+The items still open for version 2.3 are given in the following table.
+
+=====================================  ========================================================================
+Item                                   State
+=====================================  ========================================================================
+Slew items of sign-off (pending)       As in version 2.2: the row ``redbox:electrical:slew/*`` holds the
+                                       items on the output pads' bond pads open with a "tool:" reason, tried
+                                       again with sign-off 1.6d, and ``make slew-check`` stands in: no other
+                                       pin is over 1.0 ns in run J (worst 0.850 ns, slow). No run of version
+                                       2.3 ends in SIGNOFF PASS; version 2.0 is the last whose runs did.
+Repair buffers                         6,290 against the target of 4,000 (5,917 in version 2.2), with the
+                                       larger margins of the rule; Liberty's fanout limit of 8 alone asks for
+                                       about 3,080 (RedBox Specification, section 11.9).
+Setup margin                           0.28 ns in use; run J's comparison asks 0.31 ns by the rule, with
+                                       +0.681 ns of setup slack at sign-off (RedBox Specification, 11.6).
+Fit of the wire values                 63.2% of the signal nets over 100 um within 20% (target 90%); the
+                                       median, 0.985, is met, and no net is loaded to half its limit
+                                       (RedBox Specification, section 11.8).
+Power in the repair                    As in version 1.1 (section 7).
+Standard cell count                    27,877 against about 31,000, as since version 1.1 (section 7).
 Liberty views                          As in version 1.1 (section 7).
 TopVia1 over the keep-out              As in version 1.0.1 (section 6).
 =====================================  ========================================================================
