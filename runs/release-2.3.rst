@@ -82,12 +82,13 @@ Item  Case                                      Failing lines before the mend   
 ====  ========================================  ========================================================  ==========
 
 The unit bench of the ring port was built against the RTL before the mend with its two
-``copyq_copied`` connections left out, since that RTL has no such pin. The mends changed what four
-earlier checks expected, each of them a check of the old behaviour: the first ``tx_en`` after a
-release now rises at the 28th edge of the transmit clock (52nd on C) in place of the sixth, the
-``resets`` run's release sweep moved 16 RX clocks later, a frame sent at the first RX clock after
-a port's release is ignored in the unit benches of the ring port and port C, and a frame cut by a
-reset of its own port is no longer counted as a CRC error in case 5 of ``review_cases``.
+``copyq_copied`` connections left out, since that RTL has no such pin. The mends changed what
+several earlier checks expected, each of them a check of the old behaviour: the first ``tx_en``
+after a release now rises at the 28th edge of the transmit clock (52nd on C) in place of the sixth,
+the ``resets`` run's release sweep moved 16 RX clocks later, a frame sent at the first RX clock
+after a port's release is ignored in the unit benches of the ring port and port C, a frame cut by
+a reset of its own port is no longer counted as a CRC error in case 5 of ``review_cases``, and
+the unit benches of the configuration unit and port C count C-7 from the frames served.
 
 Mutant 29 of release 2.2, the write-pointer synchronizer of A's transmit FIFO without reset, was
 caught by the sixth-edge check. After mend 3 the MAC looks at the FIFO only from the 27th edge, so
